@@ -156,7 +156,8 @@ Copy descriptor
    * - 54:52
      - ``class``
    * - 55
-     - ``last``, set on the final copy that this pipe makes of the descriptor
+     - ``last``, set on the copy made from the highest bitmap bit of the node
+       that ends the list, which is the pipe's final copy of the descriptor
 
 Tables
 ------
@@ -208,7 +209,8 @@ The node memory holds 2,048 nodes of 64 bits. Node ``n`` lies in bank
 
 A list may hold nodes of several replication IDs. Two nodes of one list must not
 share both the replication ID and a bitmap bit. A list must end in a node with
-``last`` set within 2,048 nodes. For the rated copy rate, software places the
+``last`` set within 2,048 nodes, and that node must have at least one bitmap
+bit set. For the rated copy rate, software places the
 nodes of pipe ``p`` in banks ``2p`` and ``2p+1`` (``n[2:1]`` equal to ``p``).
 Other placements work at a lower rate.
 

@@ -170,3 +170,48 @@ first register of every input that cannot be held off, and the partition's
 reset register. The root enable is the OR of those registers' valids, pending
 credits, busy flags, every set output valid or pulse register, the registered
 reset, the count initialization, and ``scan_en``.
+
+The idle state
+~~~~~~~~~~~~~~
+
+The idle limit is 15% of full-load standard-cell power, with the 1.2 GHz tree
+spanning every partition. Gating only the leaves would leave the whole tree
+toggling, so we gate at the root of each partition and of each top unit. At
+idle only the top's trunk, the root gates and the always-on stages toggle.
+Leaf gates, inferred by synthesis for registers with an enable, cover the
+rest of the time. Every gate opens in shift (``scan_en`` on its test pin).
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The core reset reaches the top's flops at the fourth ``clk`` edge after
+``rst_n`` falls (two synchronizer stages, then the third plain stage, then the
+synchronous reset itself) and a partition's flops one edge later through the
+partition's reset register, whose output also opens the root gate. The
+``pclk`` side learns of a core reset through a two-flop synchronizer and needs
+three ``pclk`` edges. The minimum of 64 ``clk`` cycles and 4 ``pclk`` cycles
+covers both with margin. ``presetn`` reaches the ``pclk`` side's flops at its
+fourth ``pclk`` edge and the core half of the handshake within three ``clk``
+edges after that, so 4 ``pclk`` cycles suffice there too.
+
+Clocks between levels
+---------------------
+
+Each partition's tree is built to one stated insertion delay at its port
+registers, 150 ps at SS, the same for both partition types. The top's tree
+delays the top's own registers to the partition clock pin arrival plus that
+delay, so a path between a partition port register and a top register sees
+two clocks that arrive together. The partition budgets then split each cycle
+between the two registers (see the constraints note).
+
+Power grid and IR drop
+----------------------
+
+The 3% limit per rail is shared between the levels because their drops add:
+2% for the top, from the bump array to the partition straps, and 1% inside
+each partition, from its M5 straps to the cells. The top's grid runs on M8 and
+M9 and is dropped to each partition's M5 straps at every crossing, because
+neither level's run counts the drop along a strap between two via stacks. The
+chip's bump array feeds VDD and VSS each on a 50 um pitch, and these bumps are
+the sign-off sources of the top. SRAMs count 6 mW (256x256), 3 mW (256x64 and
+128x64) and 2 mW (256x32).
