@@ -270,7 +270,10 @@ with handles spread evenly over the banks, the queues are sized so that a
 departure is dropped less than once in a hundred years. A departure dropped
 because its bank's queue is full sets error flag ``DEC_OVERFLOW``, and its
 handle will not be freed. The buffer manager must not let more than 12
-departures in a row, on all pipes together, name handles of one bank.
+departures in a row, on all pipes together, name handles of one bank. That
+limit covers bursts. A sustained skew of more than one departure per two cycles
+to one bank for about 100 cycles also overflows, so the loss figure above
+holds only for handles spread evenly over the banks.
 
 Frees
 ~~~~~
@@ -305,7 +308,9 @@ Concurrent requests
        pipe to one bank are served in order.
    * - Four departures and a set on one count word in one cycle
      - Departures of one handle merge. Every operation is applied, the set of a
-       handle before its departures. The order among handles is free.
+       handle before any of its departures still waiting. The order among
+       handles is free. A stray departure between a handle's free and its next
+       set counts against the new count.
    * - The same, back to back
      - Every operation is applied once, in order for each handle.
    * - Copies of two packets to one port and replication ID
@@ -441,12 +446,21 @@ second ``clk`` edge after ``rst_n`` falls until after its release. A descriptor
 that transferred before then is lost with the rest of the core state.
 After ``rst_n`` rises, the count partition clears its 16K counts in 256 cycles
 and ``desc_ready`` rises within 300 ``clk`` cycles. Departures and credits
-arriving while ``rst_n`` is low are ignored.
+arriving while ``rst_n`` is low, and departures before initialization ends,
+are ignored.
 
 ``rst_n`` must be asserted together with the resets of the traffic manager, the
 egress queues and the buffer manager, and no credit or departure of a copy sent
 before the reset may arrive after its release.
 
-An APB access during ``rst_n``, or cut by it, ends with ``apb_slverr`` and
-writes nothing. ``apb_ready`` is low while ``presetn`` is asserted. An access in
-the first ``pclk`` cycle after either reset ends is served normally.
+An APB access that starts while the core reset is seen on the ``pclk`` side
+ends with ``apb_slverr`` and writes nothing. An access cut by ``rst_n`` ends
+with ``apb_slverr``, and a table write whose commit reached the core less than
+one ``pclk`` cycle before the reset took effect may have been written although
+it is refused. The core reset is seen on the ``pclk`` side from within 3
+``pclk`` cycles after ``rst_n`` falls until 3 ``pclk`` cycles after it rises,
+so an access in the last 3 ``pclk`` cycles of ``rst_n`` may be served.
+``apb_ready`` is low while ``presetn`` is asserted. An access in the first
+``pclk`` cycle after either reset ends is served normally. An access already
+copied by the core when ``presetn`` falls completes in the core and is not
+acknowledged.

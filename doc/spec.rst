@@ -215,3 +215,240 @@ neither level's run counts the drop along a strap between two via stacks. The
 chip's bump array feeds VDD and VSS each on a 50 um pitch, and these bumps are
 the sign-off sources of the top. SRAMs count 6 mW (256x256), 3 mW (256x64 and
 128x64) and 2 mW (256x32).
+
+Pipe partition
+--------------
+
+Queue
+~~~~~
+
+The queue holds 256 pipe descriptors in two ``fakeregfile_128x64`` macros,
+interleaved on the low address bit, so a write and a read of one macro never
+fall in one cycle at full rate. A two-entry head buffer prefetches the next
+descriptors, so the queue read is outside the walk loop and the pipe holds 258
+descriptors besides those in its contexts. ``push_credit`` pulses when an entry
+is read out of a macro.
+
+Walk contexts
+~~~~~~~~~~~~~
+
+A free context takes the head descriptor and issues the read of its list head.
+Each response returns the node to its context, which issues the next-pointer
+read unless the node ends the list, while the expander turns the bitmap into
+copies. The oldest waiting context issues first (an age matrix), one request
+per cycle. A slot of the 16-entry response buffer is reserved when a request
+issues, so the expander never overflows.
+
+With the node read latency ``L`` from the walker request register to the
+pipe response register, a context spends per node:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - take a context (first node only)
+     - 1
+   * - issue wait
+     - 1
+   * - node read
+     - ``L`` = 6
+   * - response to reissue or free
+     - 1
+
+That is ``L + 3`` = 9 cycles for a list's first node and ``L + 2`` = 8 for each
+further node. The request credit loop takes 5 cycles against 12 credits and the
+slot loop ``L + 4`` = 10 cycles against 16 slots, so neither waits. With one
+grant per cycle a pipe then needs 9 contexts for one single-port node per cycle.
+The requirements' figure of three quarters of the rate at 12 contexts
+corresponds to a context time of 16 cycles, which this pipeline would reach
+only at ``L`` = 13, beyond the limit of 9. The unit testbench measured, with
+single-port nodes in the pipe's own two banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - contexts
+     - 1 node, L = 6
+     - 2 nodes, L = 6
+     - 1 node, L = 9
+     - 2 nodes, L = 9
+   * - 8
+     - 889
+     - 941
+     - 666
+     - 695
+   * - 9
+     - 1000
+     - 1000
+     - 749
+     - 782
+   * - 10
+     - 1000
+     - 1000
+     - 833
+     - 869
+   * - 11
+     - 1000
+     - 1000
+     - 916
+     - 956
+   * - 12 to 24
+     - 1000
+     - 1000
+     - 1000
+     - 1000
+
+The lower bound of ``WALK_CONTEXTS`` is therefore 9 at the design's latency of
+6, and 12 if the latency ever grew to 9. Between the bound and 24 the value that
+brings the total nearest the planned 116,000 cells is taken. Every level came out
+below its estimate at the first synthesis (pipe 8,551 cells at 16 contexts and
+10,574 at 24), so ``WALK_CONTEXTS`` is 24. At 24 contexts the copy rate holds up
+to a latency of 12 cycles.
+
+Copy order
+~~~~~~~~~~
+
+If descriptors A and B read the same group entry they walk the same list, and a
+given port and replication ID names exactly one node at the same step ``k`` of
+both walks. Contexts are taken in queue order and the oldest waiting context
+issues first. By induction on ``k``, A's read of step ``k`` issues before B's,
+both go to the same bank, which serves one pipe's requests in order, so A's
+response arrives first. Responses are expanded in arrival order, so A's copies
+of the node leave before B's.
+
+Copies and departures
+~~~~~~~~~~~~~~~~~~~~~
+
+Copies leave one per cycle at most, while the pipe holds a copy credit.
+Departures are registered on the ungated clock and forwarded two cycles later
+on ``fwd_*``. ``status_credit_load`` and ``status_credit_value`` also land in
+the always-on stage, since they cannot be held off. ``status_epoch_busy`` bit
+``e`` covers a descriptor of epoch ``e`` from one cycle after it lands in the
+push register until two cycles after its last node is finished.
+
+List memory island
+------------------
+
+The island holds the 2,048 nodes in eight ``fakeram_256x64`` banks behind a
+4x8 crossbar. Each pipe has a 12-entry request buffer at the island, returned
+to the walker as one credit per grant. Each bank takes, from each pipe, that
+pipe's oldest request for the bank, so one pipe's requests to one bank are
+served in order. A cycle grants at most one request per bank and one per pipe.
+Allocation runs in two passes. In the first, each pipe offers one focus bank
+and each bank picks among the offers round-robin, which gives fairness and a
+bound on waiting. In the second, the remaining requests are matched in fixed
+order, pipe 0 and bank 0 first, which makes the match maximal.
+
+Node read latency
+~~~~~~~~~~~~~~~~~
+
+The latency is the same from every bank, 6 cycles without contention against
+the limit of 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+   * - 0
+     - walker request register
+     - pipe
+   * - 1
+     - island input register (always-on)
+     - island
+   * - 2
+     - issue register: grant, bank address and enable
+     - island
+   * - 3
+     - SRAM samples address, data out 218 ps later
+     - bank
+   * - 4
+     - response selected for each pipe and registered
+     - island
+   * - 5
+     - repeater register
+     - pipe's inner corner
+   * - 6
+     - pipe response register (always-on)
+     - pipe
+
+The allocation does not fit together with the SRAM address setup in one
+cycle, so it has its own issue register and the SRAM output goes unregistered
+to the select register. A request that lands in an empty buffer is granted in
+the cycle it lands. If layout loses the grant cycle's margin (+52 ps before
+placement), a seventh stage still leaves the limit met, and the pipe keeps the
+full rate up to a latency of 12.
+
+APB node accesses take a bank that no pipe was granted. After 16 refused
+cycles the access is forced and the pipes are held off that bank for one
+cycle, so an access completes at most 19 cycles after the island captures it.
+
+Count partition
+---------------
+
+Handle ``h`` lies in bank ``h[3:0]``, word ``h[13:6]``, byte ``h[5:4]`` of
+sixteen ``fakeram7_256x32`` banks. Up to four decrements (one per pipe) and one
+set arrive each cycle. Decrements of one handle in one cycle are merged. Each
+bank alternates a read cycle and a write cycle, so it completes one
+read-modify-write every two cycles. The new value is computed in the cycle
+after the read, from the SRAM byte and every operation on the word that arrived
+meanwhile. This forwarding loop lies beside the macro.
+
+Bank load and pending departures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen banks give 8 read-modify-writes per cycle against 5 offered, so
+uniform traffic loads each bank to 62.5%. A bank then receives Bin(10, 1/16)
+operations per two-cycle slot, and its backlog tail falls by a factor of about
+2.6 per entry. One queue per bank would need 46 entries for one loss in 175
+years, or 48 for 1,200 years, which is 768 entries in all. We store the backlog
+in two levels instead:
+
+- a 4-entry pending queue per bank with two write ports, and
+- one shared, in-order spill queue of 48 entries that takes up to four writes
+  and one read per cycle and holds what a full bank queue cannot.
+
+At the rated load the spill queue is full with probability 2.7e-20 per slot,
+about one lost departure in 1,300 years, from 112 entries in all. A cycle
+model of the structure agreed with that estimate where losses can be counted
+(7.2e-6 against 5.2e-6 per slot with 12 spill entries). A burst of 12
+departures to one bank takes at most 10 spill entries.
+
+Sets
+~~~~
+
+Sets wait in a 4-entry set queue and are applied by their bank ahead of
+decrements, so a set is always applied before any later departure of its
+handle. ``set_ready`` is low during reset and initialization, while the set
+queue might overflow, and while the free queue is short of space. A set with
+count 0 frees the handle at once. The intake sends a descriptor's set no later
+than its pushes, so no departure can reach a count before its set.
+
+Free queue
+~~~~~~~~~~
+
+The free queue is four lanes of 16 handles. A lane's read pointer is part of
+the register that its ``free_ready`` enables, so a lane can transfer a new
+handle every cycle. Up to four frees per cycle enter the queue. A bank holds
+its zero-count results and pauses while the queue is short of space, so no
+free is lost. The queue absorbs 16 cycles of ``free_ready`` low at four frees
+per cycle, and the following 16 ready cycles drain it.
+
+Latencies
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edges after the input edge
+   * - set to count written
+     - 4 to 5
+   * - departure to ``free_valid``
+     - 9 to 10 when quiet, 6 to 39 at rated load
+   * - zero-count set to ``free_valid``
+     - 4
+   * - ``rst_n`` rise to ``init_done``
+     - 257
