@@ -73,6 +73,9 @@
   "spec": "doc/spec.rst",
   "model": "tb/mre_model.sv",
   "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
     "fakeram7_256x32"
   ],
   "platform": "asap7",

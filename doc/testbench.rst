@@ -127,10 +127,16 @@ Runs
    * - ``+test=idle``
      - After 3,000 idle cycles each: one descriptor to pipe 2, one departure,
        one node write, one node read, one register read, and one copy credit
-       to pipe 3 loaded with a single credit.
+       to pipe 3 loaded with a single credit. Also, after 400 idle cycles, the
+       eight departures of one handle alone on pipe 2, spaced 1 to 8 cycles
+       apart, and three departures of one handle 1 to 24 cycles behind the
+       last departure of another.
      -
 
-Every run also prints ``FIGURE cycles``, the ``clk`` cycles it took.
+Every run also prints ``FIGURE cycles``, the ``clk`` cycles it took. The
+plusarg ``+trace_departures`` prints every departure and every free lane
+that holds a handle, with its cycle, to trace a lost handle back to the
+departure stream.
 
 Readings of the interface note
 ------------------------------

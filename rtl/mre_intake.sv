@@ -189,9 +189,15 @@ module mre_intake
   assign table_write = access_write_now;
   assign table_address = input_valid ? input_group[GROUP_W-1:2] : group_access_index[GROUP_W-1:2];
 
+  // Constant lane selects, because Verilator reads the negative part-select
+  // that Yosys writes for a variable index as zero.
   always_comb begin
     merged_row = row;
-    merged_row[group_access_index[1:0]*ENTRY_W +: ENTRY_W] = group_access_wdata;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (group_access_index[1:0] == 2'(lane)) begin
+        merged_row[lane*ENTRY_W +: ENTRY_W] = group_access_wdata;
+      end
+    end
   end
 
   mre_ram_256x256 u_table (
@@ -347,27 +353,34 @@ module mre_intake
   end
 
   // ISSUE
-  // set_ready reaches only the load enables of the set and push registers. A
-  // push register is reloaded only once the set of the last issue has gone, so
-  // the set shares the handle of the push fields.
+  // The set register also holds the descriptor's pushes, and they move to the
+  // push registers at the edge at which the set transfers. A copy can then
+  // never depart, and decrement its handle, before the count partition holds
+  // the set. Credits are spent at the issue, so a held push always has one.
+  logic                 set_transfer;
+
   assign issue = (queue_count != 3'd0)
                & ((head_mask & ~credit_available) == '0)
                & (!set_valid_reg | set_ready);
 
+  assign set_transfer = set_valid_reg & set_ready;
+
   logic [TOTAL_W-1:0]   set_count_reg;
-  logic [FIELDS_W-1:0]  push_fields;
-  logic                 push_epoch;
-  logic [NODE_W-1:0]    push_head [PIPES];
+  logic [FIELDS_W-1:0]  set_fields;
+  logic                 set_epoch;
+  logic [PIPES-1:0]     set_mask;
+  logic [NODE_W-1:0]    set_head [PIPES];
+  logic                 set_loaded;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       set_valid_reg <= 1'b0;
-      push_valid_reg <= '0;
+      set_loaded <= 1'b0;
       dropped_reg <= 1'b0;
       zero_total_reg <= 1'b0;
     end else begin
       set_valid_reg <= issue | (set_valid_reg & !set_ready);
-      push_valid_reg <= spend;
+      set_loaded <= issue;
       dropped_reg <= issue & (head_mask == '0);
       zero_total_reg <= issue & head[T_ZERO_BIT];
     end
@@ -376,22 +389,54 @@ module mre_intake
   always_ff @(posedge gated_clk) begin
     if (issue) begin
       set_count_reg <= head[T_COUNT_LSB +: TOTAL_W];
-      push_fields <= queue_fields[read_pointer];
-      push_epoch <= queue_epoch[read_pointer];
+      set_fields <= queue_fields[read_pointer];
+      set_epoch <= queue_epoch[read_pointer];
+      set_mask <= head_mask;
     end
     for (int p = 0; p < PIPES; p++) begin
       if (spend[p]) begin
-        push_head[p] <= head[T_HEADS_LSB + p*NODE_W +: NODE_W];
+        set_head[p] <= head[T_HEADS_LSB + p*NODE_W +: NODE_W];
       end
     end
   end
 
   assign set_valid = set_valid_reg;
-  assign set_handle = push_fields[HANDLE_W-1:0];
+  assign set_handle = set_fields[HANDLE_W-1:0];
   assign set_count = set_count_reg;
-  assign push_valid = push_valid_reg;
   assign desc_dropped = dropped_reg;
   assign zero_total = zero_total_reg;
+
+  // PUSH REGISTERS
+  // The data is copied from the set register at the edge after its load, so
+  // only the valids depend on set_ready. That is in time for the earliest
+  // transfer, and the next copy comes no sooner than the edge after it.
+  logic [FIELDS_W-1:0]  push_fields;
+  logic                 push_epoch;
+  logic [NODE_W-1:0]    push_head [PIPES];
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      push_valid_reg <= '0;
+    end else if (set_transfer) begin
+      push_valid_reg <= set_mask;
+    end else begin
+      push_valid_reg <= '0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (set_loaded) begin
+      push_fields <= set_fields;
+      push_epoch <= set_epoch;
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      if (set_loaded && set_mask[p]) begin
+        push_head[p] <= set_head[p];
+      end
+    end
+  end
+
+  assign push_valid = push_valid_reg;
 
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
@@ -476,6 +521,7 @@ module mre_intake
   end
 
   assign old_in_intake = ((queue_allocated & ~(queue_epoch ^ {QUEUE_DEPTH{old_epoch}})) != '0)
+                       | (set_valid_reg & (set_epoch == old_epoch))
                        | ((push_valid_reg != '0) & (push_epoch == old_epoch))
                        | ((shadow_valid & ~(shadow_epoch ^ {PUSH_SHADOW{old_epoch}})) != '0);
 
@@ -486,5 +532,18 @@ module mre_intake
     @(posedge clk) disable iff (reset) !(input_valid && (access_read_now || access_write_now));
   endproperty
   assert property (one_table_user);
+
+  // A push leaves only with the set of its own handle.
+  property push_with_set;
+    @(posedge clk) disable iff (reset)
+      (push_valid_reg != '0) |-> $past(set_transfer) && (push_fields[HANDLE_W-1:0] == $past(set_handle));
+  endproperty
+  assert property (push_with_set);
+
+  // Ready never lets a descriptor in without a free queue entry.
+  property queue_entry_free;
+    @(posedge clk) disable iff (reset) input_valid |-> !queue_allocated[allocate_pointer];
+  endproperty
+  assert property (queue_entry_free);
 
 endmodule

@@ -8,6 +8,7 @@ module mre_intake_unit_tb;
 
   localparam int GROUPS = 1024;
   localparam int WAIT_LIMIT = 24;    // access latency under traffic, 16 plus its slots
+  localparam int PUSH_LATENCY = 5;   // descriptor transfer edge to push register load edge
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -95,6 +96,7 @@ module mre_intake_unit_tb;
     bit                  two;        // read may see either entry
     int                  serial;     // table write it may see
     time                 taken;
+    int                  accepted_at;
   } accepted_t;
 
   typedef struct {
@@ -146,9 +148,11 @@ module mre_intake_unit_tb;
     end
   endtask
 
-  function automatic logic [ENTRY_W-1:0] make_entry(input int total, input int mask, input int seed);
+  // No seed is passed to $urandom here, since that would restart the stream
+  // and make every run after the table setup the same.
+  function automatic logic [ENTRY_W-1:0] make_entry(input int total, input int mask);
     logic [ENTRY_W-1:0] entry;
-    entry = {$urandom(seed), $urandom()};
+    entry = {$urandom(), $urandom()};
     entry[7:0] = 8'(total);
     entry[11:8] = 4'(mask);
     return entry;
@@ -169,6 +173,7 @@ module mre_intake_unit_tb;
       item.two = 0;
       item.serial = write_serial;
       item.taken = $time;
+      item.accepted_at = cycle;
       if (write_pending && write_group == int'(item.group)) begin
         item.new_entry = write_value;
         item.two = 1;
@@ -210,10 +215,116 @@ module mre_intake_unit_tb;
 
   // ISSUE MONITOR
   // A set register load marks the issue of the oldest accepted descriptor,
-  // and its pushes leave in the same cycle.
+  // together with its drop pulses. Its pushes are matched when they appear,
+  // and none may be loaded before the edge at which its set transfers. A push
+  // seen at an edge was loaded at the edge before, so pushes are checked
+  // before this edge's transfer is recorded.
+  typedef struct {
+    accepted_t           item;
+    bit                  dropped;
+    bit                  set_fits [2];   // old, new entry
+    bit                  transferred;
+    bit                  pushed;
+  } issued_t;
+
+  issued_t          issued [$];
+  int               latency_low = 1000000;
+  int               latency_high = 0;
+  int               push_cycles = 0;
+  int               transfer_count = 0;
+
+  // Ordering of reads of a changing entry, once a descriptor's entry is known
+  task automatic note_match(input accepted_t item, input bit matched_new);
+    if (item.two && !matched_new && new_seen[item.group] == item.serial && item.old_entry != item.new_entry) begin
+      fail($sformatf("group %0d read the old entry after an earlier descriptor read the new", item.group));
+    end
+    if (matched_new) begin
+      new_seen[item.group] = item.serial;
+    end
+    if (item.two && item.old_entry != item.new_entry) begin
+      if (matched_new) begin
+        raced_new++;
+      end else begin
+        raced_old++;
+      end
+    end
+  endtask
+
+  function automatic logic [ENTRY_W-1:0] candidate(input accepted_t item, input int c);
+    return (c == 0) ? item.old_entry : item.new_entry;
+  endfunction
+
   always @(posedge clk) begin
     bit loaded;
+    int push_latency;
     loaded = set_valid && !(set_valid_last && !set_ready_last);
+
+    // Pushes, against the oldest descriptor that still owes them. A push that
+    // comes with a set load left with or before the load.
+    if (push_valid != '0) begin
+      int index;
+      index = -1;
+      push_cycles++;
+      foreach (issued[i]) begin
+        if (index < 0 && !issued[i].dropped && !issued[i].pushed) begin
+          index = i;
+        end
+      end
+      if (index < 0 && loaded) begin
+        fail($sformatf("push of handle %0d before its set transferred", push_data[13:0]));
+      end else if (index < 0) begin
+        fail($sformatf("push %b without an issued descriptor", push_valid));
+      end else begin
+        issued_t entry_state;
+        bit matched;
+        bit matched_new;
+        entry_state = issued[index];
+        if (!entry_state.transferred) begin
+          fail($sformatf("push of handle %0d before its set transferred", entry_state.item.handle));
+        end
+        matched = 0;
+        matched_new = 0;
+        for (int c = 0; c < 2; c++) begin
+          logic [ENTRY_W-1:0] entry;
+          bit ok;
+          entry = candidate(entry_state.item, c);
+          ok = entry_state.set_fits[c] && (push_valid == entry[11:8]);
+          for (int p = 0; p < PIPES; p++) begin
+            logic [PUSH_W-1:0] push;
+            push = push_data[p*PUSH_W +: PUSH_W];
+            if (push_valid[p]) begin
+              ok = ok && (push[13:0] == entry_state.item.handle);
+              ok = ok && (push[24:14] == entry[12 + 11*p +: 11]);
+              ok = ok && (push[38:25] == entry_state.item.data[37:24]);
+              ok = ok && (push[43:39] == entry_state.item.data[42:38]);
+              ok = ok && (push[46:44] == entry_state.item.data[45:43]);
+              ok = ok && (push[47] == entry_state.item.epoch);
+            end
+          end
+          if (ok && !matched) begin
+            matched = 1;
+            matched_new = (c == 1) && (entry_state.item.old_entry != entry_state.item.new_entry);
+          end
+        end
+        if (!matched) begin
+          fail($sformatf("push of handle %0d group %0d: push %b handle %0d", entry_state.item.handle,
+                         entry_state.item.group, push_valid, push_data[13:0]));
+        end else begin
+          note_match(entry_state.item, matched_new);
+        end
+        // Transfer edge to push register load edge, the edge before this one
+        push_latency = cycle - 1 - entry_state.item.accepted_at;
+        if (push_latency < latency_low) begin
+          latency_low = push_latency;
+        end
+        if (push_latency > latency_high) begin
+          latency_high = push_latency;
+        end
+        issued[index].pushed = 1;
+      end
+    end
+
+    // Set register loads
     if (set_valid_last && !set_ready_last) begin
       if (!set_valid || set_handle != set_handle_last || set_count != set_count_last) begin
         fail("set changed before its transfer");
@@ -223,60 +334,33 @@ module mre_intake_unit_tb;
       if (accepted.size() == 0) begin
         fail("set without an accepted descriptor");
       end else begin
-        accepted_t item;
-        bit matched;
-        bit matched_new;
-        item = accepted.pop_front();
-        matched = 0;
-        matched_new = 0;
+        issued_t entry_state;
+        bit any;
+        entry_state.item = accepted.pop_front();
+        entry_state.dropped = desc_dropped;
+        entry_state.transferred = 0;
+        entry_state.pushed = 0;
+        any = 0;
         for (int c = 0; c < 2; c++) begin
           logic [ENTRY_W-1:0] entry;
           logic [7:0] total;
           logic [3:0] mask;
           bit drop;
-          bit ok;
-          entry = (c == 0) ? item.old_entry : item.new_entry;
+          entry = candidate(entry_state.item, c);
           total = entry[7:0];
           mask = entry[11:8];
           drop = (total == 0) || (mask == 0);
-          ok = (set_handle == item.handle) && (set_count == (drop ? 8'd0 : total));
-          ok = ok && (push_valid == (drop ? 4'd0 : mask));
-          ok = ok && (desc_dropped == drop) && (zero_total == ((total == 0) && (mask != 0)));
-          for (int p = 0; p < PIPES; p++) begin
-            logic [PUSH_W-1:0] push;
-            push = push_data[p*PUSH_W +: PUSH_W];
-            if (push_valid[p]) begin
-              ok = ok && (push[13:0] == item.handle);
-              ok = ok && (push[24:14] == entry[12 + 11*p +: 11]);
-              ok = ok && (push[38:25] == item.data[37:24]);
-              ok = ok && (push[43:39] == item.data[42:38]);
-              ok = ok && (push[46:44] == item.data[45:43]);
-              ok = ok && (push[47] == item.epoch);
-            end
-          end
-          if (ok && !matched) begin
-            matched = 1;
-            matched_new = (c == 1) && (item.old_entry != item.new_entry);
-          end
+          entry_state.set_fits[c] = (set_handle == entry_state.item.handle) && (set_count == (drop ? 8'd0 : total))
+                                    && (desc_dropped == drop) && (zero_total == ((total == 0) && (mask != 0)));
+          any = any || entry_state.set_fits[c];
         end
-        if (!matched) begin
-          fail($sformatf("issue of handle %0d group %0d: set %0d/%0d push %b drop %b zero %b", item.handle,
-                         item.group, set_handle, set_count, push_valid, desc_dropped, zero_total));
+        if (!any) begin
+          fail($sformatf("issue of handle %0d group %0d: set %0d/%0d drop %b zero %b", entry_state.item.handle,
+                         entry_state.item.group, set_handle, set_count, desc_dropped, zero_total));
+        end else if (desc_dropped) begin
+          note_match(entry_state.item, !entry_state.set_fits[0]);
         end
-        if (item.two && matched && !matched_new && new_seen[item.group] == item.serial
-            && item.old_entry != item.new_entry) begin
-          fail($sformatf("group %0d read the old entry after an earlier descriptor read the new", item.group));
-        end
-        if (matched_new) begin
-          new_seen[item.group] = item.serial;
-        end
-        if (item.two && matched && item.old_entry != item.new_entry) begin
-          if (matched_new) begin
-            raced_new++;
-          end else begin
-            raced_old++;
-          end
-        end
+        issued.push_back(entry_state);
         issue_count++;
         if (desc_dropped) begin
           drop_count++;
@@ -285,11 +369,31 @@ module mre_intake_unit_tb;
           zero_count++;
         end
       end
-    end else begin
-      if (push_valid != '0 || desc_dropped || zero_total) begin
-        fail("push or drop pulse without a new set");
+    end else if (desc_dropped || zero_total) begin
+      fail("drop pulse without a new set");
+    end
+
+    // Set transfer at this edge, to the count partition
+    if (set_valid && set_ready) begin
+      int index;
+      index = -1;
+      foreach (issued[i]) begin
+        if (index < 0 && !issued[i].transferred) begin
+          index = i;
+        end
+      end
+      if (index < 0) begin
+        fail("set transfer without an issued descriptor");
+      end else begin
+        issued[index].transferred = 1;
+        transfer_count++;
       end
     end
+
+    while (issued.size() > 0 && issued[0].transferred && (issued[0].dropped || issued[0].pushed)) begin
+      void'(issued.pop_front());
+    end
+
     set_valid_last <= set_valid;
     set_ready_last <= set_ready;
     set_handle_last <= set_handle;
@@ -360,6 +464,11 @@ module mre_intake_unit_tb;
   function automatic bit old_left(input logic old);
     foreach (accepted[i]) begin
       if (accepted[i].epoch_known && accepted[i].epoch == old) begin
+        return 1;
+      end
+    end
+    foreach (issued[i]) begin
+      if (issued[i].item.epoch == old && !(issued[i].transferred && (issued[i].dropped || issued[i].pushed))) begin
         return 1;
       end
     end
@@ -452,12 +561,13 @@ module mre_intake_unit_tb;
     end
     set_ready_percent = 100;
     wait_cycles(20);
-    for (int i = 0; i < 2000 && (accepted.size() != 0 || outstanding[0] + outstanding[1] + outstanding[2] + outstanding[3] != 0); i++) begin
+    for (int i = 0; i < 2000 && (accepted.size() != 0 || issued.size() != 0
+                                 || outstanding[0] + outstanding[1] + outstanding[2] + outstanding[3] != 0); i++) begin
       @(posedge clk);
     end
     wait_cycles(20);
-    if (accepted.size() != 0) begin
-      fail($sformatf("%0d descriptors left in the intake", accepted.size()));
+    if (accepted.size() != 0 || issued.size() != 0) begin
+      fail($sformatf("%0d descriptors left in the intake", accepted.size() + issued.size()));
     end
     for (int p = 0; p < PIPES; p++) begin
       if (outstanding[p] != 0 || pipe_queue[p].size() != 0) begin
@@ -470,6 +580,7 @@ module mre_intake_unit_tb;
   int latency;
   int worst_latency;
   int start_count;
+  int start_transfers;
   logic [ENTRY_W-1:0] rdata;
 
   initial begin
@@ -500,13 +611,13 @@ module mre_intake_unit_tb;
 
     // Table contents, including empty rows in use
     for (int g = 0; g < 64; g++) begin
-      write_entry(g, make_entry(1 + ($urandom % 255), 1 + ($urandom % 15), g));
+      write_entry(g, make_entry(1 + ($urandom % 255), 1 + ($urandom % 15)));
     end
-    write_entry(64, make_entry(0, 4'b0001, 1));    // zero total, pipe 0
-    write_entry(65, make_entry(5, 4'b0000, 2));    // empty mask
-    write_entry(66, make_entry(0, 4'b0000, 3));    // both
-    write_entry(67, make_entry(0, 4'b1111, 4));    // zero total, every pipe
-    write_entry(68, make_entry(7, 4'b1111, 5));
+    write_entry(64, make_entry(0, 4'b0001));    // zero total, pipe 0
+    write_entry(65, make_entry(5, 4'b0000));    // empty mask
+    write_entry(66, make_entry(0, 4'b0000));    // both
+    write_entry(67, make_entry(0, 4'b1111));    // zero total, every pipe
+    write_entry(68, make_entry(7, 4'b1111));
     for (int g = 0; g < 70; g++) begin
       check_entry(g);
     end
@@ -520,6 +631,10 @@ module mre_intake_unit_tb;
     settle();
     if (issue_count != 1) begin
       fail($sformatf("single descriptor gave %0d issues", issue_count));
+    end
+    $display("descriptor to push: %0d cycles", latency_low);
+    if (latency_low != PUSH_LATENCY || latency_high != PUSH_LATENCY) begin
+      fail($sformatf("descriptor to push took %0d cycles, expected %0d", latency_high, PUSH_LATENCY));
     end
 
     // One descriptor per cycle
@@ -536,6 +651,9 @@ module mre_intake_unit_tb;
       fail("intake stalled with no back-pressure");
     end
     settle();
+    if (latency_high != PUSH_LATENCY) begin
+      fail($sformatf("descriptor to push took up to %0d cycles at full rate", latency_high));
+    end
 
     // Drops and zero totals
     start_count = drop_count;
@@ -555,6 +673,42 @@ module mre_intake_unit_tb;
     set_ready_percent = 40;
     traffic_on = 1;
     wait_cycles(2000);
+    settle();
+
+    // set_ready low for 40 cycles while the set register holds pushes. The
+    // settings change at a falling edge, so set_ready is low from the next
+    // rising edge, and a push loaded at that edge is still seen one edge later.
+    group_low = 0;
+    group_count = 64;
+    traffic_percent = 100;
+    traffic_on = 1;
+    wait_cycles(200);
+    @(negedge clk);
+    set_ready_percent = 0;
+    repeat (2) @(negedge clk);
+    start_count = push_cycles;
+    start_transfers = transfer_count;
+    repeat (38) @(negedge clk);
+    begin
+      bit held;
+      held = 0;
+      foreach (issued[i]) begin
+        held = held || (!issued[i].dropped && !issued[i].pushed);
+      end
+      $display("set_ready low 40 cycles: %0d pushes, %0d set transfers, %0d descriptors held",
+               push_cycles - start_count, transfer_count - start_transfers, issued.size() + accepted.size());
+      if (push_cycles != start_count || transfer_count != start_transfers) begin
+        fail("push or set transfer while set_ready was low");
+      end
+      if (!held || !set_valid) begin
+        fail("no push held in the set register while set_ready was low");
+      end
+      if (desc_ready) begin
+        fail("desc_ready high with the set register held");
+      end
+    end
+    set_ready_percent = 100;
+    wait_cycles(200);
     settle();
 
     // Credit stalls: pipe 2 holds every credit, then all pipes hold at random
@@ -590,7 +744,7 @@ module mre_intake_unit_tb;
     for (int i = 0; i < 30; i++) begin
       int g;
       g = $urandom % 16;
-      table_access(1, g, make_entry(1 + ($urandom % 255), 1 + ($urandom % 15), 100 + i), rdata, latency);
+      table_access(1, g, make_entry(1 + ($urandom % 255), 1 + ($urandom % 15)), rdata, latency);
       if (latency > worst_latency) begin
         worst_latency = latency;
       end
@@ -611,9 +765,10 @@ module mre_intake_unit_tb;
       check_entry(g);
     end
 
-    // Epoch change and drain under traffic with slow pipes
+    // Epoch change and drain under traffic with slow pipes and set_ready stalls
     group_low = 0;
     group_count = 69;
+    set_ready_percent = 60;
     traffic_on = 1;
     for (int i = 0; i < 6; i++) begin
       wait_cycles(200);
@@ -623,6 +778,7 @@ module mre_intake_unit_tb;
       hold_credits[i % PIPES] = 0;
     end
     traffic_on = 0;
+    set_ready_percent = 100;
     begin
       int waited;
       waited = 0;
@@ -642,31 +798,32 @@ module mre_intake_unit_tb;
       fail("drained not shown at once with nothing in flight");
     end
 
-    // The last descriptor of an epoch leaves the intake after the pipes have
-    // finished every other one, so drained depends on its push alone.
-    group_low = 68;
-    group_count = 1;
-    set_ready_percent = 0;
-    send_count = 2;
-    wait_cycles(10);
-    epoch <= !epoch;
-    wait_cycles(40);
-    if (drained) begin
-      fail("drained shown with a descriptor of the previous epoch held");
-    end
-    set_ready_percent = 100;
-    begin
+    // The last descriptors of an epoch stay in the intake after the pipes have
+    // finished every other one, so drained depends on them alone. One is held
+    // in the set register, and a second one also in the queue.
+    for (int held = 1; held <= 2; held++) begin
       int waited;
+      group_low = 68;
+      group_count = 1;
+      set_ready_percent = 0;
+      send_count = held;
+      wait_cycles(10);
+      epoch <= !epoch;
+      wait_cycles(40);
+      if (drained) begin
+        fail($sformatf("drained shown with %0d descriptors of the previous epoch held", held));
+      end
+      set_ready_percent = 100;
       waited = 0;
       while (!drained && waited < 200) begin
         @(posedge clk);
         waited++;
       end
       if (!drained) begin
-        fail("drained not shown after the held descriptor finished");
+        fail("drained not shown after the held descriptors finished");
       end
+      settle();
     end
-    settle();
 
     // Reset in the middle of traffic
     traffic_on = 1;
@@ -677,6 +834,7 @@ module mre_intake_unit_tb;
     traffic_on = 0;
     wait_cycles(64);
     accepted.delete();
+    issued.delete();
     for (int p = 0; p < PIPES; p++) begin
       pipe_queue[p].delete();
       pipe_walk[p].delete();

@@ -1,0 +1,2598 @@
+module halyard_mre_tb;
+
+  import mre_pkg::*;
+  import mre_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // TIMING
+  localparam real CORE_DRIVE_NS = 0.1;      // input change after a clk edge
+  localparam real APB_DRIVE_NS = 0.5;       // input change after a pclk edge
+  localparam real PCLK_HIGH_NS = 5.006;
+  localparam real PCLK_LOW_NS = 5.005;
+  localparam real PCLK_PHASE_NS = 3.217;
+  localparam int APB_TIMEOUT = 400;         // pclk cycles
+  localparam int BANK_RUN_LIMIT = 12;
+  localparam int ERROR_LIMIT = 40;
+
+  // REGISTER MAP
+  localparam int NODE_BASE = 16'h4000;
+  localparam int REG_STATUS = 16'h8000;
+  localparam int REG_ERROR = 16'h8004;
+  localparam int REG_EPOCH = 16'h8008;
+  localparam int REG_COPY_CREDIT = 16'h8010;
+  localparam int REG_DESC_COUNT = 16'h8020;
+  localparam int REG_DROP_COUNT = 16'h8024;
+  localparam int REG_FREE_COUNT = 16'h8028;
+  localparam int REG_COPY_COUNT = 16'h8030;
+
+  // FREE READY POLICIES
+  localparam int FREE_ALWAYS = 0;
+  localparam int FREE_RANDOM = 1;
+  localparam int FREE_PATTERN = 2;
+
+  // PLACEMENTS
+  localparam int PLACE_RATED = 0;
+  localparam int PLACE_SPREAD = 1;
+
+  typedef struct packed {
+    logic [63:0] due;
+    logic [13:0] handle;
+  } departure_t;
+
+  typedef struct packed {
+    logic [9:0] group;
+    logic [14:0] handle;    // bit 14 set: take any free handle
+    logic hold;             // keep the departures for the test to release
+  } planned_t;
+
+  typedef struct packed {
+    logic [3:0] valid;
+    logic [3:0][13:0] handle;
+  } dep_vector_t;
+
+  // CLOCKS, RESETS AND PORTS
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  logic desc_valid;
+  logic desc_ready;
+  logic [63:0] desc_data;
+  logic copy0_valid;
+  logic copy1_valid;
+  logic copy2_valid;
+  logic copy3_valid;
+  logic [55:0] copy0_data;
+  logic [55:0] copy1_data;
+  logic [55:0] copy2_data;
+  logic [55:0] copy3_data;
+  logic [3:0] copy_credit;
+  logic [3:0] dep_valid;
+  logic [13:0] dep_handle[PIPES];
+  logic [3:0] free_valid;
+  logic [3:0] free_ready;
+  logic [55:0] free_handle;
+  logic apb_sel;
+  logic apb_enable;
+  logic apb_write;
+  logic [15:0] apb_addr;
+  logic [31:0] apb_wdata;
+  logic [31:0] apb_rdata;
+  logic apb_ready;
+  logic apb_slverr;
+  logic scan_en;
+  logic test_mode;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  halyard_mre dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .desc_valid   (desc_valid),
+    .desc_ready   (desc_ready),
+    .desc_data    (desc_data),
+    .copy0_valid  (copy0_valid),
+    .copy0_data   (copy0_data),
+    .copy0_credit (copy_credit[0]),
+    .copy1_valid  (copy1_valid),
+    .copy1_data   (copy1_data),
+    .copy1_credit (copy_credit[1]),
+    .copy2_valid  (copy2_valid),
+    .copy2_data   (copy2_data),
+    .copy2_credit (copy_credit[2]),
+    .copy3_valid  (copy3_valid),
+    .copy3_data   (copy3_data),
+    .copy3_credit (copy_credit[3]),
+    .dep0_valid   (dep_valid[0]),
+    .dep0_handle  (dep_handle[0]),
+    .dep1_valid   (dep_valid[1]),
+    .dep1_handle  (dep_handle[1]),
+    .dep2_valid   (dep_valid[2]),
+    .dep2_handle  (dep_handle[2]),
+    .dep3_valid   (dep_valid[3]),
+    .dep3_handle  (dep_handle[3]),
+    .free_valid   (free_valid),
+    .free_ready   (free_ready),
+    .free_handle  (free_handle),
+    .apb_sel      (apb_sel),
+    .apb_enable   (apb_enable),
+    .apb_write    (apb_write),
+    .apb_addr     (apb_addr),
+    .apb_wdata    (apb_wdata),
+    .apb_rdata    (apb_rdata),
+    .apb_ready    (apb_ready),
+    .apb_slverr   (apb_slverr),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  logic [3:0] copy_valid;
+  logic [55:0] copy_data[PIPES];
+
+  assign copy_valid = {copy3_valid, copy2_valid, copy1_valid, copy0_valid};
+  assign copy_data[0] = copy0_data;
+  assign copy_data[1] = copy1_data;
+  assign copy_data[2] = copy2_data;
+  assign copy_data[3] = copy3_data;
+
+  // BENCH STATE
+  mre_reference model;
+  mre_random random;
+  string test_name;
+  int seed;
+  real clk_period;
+  real clk_high;            // whole picoseconds, so that the halves add up to the period
+  real clk_low;
+  real pclk_period;
+  real rst_min_ns;
+  real preset_min_ns;
+  int error_count;
+  longint cycle;
+  longint watchdog_cycles;
+
+  // core agent
+  bit checking;             // set at the first reset, judges nothing before
+  bit in_reset;
+  int reset_edges;
+  bit release_wait;
+  longint release_cycle;
+  bit reset_noise;          // random departures and credits while rst_n is low
+  bit noise_mode;           // random inputs everywhere, nothing judged
+  longint copy_total[PIPES];
+  longint last_copy_cycle[PIPES];
+  longint free_total;
+  longint accept_total;
+  longint ready_low_cycles;
+  longint ready_low_streak_max;
+  longint ready_low_streak;
+  int lost_transfers;       // descriptors taken after rst_n fell
+  bit trace_departures;
+  event desc_transfer_event;
+
+  // traffic manager
+  planned_t desc_queue[$];
+  bit present_hold;
+  bit auto_on;
+  int auto_percent;
+  bit auto_random_group;
+  int auto_groups[$];
+  int auto_index;
+  int pool[16][$];
+  int pool_rows;
+  int pool_bank;
+  bit pool_random;
+  bit held[HANDLES];
+
+  // egress queues
+  int credits_held[PIPES];
+  longint credit_due[PIPES][$];
+  bit credit_withhold[PIPES];
+  int credits_withheld[PIPES];
+  int credit_delay_min;
+  int credit_delay_max;
+  departure_t dep_queue[PIPES][$];
+  int dep_delay_min;
+  int dep_delay_max;
+  bit dep_pause;
+  dep_vector_t dep_script[$];
+  int held_pipe[$];
+  int held_handle[$];
+  int run_bank;
+  int run_length;
+  logic next_desc_valid;
+  logic [63:0] next_desc_data;
+  logic [3:0] next_credit;
+  logic [3:0] next_dep_valid;
+  logic [13:0] next_dep_handle[PIPES];
+
+  // buffer manager
+  int free_mode;
+  int free_percent;
+  int free_low_run;
+  int free_recover;
+  int pattern_low;
+  int pattern_high;
+  int pattern_count;
+  int pattern_phase;
+  logic [3:0] next_free_ready;
+  logic [3:0] free_pending;
+  logic [55:0] free_pending_handle;
+  int free_queue_peak;
+  int free_burst_count;
+
+  // APB master
+  int apb_last_cycles;
+  int apb_max_cycles;
+  real apb_setup_time;
+  event apb_setup_event;
+  event apb_ready_event;
+  bit apb_noise;
+
+  // table building
+  int node_row[NODE_BANKS];
+
+  // REPORTING
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= ERROR_LIMIT) begin
+      $display("BENCH ERROR %0.1f ns cycle %0d [%s]: %s", $realtime, cycle, test_name, text);
+    end
+    if (error_count == ERROR_LIMIT) begin
+      $display("BENCH FAIL after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE %0.1f ns [%s]: %s", $realtime, test_name, text);
+  endfunction
+
+  function automatic longint now_ns();
+    return longint'($realtime);
+  endfunction
+
+  // CLOCKS
+  initial begin
+    clk_period = 0.833;
+    if ($value$plusargs("period_ns=%f", clk_period)) begin
+    end
+    pclk_period = PCLK_HIGH_NS + PCLK_LOW_NS;
+    rst_min_ns = (64.0 * clk_period > 4.0 * pclk_period) ? 64.0 * clk_period : 4.0 * pclk_period;
+    preset_min_ns = (4.0 * pclk_period > 8.0 * clk_period) ? 4.0 * pclk_period : 8.0 * clk_period;
+    clk_high = $floor(clk_period * 500.0) / 1000.0;
+    clk_low = clk_period - clk_high;
+    clk = 1'b0;
+    forever begin
+      #(clk_low);
+      clk = 1'b1;
+      #(clk_high);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(PCLK_PHASE_NS);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_HIGH_NS);
+      pclk = 1'b0;
+      #(PCLK_LOW_NS);
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    watchdog_cycles = 200000;
+    forever begin
+      @(posedge clk);
+      if (cycle > watchdog_cycles) begin
+        $display("BENCH FAIL watchdog at cycle %0d in %s", cycle, test_name);
+        $finish;
+      end
+    end
+  end
+
+  // APB READY DURING PRESETN
+  // The pclk side sees presetn at its fourth edge, so apb_ready is judged from the fifth.
+  int preset_edges;
+  real rst_fall_time;
+  real preset_fall_time;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if ($realtime > preset_fall_time) begin
+        preset_edges++;
+      end
+      if (checking && (preset_edges >= 5) && apb_ready) begin
+        fail($sformatf("apb_ready high %0d pclk edges into presetn", preset_edges));
+      end
+    end else begin
+      preset_edges = 0;
+    end
+  end
+
+  // HANDLE POOL
+  function automatic void pool_fill();
+    for (int b = 0; b < 16; b++) begin
+      pool[b].delete();
+      for (int r = 0; r < pool_rows; r++) begin
+        pool[b].push_back(r * 16 + b);
+      end
+    end
+    pool_bank = 0;
+  endfunction
+
+  function automatic int pool_take_any();
+    int start;
+    start = pool_random ? random.below(16) : pool_bank;
+    for (int i = 0; i < 16; i++) begin
+      int b;
+      b = (start + i) % 16;
+      if (pool[b].size() > 0) begin
+        pool_bank = (b + 1) % 16;
+        return pool[b].pop_front();
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit pool_take(int handle);
+    int b;
+    b = handle % 16;
+    foreach (pool[b][i]) begin
+      if (pool[b][i] == handle) begin
+        pool[b].delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // CORE AGENT
+  function automatic void agent_clear();
+    desc_queue.delete();
+    present_hold = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      credits_held[p] = COPY_CREDIT_RESET;
+      credit_due[p].delete();
+      credits_withheld[p] = 0;
+      dep_queue[p].delete();
+    end
+    dep_script.delete();
+    held_pipe.delete();
+    held_handle.delete();
+    run_bank = -1;
+    run_length = 0;
+    free_pending = '0;
+    for (int h = 0; h < HANDLES; h++) begin
+      held[h] = 0;
+    end
+    pool_fill();
+  endfunction
+
+  function automatic void count_departure(int handle);
+    if ((handle % 16) == run_bank) begin
+      run_length++;
+    end else begin
+      run_bank = handle % 16;
+      run_length = 1;
+    end
+  endfunction
+
+  function automatic bit bank_allows(int handle);
+    return ((handle % 16) != run_bank) || (run_length < BANK_RUN_LIMIT);
+  endfunction
+
+  function automatic int pick_delay(int low, int high);
+    return random.range(low, high);
+  endfunction
+
+  function automatic void observe();
+    string text;
+
+    // descriptor transfer
+    if (desc_valid && desc_ready) begin
+      text = model.accept(desc_data);
+      if (text != "") begin
+        fail(text);
+      end
+      held[desc_data[13:0]] = present_hold;
+      accept_total++;
+      ->desc_transfer_event;
+    end
+    if (!desc_ready) begin
+      ready_low_cycles++;
+      ready_low_streak++;
+      if (ready_low_streak > ready_low_streak_max) begin
+        ready_low_streak_max = ready_low_streak;
+      end
+    end else begin
+      ready_low_streak = 0;
+    end
+    if (release_wait) begin
+      if (desc_ready) begin
+        release_wait = 0;
+      end else if (cycle - release_cycle >= 300) begin
+        fail("desc_ready not up 300 clk cycles after rst_n rose");
+        release_wait = 0;
+      end
+    end
+
+    // copies, against the credits the pipe holds
+    for (int p = 0; p < PIPES; p++) begin
+      int handle;
+      if (!copy_valid[p]) begin
+        continue;
+      end
+      copy_total[p]++;
+      last_copy_cycle[p] = cycle;
+      if (credits_held[p] <= 0) begin
+        fail($sformatf("pipe %0d sent a copy while holding no copy credit", p));
+      end else begin
+        credits_held[p]--;
+      end
+      if (credit_withhold[p]) begin
+        credits_withheld[p]++;
+      end else begin
+        credit_due[p].push_back(cycle + pick_delay(credit_delay_min, credit_delay_max));
+      end
+      if (trace_on && (p == 0) && (copy_data[p][16:14] == 3)) begin
+        trace.push_back(copy_data[p]);
+      end
+      handle = int'(copy_data[p][13:0]);
+      text = model.copy(p, copy_data[p]);
+      if (text != "") begin
+        fail(text);
+      end else if (held[handle]) begin
+        held_pipe.push_back(p);
+        held_handle.push_back(handle);
+      end else begin
+        departure_t item;
+        item.handle = copy_data[p][13:0];
+        item.due = cycle + pick_delay(dep_delay_min, dep_delay_max);
+        dep_queue[p].push_back(item);
+      end
+    end
+
+    // frees, with the hold rule of a valid/ready lane
+    for (int k = 0; k < 4; k++) begin
+      int handle;
+      handle = int'(free_handle[14 * k +: 14]);
+      if (free_pending[k] && (!free_valid[k] || (free_handle[14 * k +: 14] != free_pending_handle[14 * k +: 14]))) begin
+        fail($sformatf("free lane %0d dropped or changed handle %0h before its transfer", k,
+                       free_pending_handle[14 * k +: 14]));
+      end
+      if (free_valid[k] && free_ready[k]) begin
+        free_total++;
+        free_burst_count++;
+        text = model.free(handle);
+        if (text != "") begin
+          fail($sformatf("lane %0d: %s", k, text));
+        end else begin
+          pool[handle % 16].push_back(handle);
+        end
+      end
+      free_pending[k] = free_valid[k] && !free_ready[k];
+      free_pending_handle[14 * k +: 14] = free_handle[14 * k +: 14];
+    end
+
+    // departures and credits taken at this edge
+    if (trace_departures && (free_valid != 0)) begin
+      $display("frees cycle %0d: valid %b ready %b handles %04h %04h %04h %04h", cycle, free_valid, free_ready,
+               free_handle[13:0], free_handle[27:14], free_handle[41:28], free_handle[55:42]);
+    end
+    if (trace_departures && (dep_valid != 0)) begin
+      $display("departures cycle %0d: %s %s %s %s", cycle,
+               dep_valid[0] ? $sformatf("%04h", dep_handle[0]) : "----",
+               dep_valid[1] ? $sformatf("%04h", dep_handle[1]) : "----",
+               dep_valid[2] ? $sformatf("%04h", dep_handle[2]) : "----",
+               dep_valid[3] ? $sformatf("%04h", dep_handle[3]) : "----");
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      if (dep_valid[p]) begin
+        model.depart(int'(dep_handle[p]));
+      end
+      if (copy_credit[p]) begin
+        credits_held[p]++;
+      end
+    end
+  endfunction
+
+  function automatic void plan_descriptor();
+    planned_t item;
+    int handle;
+    int group;
+    bit present;
+    next_desc_valid = desc_valid;
+    next_desc_data = desc_data;
+    if (desc_valid && !desc_ready) begin
+      return;
+    end
+    next_desc_valid = 1'b0;
+    present = 0;
+    if (desc_queue.size() > 0) begin
+      item = desc_queue[0];
+      if (item.handle[14]) begin
+        handle = pool_take_any();
+      end else begin
+        handle = pool_take(int'(item.handle[13:0])) ? int'(item.handle[13:0]) : -1;
+      end
+      if (handle >= 0) begin
+        void'(desc_queue.pop_front());
+        group = int'(item.group);
+        present_hold = item.hold;
+        present = 1;
+      end
+    end else if (auto_on && (auto_groups.size() > 0) && random.chance(auto_percent)) begin
+      handle = pool_take_any();
+      if (handle >= 0) begin
+        if (auto_random_group) begin
+          group = auto_groups[random.below(auto_groups.size())];
+        end else begin
+          group = auto_groups[auto_index % auto_groups.size()];
+          auto_index++;
+        end
+        present_hold = 0;
+        present = 1;
+      end
+    end
+    if (present) begin
+      next_desc_data = make_desc(handle, group, random.range(64, 9600), random.below(32), random.below(8),
+                                 random.word());
+      next_desc_valid = 1'b1;
+    end
+  endfunction
+
+  function automatic void plan_egress();
+    for (int p = 0; p < PIPES; p++) begin
+      next_credit[p] = 1'b0;
+      next_dep_valid[p] = 1'b0;
+      next_dep_handle[p] = dep_handle[p];
+    end
+
+    // credits: one pulse per pipe and cycle
+    for (int p = 0; p < PIPES; p++) begin
+      if (!credit_withhold[p] && (credits_withheld[p] > 0)) begin
+        next_credit[p] = 1'b1;
+        credits_withheld[p]--;
+        continue;
+      end
+      foreach (credit_due[p][i]) begin
+        if (credit_due[p][i] <= cycle + 1) begin
+          next_credit[p] = 1'b1;
+          credit_due[p].delete(i);
+          break;
+        end
+      end
+    end
+
+    // departures: a test script first, else each pipe's earliest due departure
+    if (dep_script.size() > 0) begin
+      dep_vector_t vector;
+      vector = dep_script.pop_front();
+      for (int p = 0; p < PIPES; p++) begin
+        if (vector.valid[p]) begin
+          next_dep_valid[p] = 1'b1;
+          next_dep_handle[p] = vector.handle[p];
+          count_departure(int'(vector.handle[p]));
+        end
+      end
+      return;
+    end
+    if (dep_pause) begin
+      return;
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      foreach (dep_queue[p][i]) begin
+        if ((dep_queue[p][i].due <= cycle + 1) && bank_allows(int'(dep_queue[p][i].handle))) begin
+          next_dep_valid[p] = 1'b1;
+          next_dep_handle[p] = dep_queue[p][i].handle;
+          count_departure(int'(dep_queue[p][i].handle));
+          dep_queue[p].delete(i);
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // A run of cycles with every lane low is at most 16 long and is followed by
+  // 16 cycles with every lane ready.
+  function automatic void plan_free_ready();
+    logic [3:0] lanes;
+    case (free_mode)
+      FREE_RANDOM: begin
+        if (free_recover > 0) begin
+          lanes = 4'hF;
+          free_recover--;
+        end else begin
+          for (int k = 0; k < 4; k++) begin
+            lanes[k] = random.chance(free_percent);
+          end
+          if (lanes == 4'h0) begin
+            if (free_low_run < 16) begin
+              free_low_run++;
+            end else begin
+              lanes = 4'hF;
+              free_recover = 15;
+              free_low_run = 0;
+            end
+          end else if (free_low_run > 0) begin
+            lanes = 4'hF;
+            free_recover = 15;
+            free_low_run = 0;
+          end
+        end
+      end
+      FREE_PATTERN: begin
+        if (pattern_count > 0) begin
+          if (pattern_phase < pattern_low) begin
+            lanes = 4'h0;
+          end else begin
+            lanes = 4'hF;
+          end
+          pattern_phase++;
+          if (pattern_phase >= pattern_low + pattern_high) begin
+            pattern_phase = 0;
+            pattern_count--;
+          end
+        end else begin
+          lanes = 4'hF;
+        end
+      end
+      default: begin
+        lanes = 4'hF;
+      end
+    endcase
+    next_free_ready = lanes;
+  endfunction
+
+  function automatic void plan_noise();
+    next_desc_valid = random.chance(50);
+    next_desc_data = {random.word(), random.word()};
+    for (int p = 0; p < PIPES; p++) begin
+      next_credit[p] = random.chance(30);
+      next_dep_valid[p] = random.chance(30);
+      next_dep_handle[p] = random.word();
+    end
+    next_free_ready = random.word();
+  endfunction
+
+  always begin
+    @(posedge clk);
+    cycle++;
+    model.cycle = cycle;
+    if (noise_mode && rst_n) begin
+      plan_noise();
+    end else if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        checking = 1;
+        reset_edges = 0;
+        model.reset_core();
+        agent_clear();
+      end
+      // An edge at the very time of the fall may have sampled rst_n either way, so it is not counted.
+      if ($realtime > rst_fall_time) begin
+        reset_edges++;
+      end
+      if (desc_valid && desc_ready) begin
+        lost_transfers++;
+      end
+      if (reset_edges >= 3) begin
+        if (desc_ready || (free_valid != 0) || (copy_valid != 0)) begin
+          fail($sformatf("outputs up %0d edges after rst_n fell: desc_ready %0b free_valid %b copy_valid %b",
+                         reset_edges, desc_ready, free_valid, copy_valid));
+        end
+      end
+      next_desc_valid = 1'b0;
+      for (int p = 0; p < PIPES; p++) begin
+        next_credit[p] = reset_noise ? random.chance(40) : 1'b0;
+        next_dep_valid[p] = reset_noise ? random.chance(40) : 1'b0;
+        next_dep_handle[p] = random.word();
+      end
+      next_free_ready = reset_noise ? random.word() : 4'hF;
+    end else begin
+      if (in_reset) begin
+        in_reset = 0;
+        release_wait = 1;
+        release_cycle = cycle;
+      end
+      if (checking) begin
+        observe();
+      end
+      plan_descriptor();
+      plan_egress();
+      plan_free_ready();
+    end
+    #(CORE_DRIVE_NS);
+    desc_valid = next_desc_valid;
+    desc_data = next_desc_data;
+    copy_credit = next_credit;
+    dep_valid = next_dep_valid;
+    for (int p = 0; p < PIPES; p++) begin
+      dep_handle[p] = next_dep_handle[p];
+    end
+    free_ready = next_free_ready;
+  end
+
+  // APB MASTER
+  task automatic apb_access(input bit write, input int address, input logic [31:0] data, output logic [31:0] rdata,
+                            output bit slverr, output bit done);
+    int waited;
+    rdata = '0;
+    slverr = 0;
+    done = 0;
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    if (!presetn) begin
+      return;
+    end
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address[15:0];
+    apb_wdata = write ? data : random.word();
+    apb_setup_time = $realtime;
+    ->apb_setup_event;
+    @(posedge pclk or negedge presetn);
+    if (!presetn) begin
+      apb_sel = 1'b0;
+      apb_enable = 1'b0;
+      return;
+    end
+    #(APB_DRIVE_NS);
+    apb_enable = 1'b1;
+    waited = 1;
+    forever begin
+      @(posedge pclk or negedge presetn);
+      if (!presetn) begin
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+        return;
+      end
+      if (apb_ready) begin
+        break;
+      end
+      ->apb_ready_event;
+      waited++;
+      if (waited > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %04h did not end in %0d pclk cycles", address, APB_TIMEOUT));
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+        return;
+      end
+    end
+    rdata = apb_rdata;
+    slverr = apb_slverr;
+    done = 1;
+    apb_last_cycles = waited + 1;
+    if (apb_last_cycles > apb_max_cycles) begin
+      apb_max_cycles = apb_last_cycles;
+    end
+    if (!write && slverr && (rdata != 0)) begin
+      fail($sformatf("failed read of %04h returned %08h, not 0", address, rdata));
+    end
+    #(APB_DRIVE_NS);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+  endtask
+
+  task automatic apb_write_word(input int address, input logic [31:0] data, input bit error_expected);
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    apb_access(1, address, data, rdata, slverr, done);
+    if (!done) begin
+      fail($sformatf("APB write of %04h did not complete", address));
+    end else if (slverr != error_expected) begin
+      fail($sformatf("APB write of %04h ended with slverr %0b, %0b expected", address, slverr, error_expected));
+    end
+  endtask
+
+  task automatic apb_read_word(input int address, output logic [31:0] data, input bit error_expected);
+    bit slverr;
+    bit done;
+    apb_access(0, address, '0, data, slverr, done);
+    if (!done) begin
+      fail($sformatf("APB read of %04h did not complete", address));
+    end else if (slverr != error_expected) begin
+      fail($sformatf("APB read of %04h ended with slverr %0b, %0b expected", address, slverr, error_expected));
+    end
+  endtask
+
+  task automatic expect_register(input int address, input logic [31:0] mask, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    apb_read_word(address, data, 0);
+    if ((data & mask) != (value & mask)) begin
+      fail($sformatf("%s reads %08h, %08h expected under mask %08h", name, data, value, mask));
+    end
+  endtask
+
+  // TABLE ACCESS
+  task automatic write_group(input int group, input logic [63:0] value);
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    apb_write_word(8 * group, value[31:0], 0);
+    model.group_write_begin(group, value);
+    apb_access(1, 8 * group + 4, value[63:32], rdata, slverr, done);
+    if (!done || slverr) begin
+      fail($sformatf("write of group %0d high word: done %0b slverr %0b", group, done, slverr));
+    end
+    model.group_write_end(group, done && !slverr);
+  endtask
+
+  task automatic write_node(input int node, input logic [63:0] value);
+    apb_write_word(NODE_BASE + 8 * node, value[31:0], 0);
+    apb_write_word(NODE_BASE + 8 * node + 4, value[63:32], 0);
+    model.set_node(node, value);
+  endtask
+
+  task automatic read_entry(input int base, output logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_read_word(base, low, 0);
+    apb_read_word(base + 4, high, 0);
+    value = {high, low};
+  endtask
+
+  task automatic check_group(input int group);
+    logic [63:0] value;
+    read_entry(8 * group, value);
+    if (value != model.tables.group_entry[group]) begin
+      fail($sformatf("group %0d reads %016h, %016h expected", group, value, model.tables.group_entry[group]));
+    end
+  endtask
+
+  task automatic check_node(input int node);
+    logic [63:0] value;
+    read_entry(NODE_BASE + 8 * node, value);
+    if (value != model.tables.node[node]) begin
+      fail($sformatf("node %0d reads %016h, %016h expected", node, value, model.tables.node[node]));
+    end
+  endtask
+
+  // LIST BUILDING
+  function automatic int take_node(int bank);
+    int node;
+    if (node_row[bank] >= 256) begin
+      $display("BENCH FAIL bank %0d has no free node", bank);
+      $finish;
+    end
+    node = node_row[bank] * NODE_BANKS + bank;
+    node_row[bank]++;
+    return node;
+  endfunction
+
+  // Nodes of a list are made in list order, each with a random replication ID
+  // from a small set so that lists of different groups share ports and IDs.
+  task automatic program_list(input int pipe, input int length, input int placement, input int rid_span,
+                              input bit one_port, output int head, output int copies);
+    int index[$];
+    int rid[$];
+    int bitmap[$];
+    bit used[int];
+    copies = 0;
+    for (int i = 0; i < length; i++) begin
+      int bank;
+      int r;
+      int map;
+      bank = (placement == PLACE_RATED) ? 2 * pipe + (i % 2) : random.below(NODE_BANKS);
+      index.push_back(take_node(bank));
+      map = 0;
+      for (int attempt = 0; (attempt < 8) && (map == 0); attempt++) begin
+        r = random.below(rid_span);
+        map = one_port ? 1 << random.below(PORTS_PER_PIPE) : random.range(1, 255);
+        for (int k = 0; k < 8; k++) begin
+          if (map[k] && used.exists(r * 8 + k)) begin
+            map[k] = 1'b0;
+          end
+        end
+      end
+      if (map == 0) begin
+        r = rid_span + 100 + i;
+        map = 1;
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (map[k]) begin
+          used[r * 8 + k] = 1;
+        end
+      end
+      rid.push_back(r);
+      bitmap.push_back(map);
+      copies += bit_count8(map[7:0]);
+    end
+    for (int i = 0; i < length; i++) begin
+      int next;
+      next = (i + 1 < length) ? index[i + 1] : random.below(NODES);
+      write_node(index[i], make_node(rid[i], bitmap[i], next, i == length - 1, random.word()));
+    end
+    head = index[0];
+  endtask
+
+  // One node with one port, the workload's list.
+  task automatic program_single(input int pipe, input int bank, output int head);
+    head = take_node(bank);
+    write_node(head, make_node(random.word(), 1 << random.below(8), random.below(NODES), 1, random.word()));
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit egress_quiet();
+    if (desc_valid || (desc_queue.size() > 0) || (dep_script.size() > 0) || (held_handle.size() > 0)) begin
+      return 0;
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      if ((dep_queue[p].size() > 0) || (credit_due[p].size() > 0) || (credits_withheld[p] > 0)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic drain(input int limit, input string where);
+    int waited;
+    auto_on = 0;
+    waited = 0;
+    while (!((model.in_flight() == 0) && egress_quiet()) && (waited < limit)) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      string pipes;
+      pipes = "";
+      for (int p = 0; p < PIPES; p++) begin
+        pipes = {pipes, $sformatf("\n  pipe %0d: %0d copies, the last at cycle %0d, %0d credits held by the bench's count",
+                                  p, copy_total[p], last_copy_cycle[p], credits_held[p])};
+      end
+      fail($sformatf("%s: not drained after %0d cycles, %0d packets in flight:%s%s", where, limit,
+                     model.in_flight(), model.report(8), pipes));
+    end
+    wait_cycles(8);
+  endtask
+
+  // RESETS
+  task automatic core_reset(input real length_ns);
+    rst_fall_time = $realtime;
+    rst_n = 1'b0;
+    if (length_ns > 2.0 * clk_period) begin
+      #(length_ns - 2.0 * clk_period);
+    end
+    reset_noise = 0;
+    #(2.0 * clk_period);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input real length_ns);
+    preset_fall_time = $realtime;
+    presetn = 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+  endtask
+
+  // Released at a pclk edge, as the APB master's own reset would be.
+  task automatic apb_reset_aligned(input real length_ns);
+    preset_fall_time = $realtime;
+    presetn = 1'b0;
+    #(length_ns);
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    presetn = 1'b1;
+  endtask
+
+  task automatic wait_ready(input string where);
+    int waited;
+    waited = 0;
+    while ((!desc_ready || in_reset) && (waited < 400)) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 400) begin
+      fail($sformatf("%s: desc_ready did not rise", where));
+    end
+  endtask
+
+  task automatic bring_up();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(2.3);
+    rst_fall_time = $realtime;
+    preset_fall_time = $realtime;
+    presetn = 1'b0;
+    rst_n = 1'b0;
+    #(rst_min_ns + 20.0);
+    @(posedge pclk);
+    #(APB_DRIVE_NS);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    wait_ready("bring-up");
+    expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS init done");
+  endtask
+
+  // REGISTER CHECKS
+  task automatic check_error_register(input string where);
+    logic [31:0] value;
+    string text;
+    apb_read_word(REG_ERROR, value, 0);
+    text = model.check_flags(value);
+    if (text != "") begin
+      fail({where, ": ", text});
+    end
+    if (value[3:0] != 0) begin
+      apb_write_word(REG_ERROR, value, 0);
+      model.clear_flags(value[3:0]);
+      expect_register(REG_ERROR, 32'hF, 32'h0, "ERROR after its clear");
+    end
+  endtask
+
+  task automatic check_counters(input string where);
+    expect_register(REG_DESC_COUNT, '1, model.desc_count, {where, " DESC_COUNT"});
+    expect_register(REG_DROP_COUNT, '1, model.drop_count, {where, " DROP_COUNT"});
+    expect_register(REG_FREE_COUNT, '1, model.free_count, {where, " FREE_COUNT"});
+    for (int p = 0; p < PIPES; p++) begin
+      expect_register(REG_COPY_COUNT + 4 * p, '1, model.copy_count[p], $sformatf("%s COPY_COUNT%0d", where, p));
+    end
+  endtask
+
+  task automatic check_quiet_status(input string where);
+    expect_register(REG_STATUS, 32'h1F, 32'h1F, {where, " STATUS"});
+  endtask
+
+  task automatic finish_checks(input string where);
+    drain(20000, where);
+    check_quiet_status(where);
+    check_error_register(where);
+    check_counters(where);
+  endtask
+
+  // TEST: WORKLOAD
+  int rated_groups[$];
+  int spread_groups[$];
+
+  task automatic program_workload_groups(input int first_group, input int count, input int placement,
+                                         ref int groups[$]);
+    for (int g = first_group; g < first_group + count; g++) begin
+      int head[PIPES];
+      for (int p = 0; p < PIPES; p++) begin
+        int bank;
+        bank = (placement == PLACE_RATED) ? 2 * p + (g % 2) : (g + 3 * p) % NODE_BANKS;
+        program_single(p, bank, head[p]);
+      end
+      write_group(g, make_entry(4, 4'hF, head[0], head[1], head[2], head[3], random.word()));
+      groups.push_back(g);
+    end
+  endtask
+
+  task automatic measure_rate(input int warm, input int window, output int permille, output longint start_ns,
+                              output longint end_ns);
+    longint first[PIPES];
+    int lowest;
+    wait_cycles(warm);
+    for (int p = 0; p < PIPES; p++) begin
+      first[p] = copy_total[p];
+    end
+    start_ns = now_ns();
+    wait_cycles(window);
+    end_ns = now_ns();
+    lowest = 1 << 30;
+    for (int p = 0; p < PIPES; p++) begin
+      int rate;
+      rate = int'(((copy_total[p] - first[p]) * 1000) / window);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+      $display("pipe %0d: %0d copies in %0d cycles", p, copy_total[p] - first[p], window);
+    end
+    permille = lowest;
+  endtask
+
+  task automatic test_workload();
+    int rate;
+    longint start_ns;
+    longint end_ns;
+    longint idle_start;
+    longint idle_end;
+    longint first_accept;
+    bring_up();
+    program_workload_groups(0, 8, PLACE_RATED, rated_groups);
+    program_workload_groups(8, 8, PLACE_SPREAD, spread_groups);
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    dep_delay_min = 2;
+    dep_delay_max = 6;
+
+    // rated placement
+    auto_groups = rated_groups;
+    auto_percent = 100;
+    auto_on = 1;
+    first_accept = accept_total;
+    measure_rate(500, 2400, rate, start_ns, end_ns);
+    $display("FIGURE copy_rate_permille %0d", rate);
+    $display("FIGURE load_start_ns %0d", start_ns);
+    $display("FIGURE load_end_ns %0d", end_ns);
+    $display("descriptors accepted %0d, desc_ready low %0d cycles", accept_total - first_accept, ready_low_cycles);
+
+    // every bank
+    auto_groups = spread_groups;
+    measure_rate(300, 2000, rate, start_ns, end_ns);
+    $display("FIGURE copy_rate_spread_permille %0d", rate);
+
+    // idle
+    drain(4000, "workload drain");
+    wait_cycles(200);
+    idle_start = now_ns();
+    wait_cycles(1200);
+    idle_end = now_ns();
+    $display("FIGURE idle_start_ns %0d", idle_start);
+    $display("FIGURE idle_end_ns %0d", idle_end);
+    finish_checks("workload");
+  endtask
+
+  // TEST: RANDOM
+  int list_head[PIPES][$];
+  int list_copies[PIPES][$];
+  int random_groups[$];
+
+  function automatic logic [63:0] random_entry();
+    int mask;
+    int head[PIPES];
+    int total;
+    mask = random.range(1, 15);
+    total = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      int pick;
+      pick = random.below(list_head[p].size());
+      head[p] = list_head[p][pick];
+      if (mask[p]) begin
+        total += list_copies[p][pick];
+      end
+    end
+    if (total > 255) begin
+      mask = 1;
+      total = list_copies[0][0];
+      head[0] = list_head[0][0];
+    end
+    return make_entry(total, mask, head[0], head[1], head[2], head[3], random.word());
+  endfunction
+
+  task automatic program_random_lists(input int per_pipe, input int rid_span);
+    for (int p = 0; p < PIPES; p++) begin
+      for (int i = 0; i < per_pipe; i++) begin
+        int head;
+        int copies;
+        program_list(p, random.range(1, 6), random.chance(50) ? PLACE_RATED : PLACE_SPREAD, rid_span, 0, head,
+                     copies);
+        list_head[p].push_back(head);
+        list_copies[p].push_back(copies);
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    int rounds;
+    bring_up();
+    pool_rows = 24;
+    pool_random = 1;
+    pool_fill();
+    for (int p = 0; p < PIPES; p++) begin
+      int credit;
+      credit = random.range(2, 40);
+      apb_write_word(REG_COPY_CREDIT + 4 * p, credit, 0);
+      credits_held[p] = credit;
+      expect_register(REG_COPY_CREDIT + 4 * p, 32'h3F, credit, $sformatf("COPY_CREDIT%0d", p));
+    end
+    program_random_lists(8, 6);
+    for (int i = 0; i < 40; i++) begin
+      int group;
+      group = (i < 24) ? i : 64 + 4 * i;
+      write_group(group, random_entry());
+      random_groups.push_back(group);
+    end
+    write_group(1000, make_entry(0, 0, 0, 0, 0, 0, 0));
+    random_groups.push_back(1000);
+
+    auto_groups = random_groups;
+    auto_random_group = 1;
+    free_mode = FREE_RANDOM;
+    free_percent = 70;
+    rounds = 12;
+    for (int r = 0; r < rounds; r++) begin
+      auto_percent = random.range(30, 100);
+      credit_delay_min = 1;
+      credit_delay_max = random.range(1, 40);
+      dep_delay_min = 1;
+      dep_delay_max = random.range(1, 80);
+      auto_on = 1;
+
+      // entries change under traffic, the old and new readings both allowed
+      fork
+        begin
+          for (int w = 0; w < 6; w++) begin
+            int group;
+            group = random_groups[random.below(random_groups.size() - 1)];
+            write_group(group, random_entry());
+          end
+        end
+        begin
+          wait_cycles(random.range(800, 1500));
+        end
+      join
+      if (random.chance(50)) begin
+        int pipe;
+        pipe = random.below(PIPES);
+        credit_withhold[pipe] = 1;
+        wait_cycles(random.range(50, 400));
+        credit_withhold[pipe] = 0;
+      end
+    end
+    auto_on = 0;
+    free_mode = FREE_ALWAYS;
+    finish_checks("random");
+    $display("random: %0d descriptors, %0d frees, %0d copies by order key checked, %0d out of list order",
+             accept_total, free_total, model.order_checks, model.out_of_list_order);
+  endtask
+
+  // TEST STEPS
+  function automatic void send(input int group, input int handle, input bit hold);
+    planned_t item;
+    item.group = group[9:0];
+    item.handle = (handle < 0) ? 15'h4000 : {1'b0, handle[13:0]};
+    item.hold = hold;
+    desc_queue.push_back(item);
+  endfunction
+
+  task automatic wait_copies(input int handle, input string where);
+    int waited;
+    waited = 0;
+    while ((!model.has_packet(handle) || (model.copies_due(handle) > 0)) && (waited < 3000)) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 3000) begin
+      fail($sformatf("%s: copies of handle %0h did not all arrive:%s", where, handle, model.report(4)));
+    end
+  endtask
+
+  // Removes one held departure of a handle and gives its pipe, or -1.
+  function automatic int take_held(input int handle);
+    foreach (held_handle[i]) begin
+      if (held_handle[i] == handle) begin
+        int pipe;
+        pipe = held_pipe[i];
+        held_handle.delete(i);
+        held_pipe.delete(i);
+        return pipe;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void script_vector(input logic [3:0] valid, input int h0, input int h1, input int h2, input int h3);
+    dep_vector_t vector;
+    vector.valid = valid;
+    vector.handle[0] = h0[13:0];
+    vector.handle[1] = h1[13:0];
+    vector.handle[2] = h2[13:0];
+    vector.handle[3] = h3[13:0];
+    dep_script.push_back(vector);
+  endfunction
+
+  task automatic wait_script();
+    while (dep_script.size() > 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_free(input int handle, input string where);
+    int waited;
+    waited = 0;
+    while (model.has_packet(handle) && (waited < 2000)) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail($sformatf("%s: handle %0h not freed:%s", where, handle, model.report(4)));
+    end
+  endtask
+
+  // Groups that send one copy on one pipe, with the node in the pipe's own banks.
+  int single_group[PIPES];
+
+  task automatic program_single_groups(input int first_group);
+    for (int p = 0; p < PIPES; p++) begin
+      int head;
+      program_single(p, 2 * p, head);
+      single_group[p] = first_group + p;
+      write_group(first_group + p, make_entry(1, 1 << p, p == 0 ? head : 0, p == 1 ? head : 0, p == 2 ? head : 0,
+                                              p == 3 ? head : 0, 0));
+    end
+  endtask
+
+  // Builds a list from given replication IDs and bitmaps on a pipe's own banks.
+  task automatic program_fixed_list(input int pipe, input int rid[$], input int bitmap[$], output int head);
+    int index[$];
+    foreach (rid[i]) begin
+      index.push_back(take_node(2 * pipe + (i % 2)));
+    end
+    foreach (rid[i]) begin
+      int next;
+      next = (i + 1 < rid.size()) ? index[i + 1] : 0;
+      write_node(index[i], make_node(rid[i], bitmap[i], next, i == rid.size() - 1, 0));
+    end
+    head = index[0];
+  endtask
+
+  // TEST: LISTS
+  bit trace_on;
+  logic [55:0] trace[$];
+
+  task automatic test_lists();
+    int rate;
+    longint start_ns;
+    longint end_ns;
+    int head[PIPES];
+    int groups_single[$];
+    int groups_double[$];
+    int rid[$];
+    int bitmap[$];
+    int interleaved;
+    logic [63:0] entry_old;
+    logic [63:0] entry_new;
+    bring_up();
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    dep_delay_min = 2;
+    dep_delay_max = 6;
+
+    // single-node and two-node lists at full rate
+    program_workload_groups(0, 4, PLACE_RATED, groups_single);
+    program_single_groups(24);
+    for (int g = 4; g < 8; g++) begin
+      int copies;
+      for (int p = 0; p < PIPES; p++) begin
+        program_list(p, 2, PLACE_RATED, 4096, 1, head[p], copies);
+      end
+      write_group(g, make_entry(8, 4'hF, head[0], head[1], head[2], head[3], 0));
+      groups_double.push_back(g);
+    end
+    auto_groups = groups_single;
+    auto_percent = 100;
+    auto_on = 1;
+    measure_rate(300, 1500, rate, start_ns, end_ns);
+    $display("FIGURE copy_rate_single_node_permille %0d", rate);
+    auto_groups = groups_double;
+    measure_rate(300, 1500, rate, start_ns, end_ns);
+    $display("FIGURE copy_rate_two_node_permille %0d", rate);
+    drain(3000, "lists full rate");
+
+    // X (rid 10, port 3) then Y (rid 11, port 3) on pipe 0, packets back to back
+    rid = '{10, 11};
+    bitmap = '{8, 8};
+    program_fixed_list(0, rid, bitmap, head[0]);
+    write_group(20, make_entry(2, 4'b0001, head[0], 0, 0, 0, 0));
+    for (int p = 0; p < PIPES; p++) begin
+      rid = '{10, 11, 10};
+      bitmap = '{8, 8, 32};
+      program_fixed_list(p, rid, bitmap, head[p]);
+    end
+    write_group(21, make_entry(12, 4'hF, head[0], head[1], head[2], head[3], 0));
+    trace.delete();
+    trace_on = 1;
+    for (int i = 0; i < 40; i++) begin
+      send(20, -1, 0);
+    end
+    for (int i = 0; i < 60; i++) begin
+      send(i % 3 == 0 ? 20 : 21, -1, 0);
+    end
+    drain(4000, "lists X then Y");
+    trace_on = 0;
+    interleaved = 0;
+    for (int i = 0; i + 3 < trace.size(); i++) begin
+      if ((trace[i][32:17] == 10) && (trace[i + 1][32:17] == 10) && (trace[i + 2][32:17] == 11) &&
+          (trace[i + 3][32:17] == 11) && (trace[i][13:0] == trace[i + 2][13:0]) &&
+          (trace[i + 1][13:0] == trace[i + 3][13:0])) begin
+        interleaved++;
+      end
+    end
+    $display("pipe 0 port 3: %0d copies traced, %0d A,B,A,B runs across replication IDs", trace.size(), interleaved);
+
+    // group entry change between two packets, with pipe 0 stalled so that
+    // both are queued together
+    rid = '{20, 21};
+    bitmap = '{2, 2};
+    program_fixed_list(0, rid, bitmap, head[0]);
+    entry_old = make_entry(2, 4'b0001, head[0], 0, 0, 0, 0);
+    rid = '{20};
+    bitmap = '{2};
+    program_fixed_list(0, rid, bitmap, head[1]);
+    entry_new = make_entry(1, 4'b0001, head[1], 0, 0, 0, 1);
+    write_group(22, entry_old);
+    for (int round = 0; round < 4; round++) begin
+      credit_withhold[0] = 1;
+      for (int i = 0; i < 20; i++) begin
+        send(0, -1, 0);
+      end
+      send(22, -1, 0);
+      wait_cycles(60);
+      fork
+        write_group(22, (round % 2 == 0) ? entry_new : entry_old);
+        begin
+          for (int i = 0; i < 30; i++) begin
+            send(22, -1, 0);
+            wait_cycles(3);
+          end
+        end
+      join
+      send(22, -1, 0);
+      wait_cycles(40);
+      credit_withhold[0] = 0;
+      drain(3000, "lists entry change");
+    end
+
+    // pipe 1 held by its credits until its queue is full
+    begin
+      longint first_accept;
+      longint first_low;
+      first_accept = accept_total;
+      first_low = ready_low_cycles;
+      credit_withhold[1] = 1;
+      for (int i = 0; i < 320; i++) begin
+        send(single_group[1], -1, 0);
+      end
+      wait_cycles(800);
+      $display("lists: pipe 1 held, %0d descriptors taken, desc_ready low %0d cycles",
+               accept_total - first_accept, ready_low_cycles - first_low);
+      if ((accept_total - first_accept < PIPE_QUEUE_DEPTH) || (ready_low_cycles == first_low)) begin
+        fail($sformatf("pipe 1 held: %0d descriptors taken before desc_ready fell, a queue of %0d expected",
+                       accept_total - first_accept, PIPE_QUEUE_DEPTH));
+      end
+      credit_withhold[1] = 0;
+      drain(4000, "lists queue full");
+    end
+
+    // entry changes under full traffic of the group
+    auto_groups = '{22, 20, 0};
+    auto_on = 1;
+    for (int i = 0; i < 6; i++) begin
+      write_group(22, (i % 2 == 0) ? entry_new : entry_old);
+      wait_cycles(50);
+    end
+    auto_on = 0;
+    finish_checks("lists");
+  endtask
+
+  // TEST: COUNTS
+  task automatic test_counts();
+    int head[PIPES];
+    int rid[$];
+    int bitmap[$];
+    int handle[$];
+    int copies;
+    int group_pair;
+    bring_up();
+    credit_delay_min = 1;
+    credit_delay_max = 3;
+    dep_delay_min = 2;
+    dep_delay_max = 10;
+    program_single_groups(32);
+
+    // four departures a cycle to one handle, back to back
+    for (int p = 0; p < PIPES; p++) begin
+      rid = '{30 + p};
+      bitmap = '{8'b0100_0010};
+      program_fixed_list(p, rid, bitmap, head[p]);
+    end
+    write_group(30, make_entry(8, 4'hF, head[0], head[1], head[2], head[3], 0));
+    handle = '{16'h101, 16'h102, 16'h103, 16'h2104};
+    foreach (handle[i]) begin
+      send(30, handle[i], 1);
+    end
+    foreach (handle[i]) begin
+      wait_copies(handle[i], "counts four a cycle");
+    end
+    foreach (handle[i]) begin
+      for (int n = 0; n < 8; n++) begin
+        void'(take_held(handle[i]));
+      end
+      script_vector(4'hF, handle[i], handle[i], handle[i], handle[i]);
+      script_vector(4'hF, handle[i], handle[i], handle[i], handle[i]);
+    end
+    wait_script();
+    foreach (handle[i]) begin
+      wait_free(handle[i], "counts four a cycle");
+    end
+
+    // twelve departures in a row to one bank, for two guesses of the word layout
+    for (int layout = 0; layout < 2; layout++) begin
+      int bank;
+      bank = 5 + 4 * layout;
+      handle.delete();
+      for (int k = 0; k < 12; k++) begin
+        int row;
+        row = (layout == 0) ? k : ((k % 4) * 256 + (k / 4) * 16 + 3);
+        handle.push_back(row * 16 + bank);
+        send(single_group[k % 4], handle[k], 1);
+      end
+      foreach (handle[k]) begin
+        wait_copies(handle[k], "counts bank run");
+        void'(take_held(handle[k]));
+      end
+      for (int j = 0; j < 3; j++) begin
+        script_vector(4'hF, handle[4 * j], handle[4 * j + 1], handle[4 * j + 2], handle[4 * j + 3]);
+      end
+      wait_script();
+      foreach (handle[k]) begin
+        wait_free(handle[k], "counts bank run");
+      end
+    end
+
+    // a set and four departures on one count word in one cycle, the offset swept
+    for (int p = 0; p < PIPES; p++) begin
+      rid = '{40 + p};
+      bitmap = '{8'b0000_0001};
+      program_fixed_list(p, rid, bitmap, head[p]);
+    end
+    group_pair = 31;
+    write_group(group_pair, make_entry(2, 4'b1001, head[0], 0, 0, head[3], 0));
+    for (int layout = 0; layout < 2; layout++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        int bank;
+        int row;
+        int h[4];
+        bank = (offset + 7 * layout) % 16;
+        row = 40 + 8 * offset;
+        for (int k = 0; k < 4; k++) begin
+          int r;
+          r = (layout == 0) ? row + k : (row + 256 * k) % 1024;
+          h[k] = r * 16 + bank;
+        end
+        send(group_pair, h[0], 1);
+        send(single_group[1], h[1], 1);
+        send(single_group[2], h[2], 1);
+        for (int k = 0; k < 3; k++) begin
+          wait_copies(h[k], "counts set and departures");
+        end
+        void'(take_held(h[0]));
+        void'(take_held(h[0]));
+        void'(take_held(h[1]));
+        void'(take_held(h[2]));
+        send(single_group[1], h[3], 1);
+        @(desc_transfer_event);
+        @(negedge clk);
+        wait_cycles(offset);
+        script_vector(4'hF, h[0], h[1], h[2], h[0]);
+        wait_copies(h[3], "counts set and departures");
+        void'(take_held(h[3]));
+        wait_script();
+        script_vector(4'b0010, 0, h[3], 0, 0);
+        wait_script();
+        for (int k = 0; k < 4; k++) begin
+          wait_free(h[k], "counts set and departures");
+        end
+      end
+    end
+
+    // departure of a zero count
+    drain(2000, "counts before zero count");
+    script_vector(4'b0100, 0, 0, 16'h3FF0, 0);
+    wait_script();
+    wait_cycles(60);
+    check_error_register("counts departure of a zero count");
+
+    // totals of 0: empty mask, then a non-empty mask
+    write_group(40, make_entry(0, 4'b0000, head[0], head[1], head[2], head[3], 0));
+    write_group(41, make_entry(0, 4'b0101, head[0], head[1], head[2], head[3], 0));
+    for (int i = 0; i < 3; i++) begin
+      send(40, -1, 0);
+    end
+    drain(1000, "counts empty mask");
+    check_error_register("counts empty mask");
+    for (int i = 0; i < 3; i++) begin
+      send(41, -1, 0);
+    end
+    for (int i = 0; i < 24; i++) begin
+      send(i % 2 ? 40 : single_group[i % 4], -1, 0);
+    end
+    drain(1000, "counts zero total");
+    check_error_register("counts zero total");
+
+    // total of 255 among traffic on other handles
+    for (int p = 0; p < PIPES; p++) begin
+      rid.delete();
+      bitmap.delete();
+      for (int i = 0; i < 8; i++) begin
+        rid.push_back(16'h100 + 8 * p + i);
+        bitmap.push_back((p == 3 && i == 7) ? 8'h7F : 8'hFF);
+      end
+      program_fixed_list(p, rid, bitmap, head[p]);
+    end
+    write_group(42, make_entry(255, 4'hF, head[0], head[1], head[2], head[3], 0));
+    auto_groups = '{32, 33, 34, 35};
+    auto_percent = 70;
+    auto_on = 1;
+    wait_cycles(50);
+    send(42, -1, 0);
+    wait_cycles(400);
+    send(42, -1, 0);
+    wait_cycles(600);
+    auto_on = 0;
+    finish_checks("counts");
+
+    // Beyond the contract: 256 departures in a row to one bank. A dropped
+    // departure must set DEC_OVERFLOW and leave its handle unfreed, and no
+    // handle may be freed early or twice.
+    handle.delete();
+    for (int k = 0; k < 256; k++) begin
+      handle.push_back((k + 60) * 16 + 3);
+      send(single_group[k % 4], handle[k], 1);
+    end
+    foreach (handle[k]) begin
+      wait_copies(handle[k], "counts overload");
+      void'(take_held(handle[k]));
+    end
+    for (int j = 0; j < 64; j++) begin
+      script_vector(4'hF, handle[4 * j], handle[4 * j + 1], handle[4 * j + 2], handle[4 * j + 3]);
+    end
+    wait_script();
+    wait_cycles(500);
+    begin
+      logic [31:0] flags;
+      int kept;
+      kept = 0;
+      foreach (handle[k]) begin
+        kept += model.has_packet(handle[k]);
+      end
+      apb_read_word(REG_ERROR, flags, 0);
+      $display("counts overload: 256 departures to bank 3 in 64 cycles, %0d of 256 handles not freed, ERROR %0h",
+               kept, flags);
+      if (flags[FLAG_DEC_OVERFLOW] != (kept > 0)) begin
+        fail($sformatf("DEC_OVERFLOW reads %0b with %0d handles not freed", flags[FLAG_DEC_OVERFLOW], kept));
+      end
+      if ((flags[3:0] & ~(4'b0001 << FLAG_DEC_OVERFLOW)) != 0) begin
+        fail($sformatf("overload set ERROR flags %0h", flags));
+      end
+    end
+  endtask
+
+  // TEST: FREES
+  task automatic release_held_four(input int count);
+    int per_pipe[PIPES][$];
+    foreach (held_handle[i]) begin
+      per_pipe[held_pipe[i]].push_back(held_handle[i]);
+    end
+    held_handle.delete();
+    held_pipe.delete();
+    for (int j = 0; j < count / 4; j++) begin
+      script_vector(4'hF, per_pipe[0][j], per_pipe[1][j], per_pipe[2][j], per_pipe[3][j]);
+    end
+  endtask
+
+  task automatic build_held_backlog(input int count, input string where);
+    longint first;
+    first = accept_total;
+    for (int i = 0; i < count; i++) begin
+      send(single_group[i % 4], -1, 1);
+    end
+    while ((desc_queue.size() > 0) || desc_valid) begin
+      @(negedge clk);
+    end
+    while (held_handle.size() < count) begin
+      int earlier;
+      earlier = held_handle.size();
+      wait_cycles(50);
+      if (held_handle.size() == earlier) begin
+        fail($sformatf("%s: %0d of %0d copies arrived", where, held_handle.size(), count));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_frees();
+    longint first_free;
+    longint start_cycle;
+    longint first_cycle;
+    longint last_cycle;
+    longint low_before;
+    int rate;
+    bring_up();
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    program_single_groups(0);
+    write_group(4, make_entry(0, 4'b0000, 0, 0, 0, 0, 0));
+
+    // four frees a cycle with free_ready high
+    build_held_backlog(256, "frees four a cycle");
+    first_free = free_total;
+    first_cycle = 0;
+    last_cycle = 0;
+    release_held_four(256);
+    start_cycle = cycle;
+    while ((free_total - first_free < 256) && (cycle - start_cycle < 2000)) begin
+      @(negedge clk);
+      if ((first_cycle == 0) && (free_total > first_free)) begin
+        first_cycle = cycle;
+      end
+      last_cycle = cycle;
+    end
+    if (free_total - first_free < 256) begin
+      fail($sformatf("frees: %0d of 256 handles freed", free_total - first_free));
+    end
+    rate = int'(((free_total - first_free) * 1000) / (last_cycle - first_cycle + 1));
+    $display("FIGURE free_rate_permille %0d", rate);
+    if (rate < 3000) begin
+      fail($sformatf("frees at %0d per 1000 cycles with four departures a cycle and every lane ready", rate));
+    end
+    drain(1000, "frees four a cycle");
+
+    // 16 low and 16 ready, repeated, with zero-total descriptors beside
+    build_held_backlog(256, "frees pattern");
+    low_before = ready_low_cycles;
+    pattern_low = 16;
+    pattern_high = 16;
+    pattern_count = 8;
+    pattern_phase = 0;
+    free_mode = FREE_PATTERN;
+    release_held_four(256);
+    auto_groups = '{4};
+    auto_percent = 100;
+    auto_on = 1;
+    wait_cycles(300);
+    auto_on = 0;
+    drain(2000, "frees pattern");
+    $display("frees pattern: desc_ready low for %0d cycles", ready_low_cycles - low_before);
+    check_error_register("frees pattern");
+
+    // one run of 17 low cycles, beyond the stated limit
+    build_held_backlog(256, "frees beyond the limit");
+    low_before = ready_low_cycles;
+    pattern_low = 17;
+    pattern_high = 16;
+    pattern_count = 1;
+    pattern_phase = 0;
+    release_held_four(256);
+    auto_on = 1;
+    wait_cycles(120);
+    auto_on = 0;
+    drain(2000, "frees beyond the limit");
+    free_mode = FREE_ALWAYS;
+    $display("frees 17 low cycles: desc_ready low for %0d cycles, every handle freed once", ready_low_cycles - low_before);
+    finish_checks("frees");
+  endtask
+
+  // TEST: APB
+  // Counter read while traffic runs: at least the bench's count when the
+  // access started, less a few cycles of counter latency, and at most its
+  // count when the access ended.
+  task automatic check_counter_bounds(input int address, input string name, input int which);
+    logic [31:0] earlier;
+    logic [31:0] after;
+    logic [31:0] value;
+    earlier = counter_of(which);
+    apb_read_word(address, value, 0);
+    after = counter_of(which);
+    if ((value > after) || (value + 16 < earlier)) begin
+      fail($sformatf("%s reads %0d under traffic, bench counted %0d to %0d", name, value, earlier, after));
+    end
+  endtask
+
+  function automatic logic [31:0] counter_of(input int which);
+    case (which)
+      0: return model.desc_count;
+      1: return model.drop_count;
+      2: return model.free_count;
+      default: return model.copy_count[which - 3];
+    endcase
+  endfunction
+
+  task automatic poll_epoch(input int serial_limit, input bit flipped, input string where);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    value = '0;
+    while (!value[1] && (polls < 200)) begin
+      apb_read_word(REG_EPOCH, value, 0);
+      polls++;
+    end
+    if (!value[1]) begin
+      fail($sformatf("%s: EPOCH bit 1 still 0 after %0d reads", where, polls));
+    end else if (model.walks_left(serial_limit) != 0) begin
+      fail($sformatf("%s: EPOCH reads drained with %0d earlier descriptors still walking", where,
+                     model.walks_left(serial_limit)));
+    end
+    if (value[0] != flipped) begin
+      fail($sformatf("%s: EPOCH bit 0 reads %0b", where, value[0]));
+    end
+  endtask
+
+  task automatic test_apb();
+    int traffic[$];
+    int head[PIPES];
+    int idle_cycles;
+    int loaded_cycles;
+    int serial;
+    int unused_node[$];
+    logic [63:0] value;
+    logic [63:0] entry_other;
+    logic [31:0] word;
+    longint earlier;
+    bring_up();
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    dep_delay_min = 2;
+    dep_delay_max = 6;
+    program_workload_groups(16, 6, PLACE_RATED, traffic);
+    program_single_groups(40);
+    for (int b = 0; b < NODE_BANKS; b++) begin
+      unused_node.push_back(take_node(b));
+    end
+
+    // table access times with no traffic
+    apb_max_cycles = 0;
+    write_group(22, make_entry(4, 4'hF, 1, 2, 3, 4, 5));
+    write_node(unused_node[0], make_node(1, 1, 0, 1, 0));
+    check_group(22);
+    check_node(unused_node[0]);
+    idle_cycles = apb_max_cycles;
+
+    // table accesses under full traffic
+    auto_groups = traffic;
+    auto_percent = 100;
+    auto_on = 1;
+    wait_cycles(200);
+    apb_max_cycles = 0;
+    for (int i = 0; i < 4; i++) begin
+      write_group(22, make_entry(random.word(), random.word(), random.word(), random.word(), random.word(),
+                                 random.word(), random.word()));
+      write_group(23, make_entry(random.word(), random.word(), random.word(), random.word(), random.word(),
+                                 random.word(), random.word()));
+      check_group(22);
+      check_group(23);
+      check_group(traffic[i]);
+    end
+    foreach (traffic[i]) begin
+      write_group(traffic[i], model.tables.group_entry[traffic[i]]);
+    end
+    foreach (unused_node[i]) begin
+      write_node(unused_node[i], {random.word(), random.word()});
+      check_node(unused_node[i]);
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      int node;
+      node = entry_head(model.tables.group_entry[traffic[p]], p);
+      write_node(node, model.tables.node[node]);
+      check_node(node);
+    end
+
+    // an entry in use changes under traffic
+    entry_other = model.tables.group_entry[traffic[1]];
+    write_group(traffic[0], entry_other);
+    wait_cycles(100);
+    check_group(traffic[0]);
+    loaded_cycles = apb_max_cycles;
+    $display("FIGURE apb_table_cycles_idle %0d", idle_cycles);
+    $display("FIGURE apb_table_cycles_loaded %0d", loaded_cycles);
+    if (loaded_cycles > idle_cycles + 3) begin
+      fail($sformatf("table access under traffic took %0d pclk cycles against %0d idle", loaded_cycles, idle_cycles));
+    end
+
+    // registers under traffic
+    for (int i = 0; i < 7; i++) begin
+      check_counter_bounds(i < 3 ? REG_DESC_COUNT + 4 * i : REG_COPY_COUNT + 4 * (i - 3),
+                           $sformatf("counter %0d", i), i);
+    end
+    expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS under traffic");
+
+    // pairs interleaved for two entries of each table
+    for (int table_select = 0; table_select < 2; table_select++) begin
+      int base;
+      int low5;
+      int low9;
+      logic [63:0] old5;
+      base = table_select ? NODE_BASE + 8 * 1000 : 0;
+      if (table_select) begin
+        write_node(1005, make_node(5, 5, 5, 1, 5));
+        write_node(1009, make_node(9, 9, 9, 1, 9));
+      end else begin
+        write_group(5, make_entry(5, 5, 5, 5, 5, 5, 5));
+        write_group(9, make_entry(9, 9, 9, 9, 9, 9, 9));
+      end
+      old5 = table_select ? model.tables.node[1005] : model.tables.group_entry[5];
+      low5 = random.word();
+      low9 = random.word();
+      apb_write_word(base + 8 * 5, low5, 0);
+      apb_write_word(base + 8 * 9, low9, 0);
+      apb_write_word(base + 8 * 5 + 4, 32'h5555_0005, 1);
+      apb_write_word(base + 8 * 9 + 4, 32'h9999_0009, 0);
+      model.flags_required[FLAG_APB_PAIR] = 1'b1;
+      if (table_select) begin
+        model.set_node(1009, {32'h9999_0009, low9[31:0]});
+        check_node(1005);
+        check_node(1009);
+      end else begin
+        model.set_group(9, {32'h9999_0009, low9[31:0]});
+        check_group(5);
+        check_group(9);
+      end
+
+      // a second low word replaces the first
+      apb_write_word(base + 8 * 5, 32'h1111_1111, 0);
+      apb_write_word(base + 8 * 5, 32'h2222_2222, 0);
+      apb_write_word(base + 8 * 5 + 4, 32'h3333_3333, 0);
+      if (table_select) begin
+        model.set_node(1005, 64'h3333_3333_2222_2222);
+        check_node(1005);
+      end else begin
+        model.set_group(5, 64'h3333_3333_2222_2222);
+        check_group(5);
+      end
+
+      // high word alone, and a low word of the other table
+      apb_write_word(base + 8 * 7 + 4, 32'h7777_7777, 1);
+      apb_write_word(table_select ? 8 * 6 : NODE_BASE + 8 * 1006, 32'h6666_6666, 0);
+      apb_write_word(base + 8 * 6 + 4, 32'h6666_6666, 1);
+    end
+    check_error_register("apb pairs");
+
+    // W1C: a written 0 keeps the flag, a written 1 clears it
+    apb_write_word(8 * 7 + 4, 32'h7777_7777, 1);
+    model.flags_required[FLAG_APB_PAIR] = 1'b1;
+    wait_cycles(20);
+    apb_write_word(REG_ERROR, 32'h0, 0);
+    expect_register(REG_ERROR, 32'h8, 32'h8, "ERROR after a write of 0");
+    apb_write_word(REG_ERROR, 32'h8, 0);
+    model.clear_flags(4'h8);
+    expect_register(REG_ERROR, 32'hF, 32'h0, "ERROR after a write of 1");
+
+    // address bits 1 and 0 are ignored
+    apb_write_word(8 * 9 + 2, 32'hA5A5_0001, 0);
+    apb_write_word(8 * 9 + 7, 32'h5A5A_0002, 0);
+    model.set_group(9, 64'h5A5A_0002_A5A5_0001);
+    apb_read_word(8 * 9 + 1, word, 0);
+    if (word != 32'hA5A5_0001) begin
+      fail($sformatf("group 9 low word at an odd address reads %08h", word));
+    end
+    apb_read_word(8 * 9 + 6, word, 0);
+    if (word != 32'h5A5A_0002) begin
+      fail($sformatf("group 9 high word at an odd address reads %08h", word));
+    end
+
+    // unmapped addresses
+    apb_read_word(16'h2000, word, 1);
+    apb_read_word(16'h3FFC, word, 1);
+    apb_read_word(16'h8040, word, 1);
+    apb_read_word(16'hFFFC, word, 1);
+    apb_write_word(16'h2004, 32'h1, 1);
+    apb_write_word(16'hC000, 32'h1, 1);
+    for (int p = 0; p < PIPES; p++) begin
+      expect_register(REG_COPY_CREDIT + 4 * p, 32'h3F, COPY_CREDIT_RESET, $sformatf("COPY_CREDIT%0d", p));
+    end
+
+    // drain of the earlier epoch under traffic
+    serial = model.next_serial;
+    apb_write_word(REG_EPOCH, random.word(), 0);
+    poll_epoch(serial, 1, "EPOCH under traffic");
+
+    // counters against the model with traffic stopped
+    auto_on = 0;
+    drain(3000, "apb counters");
+    check_counters("apb");
+
+    // drain with pipe 0 held by its credits
+    credit_withhold[0] = 1;
+    for (int i = 0; i < 40; i++) begin
+      send(traffic[i % traffic.size()], -1, 0);
+    end
+    wait_cycles(300);
+    serial = model.next_serial;
+    apb_write_word(REG_EPOCH, 32'h0, 0);
+    apb_read_word(REG_EPOCH, word, 0);
+    if (word[1:0] != 2'b00) begin
+      fail($sformatf("EPOCH reads %0h with pipe 0 holding descriptors of the earlier epoch", word));
+    end
+    expect_register(REG_STATUS, 32'h3F, 32'h1D, "STATUS with pipe 0 busy");
+    credit_withhold[0] = 0;
+    poll_epoch(serial, 0, "EPOCH after pipe 0 resumed");
+    drain(3000, "apb epoch");
+    expect_register(REG_STATUS, 32'h3F, 32'h3F, "STATUS after the drain");
+
+    // copy credits loaded by a write
+    for (int pass = 0; pass < 2; pass++) begin
+      int credit;
+      credit = pass ? 63 : 5;
+      apb_write_word(REG_COPY_CREDIT + 8, credit, 0);
+      credits_held[2] = credit;
+      expect_register(REG_COPY_CREDIT + 8, 32'h3F, credit, "COPY_CREDIT2");
+      credit_withhold[2] = 1;
+      earlier = copy_total[2];
+      for (int i = 0; i < credit + 8; i++) begin
+        send(single_group[2], -1, 0);
+      end
+      wait_cycles(400);
+      if (copy_total[2] - earlier != credit) begin
+        fail($sformatf("pipe 2 sent %0d copies on %0d credits", copy_total[2] - earlier, credit));
+      end
+      credit_withhold[2] = 0;
+      drain(2000, "apb copy credits");
+    end
+    apb_write_word(REG_COPY_CREDIT + 8, COPY_CREDIT_RESET, 0);
+    credits_held[2] = COPY_CREDIT_RESET;
+    finish_checks("apb");
+  endtask
+
+  // TEST: RESETS
+  task automatic apb_noise_run();
+    while (apb_noise) begin
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      apb_sel = random.chance(50);
+      apb_enable = random.chance(50);
+      apb_write = random.chance(50);
+      apb_addr = random.word();
+      apb_wdata = random.word();
+    end
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+  endtask
+
+  // Each pipe must send exactly its 16 credits when none come back, which
+  // also shows that credits given during the reset were ignored. Credits are
+  // held back from the reset on, and copies count from its release.
+  longint reset_copies[PIPES];
+
+  function automatic void hold_all_credits();
+    for (int p = 0; p < PIPES; p++) begin
+      credit_withhold[p] = 1;
+    end
+  endfunction
+
+  function automatic void mark_copies();
+    for (int p = 0; p < PIPES; p++) begin
+      reset_copies[p] = copy_total[p];
+    end
+  endfunction
+
+  task automatic check_reset_credits(input string where);
+    wait_ready(where);
+    wait_cycles(250);
+    for (int p = 0; p < PIPES; p++) begin
+      if (copy_total[p] - reset_copies[p] != COPY_CREDIT_RESET) begin
+        fail($sformatf("%s: pipe %0d sent %0d copies without a credit back", where, p,
+                       copy_total[p] - reset_copies[p]));
+      end
+      credit_withhold[p] = 0;
+    end
+  endtask
+
+  // An APB write and read-back of a spare node, started in the first pclk
+  // cycle after a reset ends.
+  int spare_node;
+
+  task automatic access_after_reset(input string where);
+    logic [63:0] value;
+    value = {random.word(), random.word()};
+    write_node(spare_node, value);
+    check_node(spare_node);
+  endtask
+
+  task automatic test_resets();
+    int groups[$];
+    int group_test;
+    bit slverr;
+    bit done;
+    logic [31:0] rdata;
+    logic [63:0] value;
+    string text;
+
+    // random start: random inputs and no reset, then the minimum resets together
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    noise_mode = 1;
+    apb_noise = 1;
+    fork
+      apb_noise_run();
+    join_none
+    wait_cycles(random.range(200, 900));
+    noise_mode = 0;
+    apb_noise = 0;
+    wait_cycles(30);
+    #(random.range(0, 999) * 0.001);
+    fork
+      core_reset(rst_min_ns);
+      apb_reset(preset_min_ns);
+    join
+    wait_ready("random start");
+    expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS after random start");
+    check_error_register("random start");
+    check_counters("random start");
+    expect_register(REG_EPOCH, 32'h1, 32'h0, "EPOCH after random start");
+    for (int p = 0; p < PIPES; p++) begin
+      expect_register(REG_COPY_CREDIT + 4 * p, 32'h3F, COPY_CREDIT_RESET, $sformatf("COPY_CREDIT%0d", p));
+    end
+
+    // traffic on groups of all four pipes
+    credit_delay_min = 1;
+    credit_delay_max = 8;
+    dep_delay_min = 1;
+    dep_delay_max = 20;
+    program_workload_groups(0, 4, PLACE_RATED, groups);
+    program_single_groups(4);
+    spare_node = take_node(7);
+    group_test = 100;
+    write_group(group_test, make_entry(1, 1, 1, 1, 1, 1, 1));
+    auto_groups = groups;
+    auto_percent = 80;
+    auto_on = 1;
+    wait_cycles(600);
+
+    // rst_n alone, with credits and departures given while it is low
+    reset_noise = 1;
+    hold_all_credits();
+    core_reset(rst_min_ns);
+    mark_copies();
+    access_after_reset("after rst_n");
+    check_reset_credits("after rst_n");
+    for (int g = 0; g < 4; g++) begin
+      check_group(g);
+    end
+    wait_cycles(400);
+
+    // presetn alone: the staged low word goes, the core runs on
+    apb_write_word(NODE_BASE + 8 * spare_node, 32'hABCD_0123, 0);
+    apb_reset_aligned(preset_min_ns);
+    apb_write_word(NODE_BASE + 8 * spare_node + 4, 32'h0123_ABCD, 1);
+    model.flags_required[FLAG_APB_PAIR] = 1'b1;
+    check_node(spare_node);
+    access_after_reset("after presetn");
+    wait_cycles(300);
+
+    // presetn held longer: apb_ready must stay low
+    apb_reset_aligned(12.0 * pclk_period);
+    access_after_reset("after a long presetn");
+
+    // both together, mid-traffic
+    wait_cycles(random.range(100, 300));
+    #(random.range(0, 999) * 0.001);
+    fork
+      core_reset(rst_min_ns);
+      apb_reset_aligned(preset_min_ns);
+    join
+    access_after_reset("after both resets");
+    wait_ready("after both resets");
+    wait_cycles(400);
+
+    // rst_n just after an edge that transferred a descriptor
+    @(desc_transfer_event);
+    #(0.05);
+    core_reset(rst_min_ns);
+    wait_ready("after a reset behind a transfer");
+    wait_cycles(300);
+
+    // rst_n just before an edge that will transfer a descriptor
+    do begin
+      @(posedge clk);
+      #(CORE_DRIVE_NS + 0.05);
+    end while (!(desc_valid && desc_ready));
+    #(clk_period - CORE_DRIVE_NS - 0.15);
+    core_reset(rst_min_ns);
+    wait_ready("after a reset ahead of a transfer");
+    wait_cycles(300);
+
+    // rst_n in the completing cycle of an APB write
+    value = {random.word(), random.word()};
+    apb_write_word(8 * group_test, value[31:0], 0);
+    model.group_write_begin(group_test, value);
+    fork
+      apb_access(1, 8 * group_test + 4, value[63:32], rdata, slverr, done);
+      begin
+        do begin
+          @(posedge pclk);
+          #(1.0);
+        end while (!(apb_sel && apb_enable && apb_ready));
+        core_reset(rst_min_ns);
+      end
+    join
+    if (!done) begin
+      fail("APB write cut by rst_n did not end");
+    end
+    read_entry(8 * group_test, value);
+    text = model.group_resolve(group_test, value);
+    if (text != "") begin
+      fail(text);
+    end else if (!slverr && (value != model.tables.group_entry[group_test])) begin
+      fail("APB write that ended without error in the reset cycle did not write");
+    end
+    wait_ready("after a reset in an APB transfer");
+    wait_cycles(300);
+    auto_on = 0;
+    $display("resets: %0d descriptors transferred after rst_n fell and lost", lost_transfers);
+    finish_checks("resets");
+  endtask
+
+  // TEST: HANDSHAKE
+  task automatic test_handshake();
+    int groups[$];
+    int target;
+    real span;
+    real step;
+    int iterations;
+    int written_on_error;
+    int refused;
+    int aborted;
+    logic [63:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    string text;
+    bring_up();
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    dep_delay_min = 1;
+    dep_delay_max = 10;
+    program_workload_groups(0, 4, PLACE_RATED, groups);
+    target = 37;
+    write_group(target, make_entry(3, 3, 3, 3, 3, 3, 3));
+    spare_node = take_node(5);
+    write_node(spare_node, make_node(1, 2, 3, 0, 4));
+    auto_groups = groups;
+    auto_percent = 90;
+    auto_on = 1;
+    wait_cycles(100);
+
+    // length of a table write under this traffic
+    apb_max_cycles = 0;
+    write_group(target, make_entry(4, 4, 4, 4, 4, 4, 4));
+    span = (apb_max_cycles + 2) * pclk_period;
+    step = 0.71 * clk_period;
+    $display("handshake: table write of %0d pclk cycles, reset swept over %0d ns in %0d ps steps",
+             apb_max_cycles, int'(span), int'(step * 1000.0));
+
+    // a reset of each kind at each point of the high word's access
+    for (int kind = 0; kind < 2; kind++) begin
+      written_on_error = 0;
+      refused = 0;
+      aborted = 0;
+      iterations = 0;
+      for (int point = 0; point * step < span; point++) begin
+        real offset;
+        offset = point * step;
+        value = make_entry(iterations, kind, random.word(), random.word(), random.word(), random.word(), iterations);
+        apb_write_word(8 * target, value[31:0], 0);
+        model.group_write_begin(target, value);
+        if (kind == 0) begin
+          model.flags_possible[FLAG_APB_PAIR] = 1'b1;
+        end
+        fork
+          apb_access(1, 8 * target + 4, value[63:32], rdata, slverr, done);
+          begin
+            @(apb_setup_event);
+            #(offset);
+            if (kind == 0) begin
+              core_reset(rst_min_ns);
+            end else begin
+              apb_reset(preset_min_ns);
+            end
+          end
+        join
+        if ((kind == 0) && !done) begin
+          fail($sformatf("APB write cut by rst_n at %0d ps did not end", int'(offset * 1000.0)));
+        end
+        if (kind == 0) begin
+          wait_ready("handshake rst_n");
+        end
+        read_entry(8 * target, value);
+        if (done && !slverr && (value != model.tables.group_new[target])) begin
+          fail($sformatf("write ended without error but group %0d reads %016h", target, value));
+        end
+        if (done && slverr) begin
+          refused++;
+          if (value == model.tables.group_new[target]) begin
+            written_on_error++;
+            note($sformatf("rst_n %0d ps into the access: slverr, and the entry was written", int'(offset * 1000.0)));
+          end
+        end
+        if (!done) begin
+          aborted++;
+        end
+        text = model.group_resolve(target, value);
+        if (text != "") begin
+          fail($sformatf("reset %0d at %0d ps: %s", kind, int'(offset * 1000.0), text));
+        end
+        iterations++;
+      end
+      $display("handshake %s: %0d points, %0d cut short by presetn, %0d ended with slverr, %0d of those had written the entry",
+               kind ? "presetn" : "rst_n", iterations, aborted, refused, written_on_error);
+      check_error_register(kind ? "handshake presetn" : "handshake rst_n");
+    end
+
+    // a reset between the two words: the high word is refused
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int table_select = 0; table_select < 2; table_select++) begin
+        int base;
+        base = table_select ? NODE_BASE + 8 * spare_node : 8 * target;
+        apb_write_word(base, 32'hDEAD_BEEF, 0);
+        if (kind == 0) begin
+          core_reset(rst_min_ns);
+        end else begin
+          apb_reset_aligned(preset_min_ns);
+        end
+        apb_write_word(base + 4, 32'hFEED_F00D, 1);
+        model.flags_required[FLAG_APB_PAIR] = 1'b1;
+        if (table_select) begin
+          check_node(spare_node);
+        end else begin
+          check_group(target);
+        end
+        wait_ready("handshake between words");
+        check_error_register("handshake between words");
+      end
+    end
+
+    // accesses during rst_n end with slverr and write nothing
+    fork
+      core_reset(8.0 * rst_min_ns);
+      begin
+        wait_cycles(20);
+        apb_write_word(8 * target, 32'h0BAD_0BAD, 1);
+        apb_write_word(8 * target + 4, 32'h0BAD_0BAD, 1);
+        apb_read_word(REG_DESC_COUNT, rdata, 1);
+        apb_read_word(8 * target, rdata, 1);
+      end
+    join
+    wait_ready("handshake after accesses in reset");
+    check_group(target);
+    check_error_register("handshake after accesses in reset");
+    auto_on = 0;
+    finish_checks("handshake");
+  endtask
+
+  // TEST: IDLE
+  task automatic test_idle();
+    int head;
+    int group_two;
+    int node;
+    int handle;
+    longint earlier;
+    logic [31:0] word;
+    bring_up();
+    program_single_groups(0);
+    node = take_node(6);
+    write_node(node, make_node(77, 8'b1000_0100, 0, 1, 0));
+    group_two = 8;
+    write_group(group_two, make_entry(2, 4'b1000, 0, 0, 0, node, 0));
+    spare_node = take_node(1);
+
+    // one descriptor to one pipe
+    wait_cycles(3000);
+    handle = 16'h1A2;
+    send(single_group[2], handle, 1);
+    wait_copies(handle, "idle descriptor");
+
+    // one departure alone
+    wait_cycles(3000);
+    void'(take_held(handle));
+    script_vector(4'b0100, 0, 0, handle, 0);
+    wait_free(handle, "idle departure");
+
+    // departures of one handle alone on pipe 2, spaced 1 to 8 cycles apart
+    begin
+      int node_eight;
+      node_eight = take_node(4);
+      write_node(node_eight, make_node(88, 8'hFF, 0, 1, 0));
+      write_group(9, make_entry(8, 4'b0100, 0, 0, node_eight, 0, 0));
+      for (int gap = 1; gap <= 8; gap++) begin
+        handle = 16'h200 + gap;
+        send(9, handle, 1);
+        wait_copies(handle, "idle spaced departures");
+        for (int n = 0; n < 8; n++) begin
+          void'(take_held(handle));
+        end
+        wait_cycles(400);
+        for (int n = 0; n < 8; n++) begin
+          script_vector(4'b0100, 0, 0, handle, 0);
+          for (int k = 1; k < gap; k++) begin
+            script_vector(4'b0000, 0, 0, 0, 0);
+          end
+        end
+        wait_script();
+        wait_free(handle, $sformatf("idle departures %0d cycles apart", gap));
+      end
+    end
+
+    // three departures of one handle at a set distance behind the free of
+    // another, while the count partition goes idle
+    begin
+      int node_three;
+      int first;
+      node_three = take_node(0);
+      write_node(node_three, make_node(33, 8'b0010_0101, 0, 1, 0));
+      write_group(10, make_entry(3, 4'b0001, node_three, 0, 0, 0, 0));
+      for (int distance = 1; distance <= 24; distance++) begin
+        first = 16'h300 + 2 * distance;
+        handle = first + 1;
+        send(single_group[1], first, 1);
+        send(10, handle, 1);
+        wait_copies(first, "idle departures behind a free");
+        wait_copies(handle, "idle departures behind a free");
+        void'(take_held(first));
+        for (int n = 0; n < 3; n++) begin
+          void'(take_held(handle));
+        end
+        wait_cycles(200);
+        script_vector(4'b0010, 0, first, 0, 0);
+        for (int k = 1; k < distance; k++) begin
+          script_vector(4'b0000, 0, 0, 0, 0);
+        end
+        for (int n = 0; n < 3; n++) begin
+          script_vector(4'b0001, handle, 0, 0, 0);
+        end
+        wait_script();
+        wait_free(first, $sformatf("idle departure %0d cycles ahead", distance));
+        wait_free(handle, $sformatf("idle departures %0d cycles behind another", distance));
+      end
+    end
+
+    // one APB node write and read
+    wait_cycles(3000);
+    write_node(spare_node, {random.word(), random.word()});
+    wait_cycles(3000);
+    check_node(spare_node);
+
+    // one register access
+    wait_cycles(3000);
+    expect_register(REG_DESC_COUNT, '1, model.desc_count, "DESC_COUNT after idle");
+
+    // one copy credit: pipe 3 loaded with a single credit holds its second copy
+    apb_write_word(REG_COPY_CREDIT + 12, 1, 0);
+    credits_held[3] = 1;
+    credit_withhold[3] = 1;
+    earlier = copy_total[3];
+    send(group_two, -1, 0);
+    wait_cycles(3000);
+    if (copy_total[3] - earlier != 1) begin
+      fail($sformatf("pipe 3 sent %0d copies on one credit", copy_total[3] - earlier));
+    end
+    credit_withhold[3] = 0;
+    wait_cycles(200);
+    if (copy_total[3] - earlier != 2) begin
+      fail("pipe 3 did not send its second copy after one credit");
+    end
+    drain(1000, "idle credit");
+    apb_write_word(REG_COPY_CREDIT + 12, COPY_CREDIT_RESET, 0);
+    credits_held[3] = COPY_CREDIT_RESET;
+    finish_checks("idle");
+  endtask
+
+  task automatic run_default_test();
+    fail($sformatf("unknown test %s", test_name));
+  endtask
+
+  // MAIN
+  initial begin
+    error_count = 0;
+    cycle = 0;
+    checking = 0;
+    in_reset = 0;
+    reset_edges = 0;
+    release_wait = 0;
+    release_cycle = 0;
+    reset_noise = 0;
+    noise_mode = 0;
+    accept_total = 0;
+    free_total = 0;
+    ready_low_cycles = 0;
+    ready_low_streak = 0;
+    ready_low_streak_max = 0;
+    lost_transfers = 0;
+    auto_on = 0;
+    auto_percent = 100;
+    auto_random_group = 0;
+    auto_index = 0;
+    pool_rows = 1024;
+    pool_random = 0;
+    pool_bank = 0;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    dep_delay_min = 1;
+    dep_delay_max = 4;
+    dep_pause = 0;
+    free_mode = FREE_ALWAYS;
+    free_percent = 80;
+    free_low_run = 0;
+    free_recover = 0;
+    pattern_low = 16;
+    pattern_high = 16;
+    pattern_count = 0;
+    pattern_phase = 0;
+    free_queue_peak = 0;
+    free_burst_count = 0;
+    apb_last_cycles = 0;
+    apb_max_cycles = 0;
+    apb_setup_time = 0.0;
+    apb_noise = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      copy_total[p] = 0;
+      last_copy_cycle[p] = 0;
+      credit_withhold[p] = 0;
+      next_credit[p] = 1'b0;
+      next_dep_valid[p] = 1'b0;
+      next_dep_handle[p] = '0;
+    end
+    for (int b = 0; b < NODE_BANKS; b++) begin
+      node_row[b] = 0;
+    end
+    next_free_ready = 4'hF;
+    next_desc_valid = 1'b0;
+    next_desc_data = '0;
+    free_pending = '0;
+    free_pending_handle = '0;
+    preset_edges = 0;
+    rst_fall_time = 0.0;
+    preset_fall_time = 0.0;
+    trace_on = 0;
+    spare_node = 0;
+
+    // inputs at rest
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    desc_valid = 1'b0;
+    desc_data = '0;
+    copy_credit = '0;
+    dep_valid = '0;
+    for (int p = 0; p < PIPES; p++) begin
+      dep_handle[p] = '0;
+    end
+    free_ready = 4'hF;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = '0;
+    apb_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    trace_departures = $test$plusargs("trace_departures");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    model = new();
+    random = new(longint'(seed) * 7919 + longint'(test_name.len()));
+    agent_clear();
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "lists": test_lists();
+      "counts": test_counts();
+      "frees": test_frees();
+      "apb": test_apb();
+      "resets": test_resets();
+      "handshake": test_handshake();
+      "idle": test_idle();
+      default: run_default_test();
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
