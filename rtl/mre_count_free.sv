@@ -111,32 +111,55 @@ module mre_count_free (
   end
 
   // LANE QUEUES
-  // The read pointer of a lane lives in its output register, so free_ready only
-  // enables that register and the writer sees each transfer one cycle later. A slot
-  // is taken at the write pointer and filled in the next cycle from a staging register,
-  // and the reader sees it through the committed pointer.
-  logic [13:0]            lane_store [4][16];
-  logic [3:0][4:0]        lane_write;
-  logic [3:0][4:0]        lane_commit;
-  logic [3:0]             stage_load;
-  logic [3:0][3:0]        stage_slot;
-  logic [3:0][13:0]       stage_entry;
-  logic [3:0][4:0]        lane_read;
-  logic [3:0][15:0]       lane_select;         // one-hot copy of the read pointer
-  logic [3:0]             lane_room;
-  logic [3:0]             lane_filled;
-  logic [3:0]             lane_load;
-  logic [3:0][13:0]       lane_entry;
-  logic [1:0]             turn;
+  // The output register of a lane holds the handle, its valid and its position, and
+  // loads all three from registers, so free_ready only enables it. Positions are one-hot
+  // over two laps of the 16 slots, because synthesis folds the enable of an incremented
+  // binary pointer into its carry chain. A slot is taken at the write position and
+  // filled in the next cycle, when the committed pointer names it.
+  logic [13:0]      lane_store [4][16];
+  logic [3:0][31:0] lane_write;        // next slot to take
+  logic [3:0][4:0]  write_index;       // binary copy of lane_write
+  logic [3:0][4:0]  lane_commit;
+  logic [3:0]       stage_load;
+  logic [3:0][13:0] stage_entry;
+  logic [3:0][31:0] lane_position;     // handle in the output register, or the one it waits for
+  logic [3:0][31:0] lane_next;         // oldest handle not yet in the output register
+  logic [3:0][13:0] lane_head;
+  logic [3:0]       lane_room;
+  logic [3:0]       lane_filled;
+  logic [3:0]       lane_load;
+  logic [3:0][13:0] lane_entry;
+  logic [1:0]       turn;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic [4:0] write;
-      logic [4:0] read;
+      logic [31:0] position;
+      logic [31:0] next;
+      logic [15:0] slot;
+      logic [31:0] write;
+      position = lane_position[k];
       write = lane_write[k];
-      read = lane_read[k];
-      lane_filled[k] = lane_commit[k] != read;
-      lane_room[k] = !(write[4] != read[4] && write[3:0] == read[3:0]);
+      next = free_valid[k] ? {position[30:0], position[31]} : position;
+      slot = next[15:0] | next[31:16];
+      lane_next[k] = next;
+      lane_filled[k] = !next[lane_commit[k]];
+
+      // A lane is full when its next handle is 16 places behind the write position. The
+      // output register is then valid and holds the handle 17 places behind, so the
+      // check reads lane_position directly and keeps the valid mux off the distribution.
+      lane_room[k] = !(|(position & {write[16:0], write[31:17]}));
+
+      write_index[k] = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (write[i]) begin
+          write_index[k] = write_index[k] | 5'(i);
+        end
+      end
+
+      lane_head[k] = '0;
+      for (int i = 0; i < 16; i++) begin
+        lane_head[k] = lane_head[k] | (lane_store[k][i] & {14{slot[i]}});
+      end
     end
   end
 
@@ -186,17 +209,19 @@ module mre_count_free (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      lane_write <= '0;
+      lane_write <= {4{32'd1}};
       lane_commit <= '0;
       stage_load <= '0;
       turn <= '0;
     end else begin
       turn <= turn + 2'd1;
-      lane_commit <= lane_write;
+      lane_commit <= write_index;
       stage_load <= lane_load;
       for (int k = 0; k < 4; k++) begin
         if (lane_load[k]) begin
-          lane_write[k] <= lane_write[k] + 5'd1;
+          logic [31:0] write;
+          write = lane_write[k];
+          lane_write[k] <= {write[30:0], write[31]};
         end
       end
     end
@@ -204,10 +229,9 @@ module mre_count_free (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      stage_slot[k] <= 4'(lane_write[k]);
       stage_entry[k] <= lane_entry[k];
       if (stage_load[k]) begin
-        lane_store[k][stage_slot[k]] <= stage_entry[k];
+        lane_store[k][4'(lane_commit[k])] <= stage_entry[k];
       end
     end
   end
@@ -216,18 +240,12 @@ module mre_count_free (
   always_ff @(posedge clk) begin
     if (reset) begin
       free_valid <= '0;
-      lane_read <= '0;
-      lane_select <= {4{16'd1}};
+      lane_position <= {4{32'd1}};
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (free_ready[k] || !free_valid[k]) begin
-          logic [15:0] select;
-          select = lane_select[k];
           free_valid[k] <= lane_filled[k];
-          lane_read[k] <= lane_read[k] + 5'(lane_filled[k]);
-          if (lane_filled[k]) begin
-            lane_select[k] <= {select[14:0], select[15]};
-          end
+          lane_position[k] <= lane_next[k];
         end
       end
     end
@@ -236,14 +254,7 @@ module mre_count_free (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (free_ready[k] || !free_valid[k]) begin
-        logic [13:0] entry;
-        logic [15:0] select;
-        select = lane_select[k];
-        entry = '0;
-        for (int i = 0; i < 16; i++) begin
-          entry = entry | (lane_store[k][i] & {14{select[i]}});
-        end
-        free_handle[14*k +: 14] <= entry;
+        free_handle[14*k +: 14] <= lane_head[k];
       end
     end
   end

@@ -170,6 +170,9 @@ module mre_count_unit_tb;
   logic [3:0] with_set_dec = '0;     // lanes that carry the set's handle in its transfer cycle
   bit         dec_window = 1'b0;     // departures only in one window of sixteen cycles out of four
   bit         set_done;
+  logic [3:0]  lane_due = '0;        // lanes that must show a handle in this cycle
+  logic [3:0]  lane_held = '0;       // lanes that must show the handle of the last cycle
+  logic [55:0] held_handle;
 
   task automatic step();
     bit send_decs;
@@ -185,12 +188,27 @@ module mre_count_unit_tb;
     end
 
     // frees
+    // A lane with a handle queued behind its output register must show it in the next
+    // cycle when the register is empty or transfers, so every lane keeps one per cycle.
+    for (int k = 0; k < 4; k++) begin
+      if (lane_due[k] && !free_valid[k]) begin
+        fail($sformatf("lane %0d idle with handles queued", k));
+      end
+      if (lane_held[k] && free_handle[14*k +: 14] != held_handle[14*k +: 14]) begin
+        fail($sformatf("lane %0d changed its handle while held", k));
+      end
+    end
     case (ready_mode)
       0: free_ready = 4'hf;
       1: free_ready = 4'($urandom_range(15));
       2: free_ready = (cycle / 16) % 2 == 0 ? 4'h0 : 4'hf;
       default: free_ready = 4'h0;
     endcase
+    for (int k = 0; k < 4; k++) begin
+      lane_held[k] = free_valid[k] && !free_ready[k];
+      lane_due[k] = lane_held[k] || (dut.u_free.lane_filled[k] && (free_ready[k] || !free_valid[k]));
+    end
+    held_handle = free_handle;
     for (int k = 0; k < 4; k++) begin
       if (free_valid[k] && free_ready[k]) begin
         int handle;
@@ -437,6 +455,8 @@ module mre_count_unit_tb;
     forced_dec = '0;
     with_set_dec = '0;
     free_ready = '0;
+    lane_due = '0;
+    lane_held = '0;
     dec_percent = 0;
     set_percent = 0;
     for (int i = 0; i < cycles; i++) begin
@@ -486,6 +506,13 @@ module mre_count_unit_tb;
     end while (word[8*((handle >> 4) & 3) +: 8] != 8'd77);
     $display("set to count written: %0d edges after the transfer edge", latency - 1);
   endtask
+
+  // A stalled partition would leave the sequence waiting forever.
+  initial begin
+    repeat (1000000) @(posedge clk);
+    $display("FAIL: no end after 1000000 cycles, %0d errors", errors);
+    $finish;
+  end
 
   // TEST SEQUENCE
   initial begin
