@@ -1,0 +1,250 @@
+source [file dirname [info script]]/common.tcl
+
+read_kit_lefs
+read_verilog $build/synth.v
+link_design $level
+read_constraints $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+proc snap {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# Size of one master in um, for the macros placed below.
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  list [um [$master getWidth]] [um [$master getHeight]]
+}
+
+# AREA
+# Scan flops replace the plain ones after global placement, so the core is
+# sized for the swapped netlist. Taps, port buffers and repair take about 6%.
+set cell_area 0.0
+set scan_growth 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQN?x(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set swapped [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$swapped ne "NULL"} {
+      set scan_growth [expr {$scan_growth + [um [$swapped getWidth]] * [um [$swapped getHeight]] - $area}]
+    }
+  }
+}
+set placed_area [expr {($cell_area + $scan_growth) * 1.06 + $macro_area}]
+utl::info FLW 10 [format "cells %.0f um2, scan swap +%.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
+
+# PARTITION OUTLINE
+# The pipe keeps the 2:1 shape of the first estimate (119 x 61 um) and the
+# count partition is square. The core sits 1.08 um inside the die on all sides.
+set core_margin 1.08
+if {$is_partition} {
+  set aspect [dict get {mre_pipe 1.95 mre_count 1.0} $level]
+  set core_area [expr {$placed_area / $target_utilization}]
+  set core_height [snap [expr {sqrt($core_area / $aspect)}] [expr {2 * $row_height}]]
+  set core_width [snap [expr {$core_area / $core_height}] [expr {2 * $site_width}]]
+  if {$level eq "mre_count"} {
+    # Four facing pairs of banks must fit across, with 18.5 um channels.
+    lassign [master_size fakeram7_256x32] bank_width bank_height
+    set core_width [expr {max($core_width, [snap [expr {4 * (2 * $bank_width + 18.5)}] [expr {2 * $site_width}]])}]
+    set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
+  }
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+}
+
+# TOP OUTLINE
+# Pipes 0 and 1 form the north row and pipes 2 and 3 the south row. The list
+# memory island lies in the band between them, centred on the seam of each
+# row. The west column holds the intake with the group table (north) and the
+# count partition (south). Edge bands of 15 um hold the port buffers with
+# their own taps.
+if {!$is_partition} {
+  set edge 15.12
+  set seam 10.0                          ;# channel between two partitions
+  set island_gap 10.0                    ;# pipe rows to island
+  lassign [master_size mre_pipe] pipe_width pipe_height
+  lassign [master_size mre_count] count_width count_height
+  lassign [master_size fakeram_256x64] bank_width bank_height
+  lassign [master_size fakeram7_256x256] table_width table_height
+  set pair_channel 18.5
+  set crossbar_band 24.0
+  set island_width [expr {4 * $bank_width + 2 * $pair_channel}]
+  set island_height [expr {2 * $bank_height + $crossbar_band}]
+
+  set stack_height [expr {2 * $edge + 2 * $pipe_height + $island_height + 2 * $island_gap}]
+  set column_height [expr {2 * $edge + $count_height + $table_height + 30.0}]
+  set needed_width [expr {2 * $edge + $count_width + 2 * $seam + 2 * $pipe_width}]
+  set die_height [snap [expr {max($stack_height, $column_height, $needed_width / 1.5)}] [expr {2 * $row_height}]]
+  set die_width [snap [expr {1.5 * $die_height}] [expr {2 * $site_width}]]
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+}
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+set die_ux [um [[$block getDieArea] xMax]]
+set die_uy [um [[$block getDieArea] yMax]]
+utl::info FLW 11 [format "die %.2f x %.2f um" $die_ux $die_uy]
+
+# MACROS
+# place_macro rounds a macro up onto the grid that puts its pins on tracks.
+# One flush with the core's upper or right edge can then stick out a few nm,
+# and is moved back by whole track pitches (M4 rows of pins, M5 columns).
+proc place_at {inst x y orientation} {
+  global core_ux core_uy dbu
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set box [$inst getBBox]
+  set pitch [expr {round(0.048 * $dbu)}]
+  set over_x [expr {max(0, [$box xMax] - round($core_ux * $dbu))}]
+  set over_y [expr {max(0, [$box yMax] - round($core_uy * $dbu))}]
+  if {$over_x > 0 || $over_y > 0} {
+    lassign [$inst getLocation] lx ly
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$lx - $pitch * int(ceil(double($over_x) / $pitch))}] \
+      [expr {$ly - $pitch * int(ceil(double($over_y) / $pitch))}]
+  }
+}
+
+# A facing pair: the left macro mirrored so that both pin edges open into the
+# channel between them.
+proc place_pair {left right x y channel} {
+  set width [um [[$left getMaster] getWidth]]
+  place_at $left $x $y MY
+  place_at $right [expr {$x + $width + $channel}] $y R0
+}
+
+if {$level eq "mre_pipe"} {
+  # Both queue halves as one facing pair at the west end of the outer edge.
+  lassign [macros_of fakeregfile_128x64] first second
+  lassign [master_size fakeregfile_128x64] width height
+  place_pair $first $second $core_lx [expr {$core_uy - $height}] 18.5
+}
+
+if {$level eq "mre_count"} {
+  # Banks 0-7 along the north edge and 8-15 along the south edge, as facing
+  # pairs. The shared queues and the free queue fill the band between.
+  set banks [macros_of fakeram7_256x32]
+  lassign [master_size fakeram7_256x32] width height
+  set pair_width [expr {($core_ux - $core_lx) / 4.0}]
+  set channel [expr {floor(($pair_width - 2 * $width) / $site_width) * $site_width}]
+  for {set pair 0} {$pair < 8} {incr pair} {
+    set x [expr {$core_lx + ($pair % 4) * $pair_width}]
+    set y [expr {$pair < 4 ? $core_uy - $height : $core_ly}]
+    place_pair [lindex $banks [expr {2 * $pair}]] [lindex $banks [expr {2 * $pair + 1}]] $x $y $channel
+  }
+}
+
+if {!$is_partition} {
+  set pipes [macros_of mre_pipe]
+  lassign [macros_of mre_count] count
+  set pipe_x [expr {$edge + $count_width + $seam}]
+  set seam_x [expr {$pipe_x + $pipe_width + $seam / 2}]
+  set north_y [expr {$die_uy - $edge - $pipe_height}]
+  place_at [lindex $pipes 0] $pipe_x $north_y R0
+  place_at [lindex $pipes 1] [expr {$seam_x + $seam / 2}] $north_y MY
+  place_at [lindex $pipes 2] $pipe_x $edge MX
+  place_at [lindex $pipes 3] [expr {$seam_x + $seam / 2}] $edge R180
+  place_at $count $edge $edge R0
+
+  # Group table near the east side of the column's north part, pins facing
+  # the intake logic to its west, 18 um clear of pipe 0.
+  lassign [macros_of fakeram7_256x256] table
+  place_at $table [expr {$pipe_x - 18.0 - $table_width}] [expr {$die_uy - $edge - $table_height}] R0
+
+  # Island: banks 2p and 2p+1 form pipe p's pair, pipes 0 and 1 north,
+  # 2 and 3 south. The pairs abut back to back on the seam, and the crossbar
+  # takes the band between the rows.
+  set banks [macros_of fakeram_256x64]
+  set centre_y [expr {$die_uy / 2}]
+  set pair_width [expr {2 * $bank_width + $pair_channel}]
+  foreach pipe {0 1 2 3} {
+    set x [expr {$pipe % 2 ? $seam_x : $seam_x - $pair_width}]
+    set y [expr {$pipe < 2 ? $centre_y + $crossbar_band / 2 : $centre_y - $crossbar_band / 2 - $bank_height}]
+    place_pair [lindex $banks [expr {2 * $pipe}]] [lindex $banks [expr {2 * $pipe + 1}]] $x $y $pair_channel
+  }
+}
+
+foreach inst [macros] {
+  $inst setPlacementStatus FIRM
+}
+
+# ROWS AND TAPS
+# Row pieces shorter than 14 um, such as those in the channels between two
+# partitions, are removed: they would be too short for a tap, and the
+# channels serve routing only.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14.0
+
+# PINS
+# Each side gets its pins by name. The pipe's inner pins are packed at the
+# east end of its south edge, so that the four pipes' corners meet at the
+# island when the pipe is mirrored.
+proc ports_matching {pattern} {
+  set names {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND} && [regexp $pattern [$term getName]]} {
+      lappend names [$term getName]
+    }
+  }
+  return $names
+}
+
+proc constrain_pins {pattern region} {
+  set names [ports_matching $pattern]
+  if {[llength $names] > 0} {
+    set_io_pin_constraint -pin_names $names -region $region
+  }
+  return [llength $names]
+}
+
+if {$level eq "mre_pipe"} {
+  set outer {^(copy|dep)_}
+  set inner_count [llength [ports_matching "^(?!copy_|dep_)"]]
+  set inner_length [expr {min($die_ux - 2.0, max(24.0, $inner_count * 0.048 * 3))}]
+  constrain_pins $outer top:[expr {$die_ux / 3}]-[expr {$die_ux - 1.0}]
+  constrain_pins {^(?!copy_|dep_)} bottom:[expr {$die_ux - $inner_length}]-[expr {$die_ux - 1.0}]
+}
+
+if {$level eq "mre_count"} {
+  constrain_pins {^free_} left:*
+  constrain_pins {^dec_} right:*
+  constrain_pins {^(?!free_|dec_)} top:*
+}
+
+if {!$is_partition} {
+  foreach pipe {0 1 2 3} {
+    set box [[lindex $pipes $pipe] getBBox]
+    set side [expr {$pipe < 2 ? "top" : "bottom"}]
+    constrain_pins "^(copy|dep)${pipe}_" $side:[expr {[um [$box xMin]] + 2}]-[expr {[um [$box xMax]] - 2}]
+  }
+  # West edge, north to south: descriptors, clocks, resets and test, APB, frees.
+  set west_step [expr {$die_uy / 4}]
+  constrain_pins {^desc_} left:[expr {3 * $west_step}]-[expr {$die_uy - 2}]
+  constrain_pins {^(clk|pclk|rst_n|presetn|scan_|test_mode)} left:[expr {2 * $west_step}]-[expr {3 * $west_step}]
+  constrain_pins {^apb_} left:[expr {$west_step}]-[expr {2 * $west_step}]
+  constrain_pins {^free_} left:2-[expr {$west_step}]
+}
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+
+write_stage floorplan

@@ -1,0 +1,74 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CELL RAILS AND M5 STRAPS
+# The M5 straps run over the memories, whose supply pins are M4 bars.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# TOP GRID
+# M8 and M9 carry the supply from the bumps, VDD and VSS each on a 50 um
+# pitch, so every M9 strap lies under one column of bumps. Over a partition
+# the M8 straps drop straight onto its M5 straps. The via arrays get explicit
+# cut pitches because pdngen's defaults break the V6 and V8 spacing rules.
+if {!$is_partition} {
+  set bump_pitch 50.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing [expr {$bump_pitch / 2 - 4.0}] \
+    -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE
+  add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.08 0.08}
+}
+
+# MEMORIES
+define_pdn_grid -name memories -macro -cells $memories -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# BUMPS
+# Sign-off feeds the top at its bumps, VDD and VSS in a checkerboard on the
+# 50 um pitch, each bump over its own net's M9 strap. A 16 um pad touches
+# its strap along 16 um, so each bump gives three points 6 um apart.
+if {!$is_partition} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set top_row [expr {double([[$block getCoreArea] yMax]) / $dbu - 8.0}]
+  set sources [open $build/bumps.toml w]
+  foreach net {VDD VSS} first_row [list [expr {$bump_pitch / 4}] [expr {3 * $bump_pitch / 4}]] {
+    set columns {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
+          lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+      }
+    }
+    set points {}
+    foreach x [lsort -real -unique $columns] {
+      for {set y $first_row} {$y <= $top_row} {set y [expr {$y + $bump_pitch}]} {
+        foreach offset {-6 0 6} {
+          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        }
+      }
+    }
+    puts $sources "sources.$net = \[[join $points {, }]\]"
+  }
+  close $sources
+}
+
+write_stage pdn

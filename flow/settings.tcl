@@ -1,0 +1,23 @@
+# LEVELS
+# Partitions route and carry their supply pins up to M5. The top routes up to
+# M7 and keeps M8 and M9 for its grid.
+set partitions {mre_pipe mre_count}
+set is_partition [expr {$level in $partitions}]
+set min_route_layer M2
+set max_route_layer [expr {$is_partition ? "M5" : "M7"}]
+set supply_pin_layer [expr {$is_partition ? "M5" : "M9"}]
+set target_utilization [dict get {mre_pipe 0.54 mre_count 0.52 halyard_mre 0} $level]
+set scan_chains [dict get {mre_pipe 8 mre_count 8 halyard_mre 9} $level]
+set macro_halo 2.0                    ;# row cut-out around every macro and partition
+set tap_distance 25
+
+# KIT
+# Libraries, LEFs and the cells kept out are shared with synthesis.
+source [file dirname [info script]]/platform.tcl
+set platform $platform_dir
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set memories {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeram7_256x32}
+set macro_lefs [lmap name $memories {macro_lef $name}]
+set tap_master TAPCELL_ASAP7_75t_R

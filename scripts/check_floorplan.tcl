@@ -1,0 +1,314 @@
+# TARGETS
+set targets {
+  mre_pipe    {utilization 54 chains 8 top_layer M5}
+  mre_count   {utilization 52 chains 8 top_layer M5}
+  halyard_mre {utilization {} chains 9 top_layer M7}
+}
+set utilization_tolerance 3.0        ;# points, placed cells and macros over the core
+set halo_target 2.0                  ;# um of keep-out around every macro
+set pipe_corner_length 30.0          ;# um from the pipe's east corner for its inner pins
+set partition_channel 12.0           ;# um, widest channel between two partitions
+set bank_reach 55.0                  ;# um from the crossbar centre to a bank's centre
+
+set failures 0
+proc result {ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+
+# INPUT
+# CHECK_INPUT names an .odb, or a DEF read with the kit's LEFs. The level is
+# the design's name.
+set input $::env(CHECK_INPUT)
+set root [file normalize [file dirname [info script]]/..]
+if {[file extension $input] eq ".def"} {
+  set handle [open $input]
+  regexp -line {^DESIGN\s+(\S+)\s*;} [read $handle] -> level
+  close $handle
+} else {
+  read_db $input
+  set level [[ord::get_db_block] getName]
+}
+if {![dict exists $targets $level]} {
+  puts "FAIL unknown level $level"
+  exit 1
+}
+source $root/flow/settings.tcl
+if {[file extension $input] eq ".def"} {
+  read_lef $tech_lef
+  foreach path [concat $cell_lefs $macro_lefs] {
+    read_lef $path
+  }
+  read_def $input
+}
+set goal [dict get $targets $level]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+puts "level $level from $input"
+
+# FLOW SETTINGS
+set top_layer [dict get $goal top_layer]
+result [expr {$max_route_layer eq $top_layer}] "flow routes signals up to $max_route_layer (target $top_layer)"
+result [expr {$is_partition ? $supply_pin_layer eq "M5" : $supply_pin_layer eq "M9"}] "flow puts supply pins on $supply_pin_layer"
+result [expr {$macro_halo >= $halo_target}] "flow keeps $macro_halo um around macros (target $halo_target)"
+if {[dict get $goal utilization] ne ""} {
+  result [expr {abs(100 * $target_utilization - [dict get $goal utilization]) < 0.01}] \
+    "flow sizes the core for [expr {100 * $target_utilization}]% (target [dict get $goal utilization]%)"
+}
+
+# UTILIZATION
+set core [$block getCoreArea]
+if {[$core dx] == 0} {
+  set core [$block getDieArea]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set utilization [expr {100.0 * $used / $core_area}]
+if {[dict get $goal utilization] ne ""} {
+  set target [dict get $goal utilization]
+  result [expr {abs($utilization - $target) <= $utilization_tolerance}] \
+    [format "utilization %.1f%% (target %d%% within %.0f points)" $utilization $target $utilization_tolerance]
+}
+
+# KEEP-OUTS
+# No cell may enter the halo around a macro.
+set halo [expr {round($halo_target * $dbu) - 1}]
+set intruders 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x1 [expr {[$box xMin] - $halo}]
+  set y1 [expr {[$box yMin] - $halo}]
+  set x2 [expr {[$box xMax] + $halo}]
+  set y2 [expr {[$box yMax] + $halo}]
+  foreach cell $cells {
+    if {![$cell isPlaced]} {
+      continue
+    }
+    set cbox [$cell getBBox]
+    if {[$cbox xMin] < $x2 && [$cbox xMax] > $x1 && [$cbox yMin] < $y2 && [$cbox yMax] > $y1} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "  [$cell getName] inside the halo of [$macro getName]"
+      }
+    }
+  }
+}
+result [expr {$intruders == 0}] "$intruders cell overlaps with macro halos of $halo_target um"
+
+# PINS
+# Each port's side and layer by name.
+set die [$block getDieArea]
+proc side_of {bterm} {
+  global die
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+
+proc expected_side {level name} {
+  switch $level {
+    mre_pipe {
+      return [expr {[regexp {^(copy|dep)_} $name] ? "north" : "south"}]
+    }
+    mre_count {
+      if {[string match free_* $name]} { return west }
+      if {[string match dec_* $name]} { return east }
+      return north
+    }
+    default {
+      if {[regexp {^(copy|dep)([0-3])_} $name -> kind pipe]} {
+        return [expr {$pipe < 2 ? "north" : "south"}]
+      }
+      return west
+    }
+  }
+}
+
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
+set misplaced 0
+set high 0
+set far 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set side [side_of $bterm]
+  if {$side ne [expected_side $level $name]} {
+    incr misplaced
+    if {$misplaced <= 5} {
+      puts "  $name on the $side edge, expected [expected_side $level $name]"
+    }
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[lsearch $layer_order [[$box getTechLayer] getName]] > [lsearch $layer_order $top_layer]} {
+        incr high
+      }
+    }
+  }
+  if {$level eq "mre_pipe" && $side eq "south" && [um [expr {[$die xMax] - [[$bterm getBBox] xMin]}]] > $pipe_corner_length} {
+    incr far
+  }
+}
+result [expr {$misplaced == 0}] "$misplaced ports on the wrong edge"
+result [expr {$high == 0}] "$high port shapes above $top_layer"
+if {$level eq "mre_pipe"} {
+  result [expr {$far == 0}] "$far inner pins further than $pipe_corner_length um from the east corner"
+}
+
+# MACROS
+proc macros_of {master_name} {
+  global macros
+  set result {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend result $inst
+    }
+  }
+  return $result
+}
+
+proc by_name {a b} {
+  expr {[$a getName] eq [$b getName] ? 0 : ([lsort -dictionary [list [$a getName] [$b getName]]] eq [list [$a getName] [$b getName]] ? -1 : 1)}
+}
+
+# A facing pair is an MY macro whose pin edge (east) looks across a channel
+# at an R0 macro's pin edge (west), both on one row.
+proc facing_pairs {masters} {
+  set pairs 0
+  foreach left $masters {
+    if {[$left getOrient] ne "MY"} {
+      continue
+    }
+    foreach right $masters {
+      set a [$left getBBox]
+      set b [$right getBBox]
+      if {[$right getOrient] eq "R0" && [$a yMin] == [$b yMin] && [$b xMin] > [$a xMax]} {
+        set between 0
+        foreach other $masters {
+          set c [$other getBBox]
+          if {$other ne $left && $other ne $right && [$c xMin] < [$b xMin] && [$c xMax] > [$a xMax] && [$c yMin] < [$a yMax] && [$c yMax] > [$a yMin]} {
+            set between 1
+          }
+        }
+        if {!$between} {
+          incr pairs
+        }
+      }
+    }
+  }
+  return $pairs
+}
+
+switch $level {
+  mre_pipe {
+    set queue [macros_of fakeregfile_128x64]
+    result [expr {[llength $queue] == 2 && [facing_pairs $queue] == 1}] "queue register files form one facing pair"
+  }
+  mre_count {
+    set banks [macros_of fakeram7_256x32]
+    result [expr {[llength $banks] == 16 && [facing_pairs $banks] == 8}] "16 count banks form 8 facing pairs"
+  }
+  halyard_mre {
+    set pipes [lsort -command by_name [macros_of mre_pipe]]
+    set orients [lmap pipe $pipes {$pipe getOrient}]
+    result [expr {$orients eq {R0 MY MX R180}}] "pipes 0 to 3 are $orients (target R0 MY MX R180)"
+    set banks [macros_of fakeram_256x64]
+    result [expr {[llength $banks] == 8 && [facing_pairs $banks] == 4}] "8 node banks form 4 facing pairs"
+    if {[llength $banks] > 0} {
+      set xs {}
+      set ys {}
+      foreach bank $banks {
+        set box [$bank getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+      set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+      set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+      set reach 0.0
+      foreach bank $banks {
+        set box [$bank getBBox]
+        set d [um [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $cx, ([$box yMin] + [$box yMax]) / 2.0 - $cy)}]]
+        set reach [expr {max($reach, $d)}]
+      }
+      result [expr {$reach <= $bank_reach}] [format "farthest bank %.1f um from the crossbar centre (target %.0f)" $reach $bank_reach]
+    }
+    foreach table [macros_of fakeram7_256x256] {
+      result [expr {[$table getOrient] eq "R0"}] "group table is [$table getOrient], pins facing west (target R0)"
+    }
+    foreach {a b} [list {*}[lrange $pipes 0 1] {*}[lrange $pipes 2 3]] {
+      set gap [um [expr {[[$b getBBox] xMin] - [[$a getBBox] xMax]}]]
+      result [expr {$gap >= 0 && $gap <= $partition_channel}] \
+        [format "channel %.1f um between [$a getName] and [$b getName] (at most %.0f)" $gap $partition_channel]
+    }
+  }
+}
+
+# SCAN
+# A chain starts at a scan_in bit that reaches a scan flop's SI pin through
+# buffers. Until the flops are stitched there is none, and the count waits.
+proc scan_chain_count {} {
+  set chains 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    set found 0
+    while {[llength $nets] > 0 && !$found} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set master [[$iterm getInst] getMaster]
+        if {$pin eq "SI"} {
+          set found 1
+        } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend nets [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    incr chains $found
+  }
+  return $chains
+}
+set chains [scan_chain_count]
+if {$chains == 0} {
+  puts "SKIP no scan chain stitched yet"
+} else {
+  result [expr {$chains == [dict get $goal chains]}] "$chains scan chains (target [dict get $goal chains])"
+}
+
+puts "$failures failed"
+exit [expr {$failures > 0}]
