@@ -133,7 +133,9 @@ named by their plusargs (``test=lists`` and so on).
        held off, and the buffer manager keeps single-bank runs to 12
        departures. A loss is flagged.
      - ``test=counts`` (bank collisions), the queue derivation in the
-       specification
+       specification. Still open: ``test=random,seed=1`` overflows one bank's
+       queues under clustered multicast departures, because later departures
+       of one word are not merged into a waiting entry.
    * - R2-2
      - The synchronizer output falls asynchronously into synchronous resets.
        Some address flops load 0 while the write enable still loads 1, and a
