@@ -14,8 +14,8 @@ PARTITION_ROOT ?= $(BUILD_ROOT)
 B := $(BUILD_ROOT)/$(LEVEL)
 STAMPS := $(B)/stamps
 FLOW_HOME ?= /opt/orfs/flow
-SDC_FUNC ?= constraints/$(LEVEL).func.sdc
-SDC_SHIFT ?= constraints/$(LEVEL).shift.sdc
+SDC_FUNC := constraints/$(LEVEL).func.sdc
+SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 SDC := $(SDC_FUNC) $(filter-out %.func.sdc %.shift.sdc,$(wildcard constraints/$(LEVEL).*.sdc constraints/mre_environment.sdc))
 
 # Each OpenROAD run is pinned to eight cores. A second run at once takes

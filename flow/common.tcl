@@ -60,9 +60,11 @@ proc set_parasitics {} {
   global platform is_partition
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
+  # The platform gives M8 and M9 no resistance, which stops the drop
+  # analysis of the top's grid. These are the extraction rules' values.
   if {!$is_partition} {
-    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
-    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
   }
 }
 

@@ -23,7 +23,8 @@ proc master_size {name} {
 
 # AREA
 # Scan flops replace the plain ones after global placement, so the core is
-# sized for the swapped netlist. Taps, port buffers and repair take about 6%.
+# sized for the swapped netlist. Taps, port buffers and repair took 0.5 to
+# 2.5% more on the first runs, so 3% is allowed.
 set cell_area 0.0
 set scan_growth 0.0
 set macro_area 0.0
@@ -42,7 +43,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set placed_area [expr {($cell_area + $scan_growth) * 1.06 + $macro_area}]
+set placed_area [expr {($cell_area + $scan_growth) * 1.03 + $macro_area}]
 utl::info FLW 10 [format "cells %.0f um2, scan swap +%.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
 
 # PARTITION OUTLINE
@@ -83,11 +84,10 @@ if {!$is_partition} {
   lassign [master_size fakeram7_256x256] table_width table_height
   set pair_channel 18.5
   set crossbar_band 24.0
-  set island_width [expr {4 * $bank_width + 2 * $pair_channel}]
   set island_height [expr {2 * $bank_height + $crossbar_band}]
 
   set stack_height [expr {2 * $edge + 2 * $pipe_height + $island_height + 2 * $island_gap}]
-  set column_height [expr {2 * $edge + $count_height + $table_height + 30.0}]
+  set column_height [expr {2 * $edge + $count_height + $table_height + 30.0}]   ;# 30 um for the APB slave
   set needed_width [expr {2 * $edge + $count_width + 2 * $seam + 2 * $pipe_width}]
   set die_height [snap [expr {max($stack_height, $column_height, $needed_width / 1.5)}] [expr {2 * $row_height}]]
   set die_width [snap [expr {1.5 * $die_height}] [expr {2 * $site_width}]]

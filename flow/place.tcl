@@ -45,6 +45,15 @@ proc class_slack {from to} {
 set registers [all_registers -clock_pins]
 set register_inputs [all_registers -data_pins]
 set inputs [all_inputs -no_clocks]
+
+# Until the chains are stitched, scan_in runs straight to scan_out, and the
+# functional mode cannot time that wire. It is reported apart.
+proc ports_except_scan {ports} {
+  set names [lsearch -all -inline -not -glob [lmap port $ports {get_full_name $port}] scan_*]
+  expr {[llength $names] ? [get_ports $names] : {}}
+}
+set traffic_inputs [ports_except_scan $inputs]
+set traffic_outputs [ports_except_scan [all_outputs]]
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 set hold [worst_slack -min]
@@ -69,6 +78,7 @@ set metrics [open $reports/place_metrics.txt w]
 puts $metrics [format "setup_wns_ps %.1f" $wns]
 puts $metrics [format "setup_tns_ps %.1f" $tns]
 puts $metrics [format "hold_ideal_ps %.1f" $hold]
+puts $metrics "setup_without_scan_ports_ps [class_slack [concat $registers $traffic_inputs] [concat $register_inputs $traffic_outputs]]"
 puts $metrics "setup_reg_to_reg_ps [class_slack $registers $register_inputs]"
 puts $metrics "setup_in_to_reg_ps [class_slack $inputs $register_inputs]"
 puts $metrics "setup_reg_to_out_ps [class_slack $registers [all_outputs]]"
