@@ -205,6 +205,7 @@ module halyard_mre_tb;
   int held_handle[$];
   int run_bank;
   int run_length;
+  int run_quiet;
   logic next_desc_valid;
   logic [63:0] next_desc_data;
   logic [3:0] next_credit;
@@ -370,6 +371,7 @@ module halyard_mre_tb;
     held_handle.delete();
     run_bank = -1;
     run_length = 0;
+    run_quiet = 0;
     free_pending = '0;
     for (int h = 0; h < HANDLES; h++) begin
       held[h] = 0;
@@ -599,6 +601,18 @@ module halyard_mre_tb;
           break;
         end
       end
+    end
+
+    // A run also ends after a quiet gap in which its bank has worked it off, else
+    // departures left only for that bank would wait forever.
+    if (next_dep_valid == '0) begin
+      run_quiet++;
+      if (run_quiet >= 2 * BANK_RUN_LIMIT) begin
+        run_bank = -1;
+        run_length = 0;
+      end
+    end else begin
+      run_quiet = 0;
     end
   endfunction
 
@@ -1237,6 +1251,11 @@ module halyard_mre_tb;
     end
     auto_on = 0;
     free_mode = FREE_ALWAYS;
+
+    // Credits come back at once for the drain, because a pipe left with a few
+    // credits and slow returns cannot empty a full queue in the drain limit.
+    credit_delay_min = 1;
+    credit_delay_max = 1;
     finish_checks("random");
     $display("random: %0d descriptors, %0d frees, %0d copies by order key checked, %0d out of list order",
              accept_total, free_total, model.order_checks, model.out_of_list_order);
