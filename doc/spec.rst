@@ -413,8 +413,17 @@ in two levels instead:
 At the rated load the spill queue is full with probability 2.7e-20 per slot,
 about one lost departure in 1,300 years, from 112 entries in all. A cycle
 model of the structure agreed with that estimate where losses can be counted
-(7.2e-6 against 5.2e-6 per slot with 12 spill entries). A burst of 12
+(7.2e-6 against 5.2e-6 per slot with 12 spill entries). A single burst of 12
 departures to one bank takes at most 10 spill entries.
+
+That sizing holds for handles spread evenly. Multicast packets bunch the
+departures of one handle, and a bank queue that keeps one entry per departure
+fills with repeats of a few handles. The random testbench run with the first
+seed shows it: one bank took 191 departures of 11 handles in 263 cycles, the
+spill queue filled and a departure of another bank was dropped. The bank queue
+must merge a departure into a waiting entry of the same handle, as the plan's
+word-indexed queue does. A replay of the testbench's departure traces through
+a model of one bank needed 27 to 33 entries without merging and 3 to 4 with it.
 
 Sets
 ~~~~
