@@ -132,10 +132,11 @@ named by their plusargs (``test=lists`` and so on).
        loss in a hundred years, sets are applied ahead of decrements and can be
        held off, and the buffer manager keeps single-bank runs to 12
        departures. A loss is flagged.
-     - ``test=counts`` (bank collisions), the queue derivation in the
-       specification. Still open: ``test=random,seed=1`` overflows one bank's
-       queues under clustered multicast departures, because later departures
-       of one word are not merged into a waiting entry.
+       A departure merges into a waiting bank queue entry of its handle, up
+       to four departures an entry.
+     - ``test=counts`` (bank collisions), ``test=random,seed=1`` (clustered
+       multicast departures, which overflowed the spill queue before merging),
+       the queue derivation in the specification.
    * - R2-2
      - The synchronizer output falls asynchronously into synchronous resets.
        Some address flops load 0 while the write enable still loads 1, and a

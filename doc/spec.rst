@@ -419,11 +419,17 @@ departures to one bank takes at most 10 spill entries.
 That sizing holds for handles spread evenly. Multicast packets bunch the
 departures of one handle, and a bank queue that keeps one entry per departure
 fills with repeats of a few handles. The random testbench run with the first
-seed shows it: one bank took 191 departures of 11 handles in 263 cycles, the
-spill queue filled and a departure of another bank was dropped. The bank queue
-must merge a departure into a waiting entry of the same handle, as the plan's
-word-indexed queue does. A replay of the testbench's departure traces through
-a model of one bank needed 27 to 33 entries without merging and 3 to 4 with it.
+seed showed it before merging was added: one bank took 191 departures of 11
+handles in 263 cycles, the spill queue filled and a departure of another bank
+was dropped. A replay of the testbench's departure traces through a model of
+one bank needed 27 to 33 entries without merging and 3 to 4 with it.
+
+A bank queue entry therefore holds a handle and one to four departures. Each
+cycle one offered entry (the spill head or a lane) merges into a waiting entry
+of the same handle, as long as the sum stays within four, and two more are
+written as new entries. The head entry takes no merge in the cycle in which it
+is picked. Order between handles does not matter, so a merged departure may be
+applied ahead of departures of other handles that arrived before it.
 
 Sets
 ~~~~

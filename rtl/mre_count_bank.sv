@@ -79,6 +79,12 @@ module mre_count_bank #(
   logic [4:0][11:0] candidate_entry;
   logic [4:0]      take_first;
   logic [4:0]      take_second;
+  logic [4:0]      offer;
+  logic [3:0]      queued;
+  logic [3:0][3:0] match;           // lane, queue slot
+  logic [3:0]      merge;
+  logic [1:0]      merge_slot;
+  logic [1:0]      merge_extra;
   logic            write_first;
   logic            write_second;
   logic [11:0]     entry_first;
@@ -150,15 +156,47 @@ module mre_count_bank #(
   end
 
   // QUEUE WRITES
-  // The spill head comes first, then the lanes. Two entries can be written per cycle.
+  // The spill head comes first, then the lanes. One lane can merge into a queued entry of
+  // its handle while the sum stays within four departures, and two more entries can be
+  // written per cycle. Without the merge, a run of one handle's departures fills the queue.
+  // The spill head never merges, which keeps its compare off the path to the spill read.
+  // The head entry is left out of the merge in the cycle it is picked.
   always_comb begin
     int seen;
-    candidate[0] = spill_valid && spill_entry[5:2] == BANK && !set_blocked;
+    offer[0] = spill_valid && spill_entry[5:2] == BANK && !set_blocked;
     candidate_entry[0] = {spill_entry[15:6], spill_entry[1:0]};
     for (int k = 0; k < 4; k++) begin
-      candidate[k + 1] = here[k] && lane_first[k] && !fold[k] && !set_blocked;
+      offer[k + 1] = here[k] && lane_first[k] && !fold[k] && !set_blocked;
       candidate_entry[k + 1] = {10'(lane_handle[k] >> 4), lane_extra[k]};
     end
+    for (int s = 0; s < 4; s++) begin
+      queued[s] = 3'(2'(s) - pending_read[1:0]) < pending_count && !(pick_pending && 2'(s) == pending_read[1:0]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        match[k][s] = queued[s] && pending[s][11:2] == candidate_entry[k + 1][11:2]
+                      && {1'b0, pending[s][1:0]} + {1'b0, candidate_entry[k + 1][1:0]} <= 3'd2;
+      end
+    end
+    merge = '0;
+    merge_slot = '0;
+    merge_extra = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (offer[k + 1] && |match[k]) begin
+        merge = 4'd1 << k;
+        for (int s = 3; s >= 0; s--) begin
+          if (match[k][s]) begin
+            merge_slot = 2'(s);
+          end
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (merge[k]) begin
+        merge_extra = pending[merge_slot][1:0] + candidate_entry[k + 1][1:0] + 2'd1;
+      end
+    end
+    candidate = offer & ~{merge, 1'b0};
     seen = 0;
     entry_first = '0;
     entry_second = '0;
@@ -179,7 +217,7 @@ module mre_count_bank #(
     write_second = |take_second;
     spill_taken = take_first[0];
     for (int k = 0; k < 4; k++) begin
-      lane_taken[k] = fold[k] || take_first[k + 1] || take_second[k + 1];
+      lane_taken[k] = fold[k] || merge[k] || take_first[k + 1] || take_second[k + 1];
     end
   end
 
@@ -201,6 +239,9 @@ module mre_count_bank #(
     end
     if (write_second) begin
       pending[pending_write[1:0] + 2'd1] <= entry_second;
+    end
+    if (|merge) begin
+      pending[merge_slot][1:0] <= merge_extra;
     end
   end
 
