@@ -81,18 +81,6 @@ module mre_count (
     end
   end
 
-  // BANK PHASE
-  // Even banks read while odd banks write, and the other way round in the next cycle.
-  logic phase;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      phase <= 1'b0;
-    end else begin
-      phase <= !phase;
-    end
-  end
-
   // DEPARTURE LANES
   logic [3:0]       lane_valid;
   logic [3:0]       lane_first;
@@ -161,7 +149,6 @@ module mre_count (
       .reset            (reset),
       .clear            (init_busy && !reset),
       .clear_word       (init_word),
-      .phase            (phase),
       .arrive_valid     (arrive_dec_valid),
       .arrive_handle    (arrive_dec_handle),
       .lane_valid       (lane_valid),

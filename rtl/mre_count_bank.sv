@@ -6,7 +6,6 @@ module mre_count_bank #(
   input  logic             reset,
   input  logic             clear,
   input  logic [7:0]       clear_word,
-  input  logic             phase,
   input  logic [3:0]       arrive_valid,    // departures that reach the lanes in the next cycle
   input  logic [55:0]      arrive_handle,
   input  logic [3:0]       lane_valid,
@@ -98,6 +97,20 @@ module mre_count_bank #(
   logic [3:0]      head_rest;
   logic            push;
   logic            pop;
+
+  // BANK PHASE
+  // Even banks read while odd banks write, and the other way round in the next cycle.
+  // Every bank keeps its own copy of the phase, because the fanout of one shared
+  // register set the critical path into the fold registers.
+  logic phase;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+    end
+  end
 
   assign read_cycle = phase == BANK[0];
   assign pending_count = pending_write - pending_read;
