@@ -69,27 +69,31 @@ if {$is_partition} {
 }
 
 # TOP OUTLINE
-# Pipes 0 and 1 form the north row and pipes 2 and 3 the south row. The list
-# memory island lies in the band between them, centred on the seam of each
-# row. The west column holds the intake with the group table (north) and the
-# count partition (south). Edge bands of 15 um hold the port buffers with
-# their own taps.
+# The south row sets the width: a west band for the port logic, the count
+# partition, and pipes 2 and 3, one channel apart. The west column, count
+# below group table, sets the height, and so does the stack of two pipe rows
+# with the list memory island between them. The die takes the largest of
+# these at 3:2. Channels are two halos wide, so they hold no rows and serve
+# routing only.
 if {!$is_partition} {
-  set edge 15.12
-  set seam 10.0                          ;# channel between two partitions
-  set island_gap 10.0                    ;# pipe rows to island
   lassign [master_size mre_pipe] pipe_width pipe_height
   lassign [master_size mre_count] count_width count_height
   lassign [master_size fakeram_256x64] bank_width bank_height
   lassign [master_size fakeram7_256x256] table_width table_height
+  set channel [expr {2 * $macro_halo}]
   set pair_channel 18.5
   set crossbar_band 24.0
+  set island_clearance 10.0              ;# pipe rows to island
   set island_height [expr {2 * $bank_height + $crossbar_band}]
 
-  set stack_height [expr {2 * $edge + 2 * $pipe_height + $island_height + 2 * $island_gap}]
-  set column_height [expr {2 * $edge + $count_height + $table_height + 30.0}]   ;# 30 um for the APB slave
-  set needed_width [expr {2 * $edge + $count_width + 2 * $seam + 2 * $pipe_width}]
-  set die_height [snap [expr {max($stack_height, $column_height, $needed_width / 1.5)}] [expr {2 * $row_height}]]
+  # The band west of the count keeps rows of at least 14 um beside the count's
+  # halo, for the free lanes' port gates and buffers.
+  set west_band [expr {15.0 + $macro_halo}]
+
+  set row_width [expr {2 * $core_margin + $west_band + $count_width + 2 * ($channel + $pipe_width)}]
+  set column_height [expr {2 * $core_margin + $count_height + $channel + $table_height}]
+  set stack_height [expr {2 * $core_margin + 2 * $pipe_height + $island_height + 2 * $island_clearance}]
+  set die_height [snap [expr {max($row_width / 1.5, $column_height, $stack_height)}] [expr {2 * $row_height}]]
   set die_width [snap [expr {1.5 * $die_height}] [expr {2 * $site_width}]]
   initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -155,27 +159,31 @@ if {$level eq "mre_count"} {
 }
 
 if {!$is_partition} {
+  # Pipes flush with the north and south core edges and packed against the
+  # east one, with the count partition one channel west of pipe 2. Any width
+  # to spare widens the west band.
   set pipes [macros_of mre_pipe]
   lassign [macros_of mre_count] count
-  set pipe_x [expr {$edge + $count_width + $seam}]
-  set seam_x [expr {$pipe_x + $pipe_width + $seam / 2}]
-  set north_y [expr {$die_uy - $edge - $pipe_height}]
+  set east_x [expr {$core_ux - $pipe_width}]
+  set pipe_x [expr {$east_x - $channel - $pipe_width}]
+  set seam_x [expr {$pipe_x + $pipe_width + $channel / 2}]
+  set north_y [expr {$core_uy - $pipe_height}]
   place_at [lindex $pipes 0] $pipe_x $north_y R0
-  place_at [lindex $pipes 1] [expr {$seam_x + $seam / 2}] $north_y MY
-  place_at [lindex $pipes 2] $pipe_x $edge MX
-  place_at [lindex $pipes 3] [expr {$seam_x + $seam / 2}] $edge R180
-  place_at $count $edge $edge R0
+  place_at [lindex $pipes 1] $east_x $north_y MY
+  place_at [lindex $pipes 2] $pipe_x $core_ly MX
+  place_at [lindex $pipes 3] $east_x $core_ly R180
+  place_at $count [expr {$pipe_x - $channel - $count_width}] $core_ly R0
 
-  # Group table near the east side of the column's north part, pins facing
-  # the intake logic to its west, 18 um clear of pipe 0.
+  # Group table in the north-east corner of the column, one channel from
+  # pipe 0, its pins facing the intake logic to the west.
   lassign [macros_of fakeram7_256x256] table
-  place_at $table [expr {$pipe_x - 18.0 - $table_width}] [expr {$die_uy - $edge - $table_height}] R0
+  place_at $table [expr {$pipe_x - $channel - $table_width}] [expr {$core_uy - $table_height}] R0
 
   # Island: banks 2p and 2p+1 form pipe p's pair, pipes 0 and 1 north,
   # 2 and 3 south. The pairs abut back to back on the seam, and the crossbar
-  # takes the band between the rows.
+  # takes the band between the rows, centred between the pipe rows.
   set banks [macros_of fakeram_256x64]
-  set centre_y [expr {$die_uy / 2}]
+  set centre_y [expr {($core_ly + $core_uy) / 2}]
   set pair_width [expr {2 * $bank_width + $pair_channel}]
   foreach pipe {0 1 2 3} {
     set x [expr {$pipe % 2 ? $seam_x : $seam_x - $pair_width}]
@@ -217,6 +225,33 @@ proc constrain_pins {pattern region} {
   return [llength $names]
 }
 
+# A port whose partition pin lies on the die edge is placed on that edge at
+# the pin's own track. Its name is the pin's with the pattern replaced.
+proc face_partition_pins {inst pattern replacement} {
+  global die_ux die_uy
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp $pattern $pin]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set width [um [$box dx]]
+    set height [um [$box dy]]
+    set x [expr {[um [$box xMin]] + $width / 2}]
+    set y [expr {[um [$box yMin]] + $height / 2}]
+    set distances [list $x [expr {$die_ux - $x}] $y [expr {$die_uy - $y}]]
+    switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+      0 { set x [expr {$width / 2}] }
+      1 { set x [expr {$die_ux - $width / 2}] }
+      2 { set y [expr {$height / 2}] }
+      3 { set y [expr {$die_uy - $height / 2}] }
+    }
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    place_pin -pin_name [regsub $pattern $pin $replacement] -layer [[$shape getTechLayer] getName] \
+      -location [list $x $y] -pin_size [list $width $height]
+  }
+}
+
 if {$level eq "mre_pipe"} {
   set outer {^(copy|dep)_}
   set inner_count [llength [ports_matching "^(?!copy_|dep_)"]]
@@ -232,17 +267,20 @@ if {$level eq "mre_count"} {
 }
 
 if {!$is_partition} {
+  # Each copy, departure and free port sits on the die edge straight across
+  # from its partition pin, so the wire between them is a stub.
   foreach pipe {0 1 2 3} {
-    set box [[lindex $pipes $pipe] getBBox]
-    set side [expr {$pipe < 2 ? "top" : "bottom"}]
-    constrain_pins "^(copy|dep)${pipe}_" $side:[expr {[um [$box xMin]] + 2}]-[expr {[um [$box xMax]] - 2}]
+    face_partition_pins [lindex $pipes $pipe] {^(copy|dep)_} "\\1${pipe}_"
   }
-  # West edge, north to south: descriptors, clocks, resets and test, APB, frees.
-  set west_step [expr {$die_uy / 4}]
-  constrain_pins {^desc_} left:[expr {3 * $west_step}]-[expr {$die_uy - 2}]
-  constrain_pins {^(clk|pclk|rst_n|presetn|scan_|test_mode)} left:[expr {2 * $west_step}]-[expr {3 * $west_step}]
-  constrain_pins {^apb_} left:[expr {$west_step}]-[expr {2 * $west_step}]
-  constrain_pins {^free_} left:2-[expr {$west_step}]
+  face_partition_pins $count {^free_} "free_"
+
+  # The other ports on the west edge beside the column's north part, north to
+  # south: descriptors, clocks, resets and test, APB.
+  set north_part [expr {[um [[$count getBBox] yMax]] + $channel}]
+  set west_step [expr {($die_uy - $north_part) / 4}]
+  constrain_pins {^desc_} left:[expr {$north_part + 2 * $west_step}]-[expr {$die_uy - 2}]
+  constrain_pins {^(clk|pclk|rst_n|presetn|scan_|test_mode)} left:[expr {$north_part + $west_step}]-[expr {$north_part + 2 * $west_step}]
+  constrain_pins {^apb_} left:$north_part-[expr {$north_part + $west_step}]
 }
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks

@@ -4,17 +4,43 @@ load_stage pdn
 read_constraints $::env(SDC_FUNC)
 
 # PORT BUFFERS
+# A top port that faces its partition pin across the core margin is left
+# unbuffered and untouched, because the partition buffers the pin itself and
+# no row lies between the two.
+if {!$is_partition} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {[[[$iterm getInst] getMaster] getName] ni $partitions} {
+      continue
+    }
+    set port [$bterm getBBox]
+    set pin [$iterm getBBox]
+    set gap_x [expr {max([$pin xMin] - [$port xMax], [$port xMin] - [$pin xMax], 0)}]
+    set gap_y [expr {max([$pin yMin] - [$port yMax], [$port yMin] - [$pin yMax], 0)}]
+    if {hypot($gap_x, $gap_y) <= 2 * $dbu} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 global_connect
 
 # GLOBAL PLACEMENT
 # The top has room to spare, so its density target keeps each unit's logic
 # together instead of spreading it over the die, and it skips the
-# routability passes, which there took most of the run.
+# routability passes, which there took most of the run. The top's critical
+# nets get up to 8 times the weight of the others (the default is 1.9),
+# because ready_enable and the island's arrival registers drive loads across
+# the die, and at the default weight their buffer trees took detours.
 if {$is_partition} {
   global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 } else {
-  global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+  global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1 -timing_driven_net_weight_max 8
 }
 global_connect
 estimate_parasitics -placement

@@ -9,6 +9,8 @@ set halo_target 2.0                  ;# um of keep-out around every macro
 set pipe_corner_length 30.0          ;# um from the pipe's east corner for its inner pins
 set partition_channel 12.0           ;# um, widest channel between two partitions
 set bank_reach 55.0                  ;# um from the crossbar centre to a bank's centre
+set edge_gap 1.5                     ;# um from a pipe's outer edge to the die edge
+set seam_offset 1.0                  ;# um from the island's centre line to the seam
 
 set failures 0
 proc result {ok text} {
@@ -44,7 +46,14 @@ if {[file extension $input] eq ".def"} {
   foreach path [concat $cell_lefs $macro_lefs] {
     read_lef $path
   }
-  read_def $input
+  # A top-level case brings abstracts of its partitions in a LEF of its own.
+  if {[file exists [file rootname $input].lef]} {
+    read_lef [file rootname $input].lef
+  }
+  if {[catch {read_def $input} message]} {
+    puts "FAIL cannot read $input: $message"
+    exit 1
+  }
 }
 set goal [dict get $targets $level]
 set block [ord::get_db_block]
@@ -235,8 +244,110 @@ switch $level {
   }
   halyard_mre {
     set pipes [lsort -command by_name [macros_of mre_pipe]]
+    set count [lindex [macros_of mre_count] 0]
+    set table [lindex [macros_of fakeram7_256x256] 0]
+    result [expr {[llength $pipes] == 4 && $count ne ""}] \
+      "[llength $pipes] pipes and [llength [macros_of mre_count]] count partition (target 4 and 1)"
+    if {[llength $pipes] != 4 || $count eq ""} {
+      puts "$failures failed"
+      exit 1
+    }
+    set die_width [um [$die dx]]
+    set die_height [um [$die dy]]
+    result [expr {abs($die_width / $die_height - 1.5) < 0.01}] \
+      [format "die %.2f x %.2f um, aspect %.3f (target 1.5)" $die_width $die_height [expr {$die_width / $die_height}]]
+
+    # Orientations
     set orients [lmap pipe $pipes {$pipe getOrient}]
     result [expr {$orients eq {R0 MY MX R180}}] "pipes 0 to 3 are $orients (target R0 MY MX R180)"
+    result [expr {[$count getOrient] eq "R0"}] "count partition is [$count getOrient], free pins facing west (target R0)"
+
+    # Pipe rows at the die edge
+    foreach pipe $pipes index {0 1 2 3} {
+      set box [$pipe getBBox]
+      set gap [um [expr {$index < 2 ? [$die yMax] - [$box yMax] : [$box yMin] - [$die yMin]}]]
+      result [expr {$gap <= $edge_gap}] \
+        [format "[$pipe getName] %.2f um from the [expr {$index < 2 ? "north" : "south"}] die edge (at most %.1f)" $gap $edge_gap]
+    }
+
+    # West column
+    set count_box [$count getBBox]
+    set south_west [expr {[$count_box xMax] <= [[[lindex $pipes 2] getBBox] xMin] && [$count_box yMax] + [$count_box yMin] < [$die yMax] + [$die yMin]}]
+    result $south_west "count partition west of u_pipe2 in the south part"
+    if {$table eq ""} {
+      result 0 "no group table"
+    } else {
+      set table_box [$table getBBox]
+      result [expr {[$table getOrient] eq "R0"}] "group table is [$table getOrient], pins facing west (target R0)"
+      set north_west [expr {[$table_box xMax] <= [[[lindex $pipes 0] getBBox] xMin] && [$table_box yMin] >= [$count_box yMax]}]
+      result $north_west "group table west of u_pipe0 and north of the count partition"
+    }
+
+    # Channels
+    # A partition's channel is the gap to the nearest partition east of it
+    # that shares some of its height. A negative gap is an overlap.
+    set blocks [concat $pipes [list $count]]
+    foreach a $blocks {
+      set box_a [$a getBBox]
+      set next ""
+      foreach b $blocks {
+        set box_b [$b getBBox]
+        if {[$box_b xMin] > [$box_a xMin] && [$box_b yMin] < [$box_a yMax] && [$box_b yMax] > [$box_a yMin]} {
+          if {$next eq "" || [$box_b xMin] < [[$next getBBox] xMin]} {
+            set next $b
+          }
+        }
+      }
+      if {$next ne ""} {
+        set gap [um [expr {[[$next getBBox] xMin] - [$box_a xMax]}]]
+        result [expr {$gap >= 0 && $gap <= $partition_channel}] \
+          [format "channel %.2f um between [$a getName] and [$next getName] (at most %.0f)" $gap $partition_channel]
+      }
+    }
+
+    # Partition pins
+    # Copy and departure pins lie on the pipe's edge at the die edge, every
+    # other pin within reach of the seam of the pipe's row.
+    foreach pipe $pipes index {0 1 2 3} {
+      set neighbour [lindex $pipes [expr {$index ^ 1}]]
+      set seam [expr {($index % 2 ? [[$pipe getBBox] xMin] + [[$neighbour getBBox] xMax] : [[$pipe getBBox] xMax] + [[$neighbour getBBox] xMin]) / 2.0}]
+      set off_edge 0
+      set off_seam 0
+      foreach iterm [$pipe getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [llength [[$iterm getMTerm] getMPins]] == 0} {
+          continue
+        }
+        set box [$iterm getBBox]
+        if {[regexp {^(copy|dep)_} [[$iterm getMTerm] getName]]} {
+          set gap [expr {$index < 2 ? [$die yMax] - [$box yMax] : [$box yMin] - [$die yMin]}]
+          if {[um $gap] > $edge_gap} {
+            incr off_edge
+          }
+        } elseif {[um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $seam)}]] > $pipe_corner_length} {
+          incr off_seam
+        }
+      }
+      result [expr {$off_edge == 0}] "$off_edge copy and departure pins of [$pipe getName] off the die edge"
+      result [expr {$off_seam == 0}] "$off_seam inner pins of [$pipe getName] further than $pipe_corner_length um from the seam"
+    }
+
+    # Each copy or departure port lies on the outer edge of its own pipe.
+    set stray 0
+    foreach bterm [$block getBTerms] {
+      if {[regexp {^(copy|dep)([0-3])_} [$bterm getName] -> kind index]} {
+        set box [$bterm getBBox]
+        set pipe_box [[lindex $pipes $index] getBBox]
+        if {[$box xMin] < [$pipe_box xMin] || [$box xMax] > [$pipe_box xMax]} {
+          incr stray
+          if {$stray <= 5} {
+            puts "  [$bterm getName] outside the span of [[lindex $pipes $index] getName]"
+          }
+        }
+      }
+    }
+    result [expr {$stray == 0}] "$stray copy and departure ports outside their pipe's span"
+
+    # Island
     set banks [macros_of fakeram_256x64]
     result [expr {[llength $banks] == 8 && [facing_pairs $banks] == 4}] "8 node banks form 4 facing pairs"
     if {[llength $banks] > 0} {
@@ -256,14 +367,9 @@ switch $level {
         set reach [expr {max($reach, $d)}]
       }
       result [expr {$reach <= $bank_reach}] [format "farthest bank %.1f um from the crossbar centre (target %.0f)" $reach $bank_reach]
-    }
-    foreach table [macros_of fakeram7_256x256] {
-      result [expr {[$table getOrient] eq "R0"}] "group table is [$table getOrient], pins facing west (target R0)"
-    }
-    foreach {a b} [list {*}[lrange $pipes 0 1] {*}[lrange $pipes 2 3]] {
-      set gap [um [expr {[[$b getBBox] xMin] - [[$a getBBox] xMax]}]]
-      result [expr {$gap >= 0 && $gap <= $partition_channel}] \
-        [format "channel %.1f um between [$a getName] and [$b getName] (at most %.0f)" $gap $partition_channel]
+      set seam [expr {([[[lindex $pipes 0] getBBox] xMax] + [[[lindex $pipes 1] getBBox] xMin]) / 2.0}]
+      result [expr {[um [expr {abs($cx - $seam)}]] <= $seam_offset}] \
+        [format "island centre %.2f um from the seam of the pipe rows (at most %.1f)" [um [expr {abs($cx - $seam)}]] $seam_offset]
     }
   }
 }
