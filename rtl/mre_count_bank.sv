@@ -80,10 +80,12 @@ module mre_count_bank #(
   logic [4:0]      take_second;
   logic [4:0]      offer;
   logic [3:0]      queued;
-  logic [3:0][3:0] match;           // lane, queue slot
+  logic [15:0]     match;           // bit 4k+s: lane k matches queue slot s
   logic [3:0]      merge;
+  logic [11:0]     queue_entry;
+  logic [11:0]     lane_entry;
   logic [1:0]      merge_slot;
-  logic [1:0]      merge_extra;
+  logic [11:0]     merge_entry;
   logic            write_first;
   logic            write_second;
   logic [11:0]     entry_first;
@@ -186,27 +188,31 @@ module mre_count_bank #(
       queued[s] = 3'(2'(s) - pending_read[1:0]) < pending_count && !(pick_pending && 2'(s) == pending_read[1:0]);
     end
     for (int k = 0; k < 4; k++) begin
+      lane_entry = candidate_entry[k + 1];
       for (int s = 0; s < 4; s++) begin
-        match[k][s] = queued[s] && pending[s][11:2] == candidate_entry[k + 1][11:2]
-                      && {1'b0, pending[s][1:0]} + {1'b0, candidate_entry[k + 1][1:0]} <= 3'd2;
+        queue_entry = pending[s];
+        match[4*k + s] = queued[s] && queue_entry[11:2] == lane_entry[11:2]
+                         && {1'b0, queue_entry[1:0]} + {1'b0, lane_entry[1:0]} <= 3'd2;
       end
     end
     merge = '0;
     merge_slot = '0;
-    merge_extra = '0;
     for (int k = 3; k >= 0; k--) begin
-      if (offer[k + 1] && |match[k]) begin
+      if (offer[k + 1] && match[4*k +: 4] != 4'd0) begin
         merge = 4'd1 << k;
         for (int s = 3; s >= 0; s--) begin
-          if (match[k][s]) begin
+          if (match[4*k + s]) begin
             merge_slot = 2'(s);
           end
         end
       end
     end
+    queue_entry = pending[merge_slot];
+    merge_entry = queue_entry;
     for (int k = 0; k < 4; k++) begin
+      lane_entry = candidate_entry[k + 1];
       if (merge[k]) begin
-        merge_extra = pending[merge_slot][1:0] + candidate_entry[k + 1][1:0] + 2'd1;
+        merge_entry[1:0] = queue_entry[1:0] + lane_entry[1:0] + 2'd1;
       end
     end
     candidate = offer & ~{merge, 1'b0};
@@ -254,7 +260,7 @@ module mre_count_bank #(
       pending[pending_write[1:0] + 2'd1] <= entry_second;
     end
     if (|merge) begin
-      pending[merge_slot][1:0] <= merge_extra;
+      pending[merge_slot] <= merge_entry;
     end
   end
 
