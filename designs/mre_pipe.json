@@ -67,7 +67,8 @@
       "+test=apb",
       "+test=resets",
       "+test=handshake",
-      "+test=idle"
+      "+test=idle",
+      "+test=contention"
     ]
   },
   "spec": "doc/spec.rst",

@@ -90,8 +90,13 @@ Runs
      - Four departures a cycle to one handle, back to back. Twelve departures
        in a row to one bank. A descriptor's count set in the cycle of four
        departures to handles that may share its count word, at 12 offsets and
-       two guesses of the word layout. A departure of a zero count, totals 0
-       with empty and non-empty masks, and a total of 255 among other traffic.
+       two guesses of the word layout. Runs of twelve to four banks back to
+       back, every bank once over four series. The four runs of a series may
+       take 40 spill entries together. A stray departure of a handle 1 to 10
+       cycles after its descriptor, beside three departures to its count word,
+       in every bank. A departure of a zero count, totals 0 with empty and
+       non-empty masks, a total of 255 among other traffic, and then a total
+       of 255 in every bank.
        Last, beyond the contract, 256 departures in a row to one bank:
        ``DEC_OVERFLOW`` must be set exactly when a handle is left unfreed.
      -
@@ -106,8 +111,9 @@ Runs
      - Both tables written and read under full traffic, including other lanes
        of rows in use and an entry in use. Interleaved pairs, a second low
        word, a high word alone or after a low word of the other table, W1C,
-       unmapped addresses, counters under traffic and at rest, ``EPOCH`` under
-       traffic and with pipe 0 held, ``COPY_CREDITp`` of 5 and 63.
+       unmapped addresses (also the register offsets ``0x0C`` and ``0x2C``),
+       counters under traffic and at rest, ``EPOCH`` under traffic and with
+       pipe 0 held, ``COPY_CREDITp`` of 5 and 63.
      - ``apb_table_cycles_idle``, ``apb_table_cycles_loaded``
    * - ``+test=resets``
      - Random inputs and no reset from power-up, then both resets at their
@@ -131,6 +137,14 @@ Runs
        eight departures of one handle alone on pipe 2, spaced 1 to 8 cycles
        apart, and three departures of one handle 1 to 24 cycles behind the
        last departure of another.
+     -
+   * - ``+test=contention``
+     - Every pipe walks six-node lists in bank 2, 96 descriptors with node reads
+       of bank 2 forced in between and 48 without, to fill every request
+       buffer. The pipes must get equal shares of the bank within a
+       quarter. Then lists alternating between banks 2 and 5, and lists over
+       random banks with random masks, egress delays, ``free_ready`` and held
+       credits.
      -
 
 Every run also prints ``FIGURE cycles``, the ``clk`` cycles it took. The
@@ -163,5 +177,8 @@ allow only what the note leaves free.
   the access, less 16 for the counter's own latency, and its count at the end.
 - A table access under full traffic may take at most three ``pclk`` cycles
   more than with no traffic.
+- An offset of the register block that the register table does not list
+  (``0x800C``, ``0x802C``) counts as any other address and must end with
+  ``apb_slverr``.
 - ``STATUS`` bit 5 (drained) is read as ``EPOCH`` bit 1: low while a pipe holds a
   descriptor of the earlier epoch, high once the drain is over.

@@ -1602,6 +1602,67 @@ module halyard_mre_tb;
       end
     end
 
+    // Runs of twelve to four banks back to back, every bank once over the
+    // series. A run takes at most 10 spill entries, so four fit in the 48.
+    for (int series = 0; series < 4; series++) begin
+      handle.delete();
+      for (int j = 0; j < 4; j++) begin
+        int bank;
+        bank = (4 * series + 5 * j) % 16;
+        for (int k = 0; k < 12; k++) begin
+          int row;
+          row = 600 + 48 * series + ((series % 2 == 0) ? 12 * j + k : 4 * k + j);
+          handle.push_back(row * 16 + bank);
+          send(single_group[k % 4], handle[$], 1);
+        end
+      end
+      foreach (handle[k]) begin
+        wait_copies(handle[k], "counts runs to four banks");
+        void'(take_held(handle[k]));
+      end
+      for (int j = 0; j < 12; j++) begin
+        script_vector(4'hF, handle[4 * j], handle[4 * j + 1], handle[4 * j + 2], handle[4 * j + 3]);
+      end
+      wait_script();
+      foreach (handle[k]) begin
+        wait_free(handle[k], "counts runs to four banks");
+      end
+    end
+
+    // A stray departure of a handle just accepted, beside three departures to
+    // its count word, counts against the new count.
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int offset = 0; offset < 10; offset += 3) begin
+        int h[4];
+        int row;
+        row = 840 + 4 * ((4 * bank + offset / 3) % 40);
+        for (int k = 0; k < 4; k++) begin
+          h[k] = (row + k) * 16 + bank;
+        end
+        send(single_group[0], h[0], 1);
+        send(single_group[1], h[1], 1);
+        send(single_group[2], h[2], 1);
+        for (int k = 0; k < 3; k++) begin
+          wait_copies(h[k], "counts stray departure");
+          void'(take_held(h[k]));
+        end
+        send(group_pair, h[3], 1);
+        @(desc_transfer_event);
+        @(negedge clk);
+        wait_cycles(offset);
+        script_vector(4'hF, h[0], h[1], h[2], h[3]);
+        wait_copies(h[3], "counts stray departure");
+        void'(take_held(h[3]));
+        void'(take_held(h[3]));
+        wait_script();
+        script_vector(4'b0001, h[3], 0, 0, 0);
+        wait_script();
+        for (int k = 0; k < 4; k++) begin
+          wait_free(h[k], "counts stray departure");
+        end
+      end
+    end
+
     // departure of a zero count
     drain(2000, "counts before zero count");
     script_vector(4'b0100, 0, 0, 16'h3FF0, 0);
@@ -1646,6 +1707,12 @@ module halyard_mre_tb;
     send(42, -1, 0);
     wait_cycles(600);
     auto_on = 0;
+    drain(4000, "counts total of 255");
+
+    // a total of 255 in every bank, handles taken from the banks in turn
+    for (int i = 0; i < 16; i++) begin
+      send(42, -1, 0);
+    end
     finish_checks("counts");
 
     // Beyond the contract: 256 departures in a row to one bank. A dropped
@@ -1993,6 +2060,12 @@ module halyard_mre_tb;
     apb_read_word(16'hFFFC, word, 1);
     apb_write_word(16'h2004, 32'h1, 1);
     apb_write_word(16'hC000, 32'h1, 1);
+
+    // offsets of the register block that name no register
+    apb_read_word(REG_STATUS + 16'h0C, word, 1);
+    apb_read_word(REG_DESC_COUNT + 16'h0C, word, 1);
+    apb_write_word(REG_STATUS + 16'h0C, 32'hFFFF_FFFF, 1);
+    apb_write_word(REG_DESC_COUNT + 16'h0C, 32'hFFFF_FFFF, 1);
     for (int p = 0; p < PIPES; p++) begin
       expect_register(REG_COPY_CREDIT + 4 * p, 32'h3F, COPY_CREDIT_RESET, $sformatf("COPY_CREDIT%0d", p));
     end
@@ -2375,6 +2448,152 @@ module halyard_mre_tb;
     finish_checks("handshake");
   endtask
 
+  // TEST: CONTENTION
+  // Single-port nodes in the given banks, one replication ID each.
+  task automatic program_bank_list(input int pipe, input int banks[$], input int rid_base, output int head);
+    int index[$];
+    foreach (banks[i]) begin
+      index.push_back(take_node(banks[i]));
+    end
+    foreach (banks[i]) begin
+      int next;
+      next = (i + 1 < banks.size()) ? index[i + 1] : random.below(NODES);
+      write_node(index[i], make_node(rid_base + i, 1 << random.below(PORTS_PER_PIPE), next, i == banks.size() - 1,
+                                     random.word()));
+    end
+    head = index[0];
+  endtask
+
+  // Reads a node over and over while descriptors are in flight, so that the
+  // access is forced into its bank between the pipes' grants.
+  task automatic read_node_while_busy(input int node);
+    while ((model.in_flight() != 0) || (desc_queue.size() > 0) || desc_valid) begin
+      check_node(node);
+    end
+  endtask
+
+  // Round-robin priority gives every waiting pipe the same share of a bank.
+  task automatic check_bank_shares(input longint first[PIPES], input string where);
+    longint low;
+    longint high;
+    low = copy_total[0] - first[0];
+    high = low;
+    for (int p = 1; p < PIPES; p++) begin
+      longint sent;
+      sent = copy_total[p] - first[p];
+      low = (sent < low) ? sent : low;
+      high = (sent > high) ? sent : high;
+    end
+    $display("%s: copies per pipe from %0d to %0d", where, low, high);
+    if (4 * low < 3 * high) begin
+      fail($sformatf("%s: pipes sent from %0d to %0d copies through one bank", where, low, high));
+    end
+  endtask
+
+  task automatic test_contention();
+    int head[PIPES];
+    int banks[$];
+    int shared_group;
+    int paired_group;
+    int mixed_groups[$];
+    int probe_node;
+    longint first[PIPES];
+    bring_up();
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    dep_delay_min = 2;
+    dep_delay_max = 8;
+
+    // every pipe's list in bank 2
+    for (int p = 0; p < PIPES; p++) begin
+      banks = '{2, 2, 2, 2, 2, 2};
+      program_bank_list(p, banks, 16 * p, head[p]);
+    end
+    shared_group = 50;
+    write_group(shared_group, make_entry(24, 4'hF, head[0], head[1], head[2], head[3], 0));
+
+    // lists alternating between banks 2 and 5, in opposite phase on odd pipes
+    for (int p = 0; p < PIPES; p++) begin
+      if (p % 2 == 0) begin
+        banks = '{2, 5, 2, 5, 2};
+      end else begin
+        banks = '{5, 2, 5, 2, 5};
+      end
+      program_bank_list(p, banks, 64 + 16 * p, head[p]);
+    end
+    paired_group = 51;
+    write_group(paired_group, make_entry(20, 4'hF, head[0], head[1], head[2], head[3], 0));
+
+    // lists over random banks, some pipes left out
+    for (int g = 52; g < 60; g++) begin
+      int mask;
+      int total;
+      mask = random.range(1, 15);
+      total = 0;
+      for (int p = 0; p < PIPES; p++) begin
+        int length;
+        length = random.range(2, 6);
+        banks.delete();
+        for (int i = 0; i < length; i++) begin
+          banks.push_back(random.chance(50) ? 2 : random.below(NODE_BANKS));
+        end
+        program_bank_list(p, banks, 128 + 16 * p, head[p]);
+        if (mask[p]) begin
+          total += length;
+        end
+      end
+      write_group(g, make_entry(total, mask, head[0], head[1], head[2], head[3], 0));
+      mixed_groups.push_back(g);
+    end
+    probe_node = take_node(2);
+    write_node(probe_node, {random.word(), random.word()});
+
+    // one bank for all four pipes, with node reads forced in between
+    for (int p = 0; p < PIPES; p++) begin
+      first[p] = copy_total[p];
+    end
+    for (int i = 0; i < 96; i++) begin
+      send(shared_group, -1, 0);
+    end
+    wait_cycles(1200);
+    check_bank_shares(first, "contention one bank");
+    read_node_while_busy(probe_node);
+    drain(8000, "contention one bank");
+
+    // the same without forced reads
+    for (int i = 0; i < 48; i++) begin
+      send(shared_group, -1, 0);
+    end
+    drain(8000, "contention one bank, no reads");
+
+    // two banks in turn
+    for (int i = 0; i < 64; i++) begin
+      send(paired_group, -1, 0);
+    end
+    read_node_while_busy(probe_node);
+    drain(8000, "contention two banks");
+
+    // random banks with random egress
+    auto_groups = mixed_groups;
+    auto_random_group = 1;
+    auto_percent = 100;
+    credit_delay_max = 6;
+    dep_delay_max = 30;
+    free_mode = FREE_RANDOM;
+    free_percent = 70;
+    auto_on = 1;
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(500);
+      credit_withhold[round] = 1;
+      wait_cycles(random.range(40, 120));
+      credit_withhold[round] = 0;
+    end
+    auto_on = 0;
+    free_mode = FREE_ALWAYS;
+    credit_delay_max = 1;
+    finish_checks("contention");
+  endtask
+
   // TEST: IDLE
   task automatic test_idle();
     int head;
@@ -2602,6 +2821,7 @@ module halyard_mre_tb;
       "resets": test_resets();
       "handshake": test_handshake();
       "idle": test_idle();
+      "contention": test_contention();
       default: run_default_test();
     endcase
 
