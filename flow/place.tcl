@@ -7,6 +7,7 @@ load_stage gpl
 # legalised below. It recreates the flops, so exceptions on their pins hold
 # only if the SDC is read after it.
 source $root/flow/scan_swap.tcl
+source $root/flow/scan_stitch.tcl
 global_connect
 read_constraints $::env(SDC_FUNC)
 
@@ -46,8 +47,7 @@ set registers [all_registers -clock_pins]
 set register_inputs [all_registers -data_pins]
 set inputs [all_inputs -no_clocks]
 
-# Until the chains are stitched, scan_in runs straight to scan_out, and the
-# functional mode cannot time that wire. It is reported apart.
+# Scan ports serve the shift mode, so the functional figures leave them out.
 proc ports_except_scan {ports} {
   set names [lsearch -all -inline -not -glob [lmap port $ports {get_full_name $port}] scan_*]
   expr {[llength $names] ? [get_ports $names] : {}}
