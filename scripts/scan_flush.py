@@ -11,7 +11,7 @@ CHAINS = {"mre_pipe": 8, "mre_count": 8, "halyard_mre": 9}
 PARTITIONS = {"halyard_mre": ["mre_pipe", "mre_count"]}
 CLOCKS = {"clk", "pclk"}
 RESETS = {"rst_n", "presetn"}       # held inactive, shift needs no reset
-OWN_MODELS = [ROOT / "tb/scan/cells/ICGx1_ASAP7_75t_R.sv"] + sorted((ROOT / "macros").glob("*.sv"))
+OWN_MODELS = [ROOT / "tb/cells/ICGx1_ASAP7_75t_R.sv"] + sorted((ROOT / "macros").glob("*.sv"))
 TESTBENCH = ROOT / "tb/scan/scan_flush_tb.sv"
 
 

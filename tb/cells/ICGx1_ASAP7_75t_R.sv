@@ -1,4 +1,4 @@
-// Cycle model of the kit's gating cell for the project's own simulations.
+// Latch model of the kit's gating cell for the project's own simulations.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
@@ -6,14 +6,17 @@ module ICGx1_ASAP7_75t_R (
   output logic GCLK
 );
 
-  logic enable_low_phase;
+  logic enable;
 
-  // The cell's latch is open while CLK is low. The enable comes from rising-edge
-  // flops, so sampling it at the falling edge gives the same gated clock.
-  always_ff @(negedge CLK) begin
-    enable_low_phase <= ENA | SE;
+  // The latch follows the enable while CLK is low. A gate behind another gate
+  // sees no falling edge until the first one opens, so a model that samples
+  // at the falling edge would lose the first shift edge there.
+  always_latch begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
   end
 
-  assign GCLK = CLK & enable_low_phase;
+  assign GCLK = CLK & enable;
 
 endmodule
