@@ -80,3 +80,8 @@ output_ns = [0.0, 0.33]
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one ahead of each partition's scan_in pin, transparent while clk is low"

@@ -51,3 +51,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the reset synchronizers that test_mode bypasses are at the top; the partition keeps the port so that every level has the same test pins"
