@@ -158,11 +158,17 @@ Resets and clock gating
 -----------------------
 
 ``rst_n`` enters ``mre_reset_sync``: two flops with an asynchronous reset, then
-three plain flops. The second plain flop gates the top's ready and valid
+three plain stages. The second plain stage gates the top's ready and valid
 outputs, and the third drives every synchronous reset of the top and the
 partitions' ``rst_n``. Ready therefore falls one edge before the reset acts,
 and no flop sees the asynchronous edge of the reset. ``presetn`` has its own
 synchronizer on ``pclk``.
+
+At the top the second stage is five registers with one input. The first gates
+``desc_ready`` and the free lanes and feeds the third stage, and each of the
+others gates one pipe's ``copyN_valid``, so no single register drives gates at
+both pipe rows and the west edge. They carry a keep attribute, because
+synthesis would otherwise merge them into one.
 
 Each partition and each unit of the top has a root ``mre_clock_gate`` right
 after its clock input. A small always-on stage on the ungated clock holds the
@@ -380,6 +386,13 @@ to the select register. A request that lands in an empty buffer is granted in
 the cycle it lands. If layout loses the grant cycle's margin (+52 ps before
 placement), a seventh stage still leaves the limit met, and the pipe keeps the
 full rate up to a latency of 12.
+
+The address and tag input registers are placed near the pipe rows, and the
+allocator at the island's centre. The bank of each request is therefore
+decoded ahead of the input stage into one-hot registers that feed only the
+allocation and the buffers. They are placed beside the allocator, so the wire
+from a pipe row falls in the cycle before the grant. The bank of a register
+access and its forced slot are held one-hot as well.
 
 APB node accesses take a bank that no pipe was granted. After 16 refused
 cycles the access is forced and the pipes are held off that bank for one

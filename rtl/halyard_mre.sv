@@ -53,18 +53,26 @@ module halyard_mre
 );
 
   // CORE RESET
-  logic ready_enable;
-  logic reset;
-  logic partition_rst_n;
+  // Each pipe's copy valid has its own copy of the ready enable, because the
+  // copy ports lie at both pipe rows, far from the reset synchronizer.
+  logic [PIPES:0]   ready_copies;
+  logic             ready_enable;     // desc_ready, free lanes, intake and APB core
+  logic [PIPES-1:0] copy_enable;
+  logic             reset;
+  logic             partition_rst_n;
 
-  mre_reset_sync u_reset_sync (
+  mre_reset_sync #(
+    .READY_COPIES (PIPES + 1)
+  ) u_reset_sync (
     .clk          (clk),
     .reset_in_n   (rst_n),
     .test_mode    (test_mode),
-    .ready_enable (ready_enable),
+    .ready_enable (ready_copies),
     .reset        (reset)
   );
 
+  assign ready_enable = ready_copies[0];
+  assign copy_enable = ready_copies[PIPES:1];
   assign partition_rst_n = !reset;
 
   // INTAKE
@@ -258,10 +266,10 @@ module halyard_mre
     .status_epoch_busy   (pipe_epoch_busy[2*3 +: 2])
   );
 
-  assign copy0_valid = copy_valid[0] & ready_enable;
-  assign copy1_valid = copy_valid[1] & ready_enable;
-  assign copy2_valid = copy_valid[2] & ready_enable;
-  assign copy3_valid = copy_valid[3] & ready_enable;
+  assign copy0_valid = copy_valid[0] & copy_enable[0];
+  assign copy1_valid = copy_valid[1] & copy_enable[1];
+  assign copy2_valid = copy_valid[2] & copy_enable[2];
+  assign copy3_valid = copy_valid[3] & copy_enable[3];
 
   // COUNT PARTITION
   logic [PIPES-1:0] count_free_valid;

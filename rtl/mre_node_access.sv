@@ -7,7 +7,7 @@ module mre_node_access
 
   input  logic                             pending,        // captured access not yet done
   input  logic                             write,
-  input  logic [2:0]                       bank,
+  input  logic [NODE_BANKS-1:0]            bank_select,    // one-hot
 
   output logic [NODE_BANKS-1:0]            access_bank,
   output logic [NODE_BANKS-1:0]            access_force,
@@ -25,30 +25,25 @@ module mre_node_access
   logic                         issued;
   logic                         waiting;
   logic [$clog2(PATIENCE)-1:0]  wait_count;
-  logic                         force_slot;
+  logic [NODE_BANKS-1:0]        force_bank;
   logic                         read_valid;
-  logic [NODE_BANKS-1:0]        bank_select;
   logic [63:0]                  select_data;
-
-  always_comb begin
-    for (int b = 0; b < NODE_BANKS; b++) begin
-      bank_select[b] = bank == 3'(b);
-    end
-  end
 
   assign waiting = pending & !issued;
   assign access_bank = waiting ? bank_select : '0;
-  assign access_force = force_slot ? bank_select : '0;
+  assign access_force = force_bank;
   assign finish = read_valid;
 
   // WAIT FOR A FREE SLOT
   // After 16 refused cycles the next cycle is forced, so done follows the
-  // capture by at most 19 cycles under full traffic.
+  // capture by at most 19 cycles under full traffic. The forced bank is
+  // registered one-hot, because it masks every pipe's request at the start
+  // of the allocation.
   always_ff @(posedge clk) begin
     if (rst) begin
       issued <= 1'b0;
       wait_count <= '0;
-      force_slot <= 1'b0;
+      force_bank <= '0;
     end
     else begin
       if (access_grant) begin
@@ -63,7 +58,7 @@ module mre_node_access
       else begin
         wait_count <= '0;
       end
-      force_slot <= waiting && !access_grant && wait_count == $bits(wait_count)'(PATIENCE - 1);
+      force_bank <= waiting && !access_grant && wait_count == $bits(wait_count)'(PATIENCE - 1) ? bank_select : '0;
     end
   end
 
@@ -97,6 +92,6 @@ module mre_node_access
 
   // CHECKS
   assert property (@(posedge clk) disable iff (rst) !access_grant || waiting);
-  assert property (@(posedge clk) disable iff (rst) !force_slot || waiting);
+  assert property (@(posedge clk) disable iff (rst) force_bank == '0 || waiting);
 
 endmodule

@@ -6,8 +6,7 @@ module mre_node_allocator
   input  logic                               rst,
 
   input  logic [PIPES-1:0][NODE_BANKS-1:0]   waiting,
-  input  logic [PIPES-1:0]                   arrival_valid,
-  input  logic [PIPES-1:0][2:0]              arrival_bank,
+  input  logic [PIPES-1:0][NODE_BANKS-1:0]   arrival_hit,    // one-hot, an arrival for the bank
   input  logic [NODE_BANKS-1:0]              access_bank,    // one-hot, an access waits for the bank
   input  logic [NODE_BANKS-1:0]              access_force,   // pipes held off the bank this cycle
 
@@ -37,7 +36,7 @@ module mre_node_allocator
   // REQUESTS
   for (genvar p = 0; p < PIPES; p++) begin : g_request
     for (genvar b = 0; b < NODE_BANKS; b++) begin : g_bank
-      assign request[p][b] = (waiting[p][b] | (arrival_valid[p] & arrival_bank[p] == 3'(b))) & !access_force[b];
+      assign request[p][b] = (waiting[p][b] | arrival_hit[p][b]) & !access_force[b];
       assign offer[b][p] = preferred[p][b];
       assign first_column[b][p] = first_grant[p][b];
       assign grant_column[b][p] = grant[p][b];

@@ -30,12 +30,14 @@ module mre_node_island
   logic [PIPES-1:0]                      arrival_valid;
   logic [PIPES-1:0][NODE_W-1:0]          arrival_addr;
   logic [PIPES-1:0][TAG_W-1:0]           arrival_tag;
-  logic [PIPES-1:0][2:0]                 arrival_bank;
+  logic [PIPES-1:0][NODE_BANKS-1:0]      request_hit;
+  logic [PIPES-1:0][NODE_BANKS-1:0]      arrival_hit;    // one-hot bank of each arrival
 
   logic                                  access_pending;
   logic                                  access_write;
   logic [NODE_W-1:0]                     access_index;
   logic [63:0]                           access_wdata;
+  logic [NODE_BANKS-1:0]                 access_select;  // one-hot bank of the access
   logic                                  access_capture;
   logic                                  access_finish;
   logic [NODE_BANKS-1:0]                 access_bank;
@@ -58,22 +60,30 @@ module mre_node_island
   logic [PIPES-1:0][NODE_DATA_W-1:0]     rsp_data;
 
   // ALWAYS-ON INPUT STAGE
+  // The bank is decoded ahead of the input register, so the allocator starts
+  // from registered one-hot requests. These registers feed only the allocator
+  // and the buffers, which lets them sit at the island's centre instead of at
+  // the pipe rows, and keeps the row-to-centre wire out of the grant cycle.
+  for (genvar p = 0; p < PIPES; p++) begin : g_arrival
+    for (genvar b = 0; b < NODE_BANKS; b++) begin : g_bank
+      assign request_hit[p][b] = node_req_valid[p] && node_req_addr[NODE_W*p +: 3] == 3'(b);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       arrival_valid <= '0;
+      arrival_hit <= '0;
     end
     else begin
       arrival_valid <= node_req_valid;
+      arrival_hit <= request_hit;
     end
   end
 
   always_ff @(posedge clk) begin
     arrival_addr <= node_req_addr;
     arrival_tag <= node_req_tag;
-  end
-
-  for (genvar p = 0; p < PIPES; p++) begin : g_arrival
-    assign arrival_bank[p] = arrival_addr[p][2:0];
   end
 
   // The register side holds its valid until it sees done, so the cycle in
@@ -97,6 +107,9 @@ module mre_node_island
       access_write <= node_access_write;
       access_index <= node_access_index;
       access_wdata <= node_access_wdata;
+      for (int b = 0; b < NODE_BANKS; b++) begin
+        access_select[b] <= node_access_index[2:0] == 3'(b);
+      end
     end
   end
 
@@ -125,6 +138,7 @@ module mre_node_island
       .clk           (gated_clk),
       .rst           (rst),
       .arrival_valid (arrival_valid[p]),
+      .arrival_hit   (arrival_hit[p]),
       .arrival_addr  (arrival_addr[p]),
       .arrival_tag   (arrival_tag[p]),
       .waiting       (waiting[p]),
@@ -144,8 +158,7 @@ module mre_node_island
     .clk           (gated_clk),
     .rst           (rst),
     .waiting       (waiting),
-    .arrival_valid (arrival_valid),
-    .arrival_bank  (arrival_bank),
+    .arrival_hit   (arrival_hit),
     .access_bank   (access_bank),
     .access_force  (access_force),
     .grant         (grant),
@@ -158,7 +171,7 @@ module mre_node_island
     .rst          (rst),
     .pending      (access_pending),
     .write        (access_write),
-    .bank         (access_index[2:0]),
+    .bank_select  (access_select),
     .access_bank  (access_bank),
     .access_force (access_force),
     .access_grant (access_grant),

@@ -6,6 +6,7 @@ module mre_node_request_buffer
   input  logic                         rst,
 
   input  logic                         arrival_valid,
+  input  logic [NODE_BANKS-1:0]        arrival_hit,   // one-hot bank, zero without an arrival
   input  logic [NODE_W-1:0]            arrival_addr,
   input  logic [TAG_W-1:0]             arrival_tag,
 
@@ -33,7 +34,6 @@ module mre_node_request_buffer
   logic [ENTRIES-1:0]                   entry_head;
   logic [ENTRIES-1:0]                   entry_advance;
   logic [NODE_BANKS-1:0]                more;
-  logic [NODE_BANKS-1:0]                arrival_hit;
   logic [NODE_BANKS-1:0]                from_buffer;
   logic                                 bypass;
   logic                                 store;
@@ -66,12 +66,6 @@ module mre_node_request_buffer
   // GRANT
   // A bank with nothing buffered takes the arrival itself, so an uncontended
   // request is granted in the cycle it lands.
-  always_comb begin
-    for (int b = 0; b < NODE_BANKS; b++) begin
-      arrival_hit[b] = arrival_valid && arrival_addr[2:0] == 3'(b);
-    end
-  end
-
   assign from_buffer = grant & waiting;
   assign bypass = (grant & ~waiting) != '0;
   assign store = arrival_valid & !bypass;
@@ -81,9 +75,7 @@ module mre_node_request_buffer
   always_comb begin
     arrival_count = '0;
     for (int b = 0; b < NODE_BANKS; b++) begin
-      if (arrival_addr[2:0] == 3'(b)) begin
-        arrival_count = count[b];
-      end
+      arrival_count = arrival_count | ({COUNT_W{arrival_hit[b]}} & count[b]);
     end
   end
 

@@ -33,7 +33,6 @@ module mre_node_island_unit_tb;
   logic [63:0]                   node_access_wdata;
   logic                          node_access_done;
   logic [63:0]                   node_access_rdata;
-  logic                          status_busy;
 
   mre_node_island dut (
     .clk               (clk),
@@ -51,8 +50,7 @@ module mre_node_island_unit_tb;
     .node_access_index (node_access_index),
     .node_access_wdata (node_access_wdata),
     .node_access_done  (node_access_done),
-    .node_access_rdata (node_access_rdata),
-    .status_busy       (status_busy)
+    .node_access_rdata (node_access_rdata)
   );
 
   // MODEL STATE
@@ -374,7 +372,7 @@ module mre_node_island_unit_tb;
 
     // Idle gate, then a single request into the closed island.
     wait_cycles(4);
-    if (dut.gate_enable !== 1'b0 || status_busy !== 1'b0) begin
+    if (dut.gate_enable !== 1'b0 || dut.activity !== 1'b0) begin
       fail("island not idle after the fill");
     end
     mode[2] = MODE_BANK;
@@ -544,7 +542,7 @@ module mre_node_island_unit_tb;
     $display("reset: 20 resets in mid-traffic");
 
     wait_cycles(4);
-    if (dut.gate_enable !== 1'b0 || status_busy !== 1'b0) begin
+    if (dut.gate_enable !== 1'b0 || dut.activity !== 1'b0) begin
       fail("island not idle at the end");
     end
 
