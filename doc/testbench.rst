@@ -94,16 +94,22 @@ Runs
        back, every bank once over four series. The four runs of a series may
        take 40 spill entries together. A stray departure of a handle 1 to 10
        cycles after its descriptor, beside three departures to its count word,
-       in every bank. A departure of a zero count, totals 0 with empty and
-       non-empty masks, a total of 255 among other traffic, and then a total
-       of 255 in every bank.
+       in every bank. The same with the word kept busy by its neighbours'
+       departures, one a cycle from the descriptor's own cycle or the next,
+       and the stray departure 1 to 8 cycles after it, from both cycle
+       parities, in every bank. A departure of a zero count, totals 0 with
+       empty and non-empty masks, a total of 255 among other traffic, and then
+       a total of 255 in every byte of one word in every bank, with no
+       ``DEC_ZERO``.
        Last, beyond the contract, 256 departures in a row to one bank:
        ``DEC_OVERFLOW`` must be set exactly when a handle is left unfreed.
      -
    * - ``+test=frees``
      - 256 single-copy handles freed at four per cycle with every lane ready.
        The same with ``free_ready`` low 16 cycles and ready 16, eight times,
-       and a zero-total descriptor every cycle beside. Then one low run of 17
+       and a zero-total descriptor every cycle beside. The same pattern with
+       descriptors of 4 and 1 copies beside, in pairs to one bank, so that sets
+       reach banks that hold their updates. Then one low run of 17
        cycles, beyond the stated limit. The rate must be at least 3,000 per
        1,000 cycles.
      - ``free_rate_permille``

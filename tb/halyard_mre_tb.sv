@@ -1663,6 +1663,76 @@ module halyard_mre_tb;
       end
     end
 
+    // A stray departure of a handle whose count word is being updated for its
+    // neighbours. The neighbours depart one a cycle from the descriptor's own
+    // cycle or the next, and the stray departure follows it by 1 to 8 cycles, from
+    // both cycle parities, so that its set reaches each bank in the read and the
+    // write phase of an update of that word. It must count against the new count.
+    for (int p = 0; p < PIPES; p++) begin
+      rid = '{50 + p};
+      bitmap = '{8'b0000_0010};
+      program_fixed_list(p, rid, bitmap, head[p]);
+    end
+    write_group(43, make_entry(4, 4'hF, head[0], head[1], head[2], head[3], 0));
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int step = 0; step < 32; step++) begin
+        int h[4];
+        int row;
+        int stray;
+        int lead;
+        int used;
+        row = 920 + 4 * ((bank + step) % 24);
+        stray = step / 4;
+        lead = (step / 2) % 2;
+        for (int k = 0; k < 4; k++) begin
+          h[k] = (row + k) * 16 + bank;
+        end
+        for (int k = 0; k < 3; k++) begin
+          send(43, h[k], 1);
+        end
+        for (int k = 0; k < 3; k++) begin
+          wait_copies(h[k], "counts stray departure, word busy");
+          for (int n = 0; n < 4; n++) begin
+            void'(take_held(h[k]));
+          end
+        end
+        while ((cycle % 2) != (step % 2)) begin
+          @(negedge clk);
+        end
+
+        // Vector 0 is driven in the cycle before the descriptor transfers.
+        used = 0;
+        for (int v = 0; v <= stray + 4; v++) begin
+          logic [3:0] valid;
+          int neighbour;
+          valid = '0;
+          neighbour = h[used % 3];
+          if ((v >= lead) && (used < 10)) begin
+            valid[1] = 1'b1;
+            used++;
+          end
+          if (v == stray + 1) begin
+            valid[0] = 1'b1;
+          end
+          script_vector(valid, h[3], neighbour, 0, 0);
+        end
+        send(group_pair, h[3], 1);
+        wait_copies(h[3], "counts stray departure, word busy");
+        void'(take_held(h[3]));
+        void'(take_held(h[3]));
+        wait_script();
+        wait_cycles(2 * BANK_RUN_LIMIT);
+        for (int n = used; n < 12; n++) begin
+          script_vector(4'b0010, 0, h[n % 3], 0, 0);
+        end
+        script_vector(4'b0001, h[3], 0, 0, 0);
+        wait_script();
+        for (int k = 0; k < 4; k++) begin
+          wait_free(h[k], "counts stray departure, word busy");
+        end
+      end
+    end
+
     // departure of a zero count
     drain(2000, "counts before zero count");
     script_vector(4'b0100, 0, 0, 16'h3FF0, 0);
@@ -1709,9 +1779,11 @@ module halyard_mre_tb;
     auto_on = 0;
     drain(4000, "counts total of 255");
 
-    // a total of 255 in every bank, handles taken from the banks in turn
-    for (int i = 0; i < 16; i++) begin
-      send(42, -1, 0);
+    // A total of 255 in every byte of one word in every bank. Each count passes
+    // every value on its way down, so a departure of a nonzero count must never
+    // set DEC_ZERO.
+    for (int i = 0; i < 64; i++) begin
+      send(42, (900 + i / 16) * 16 + i % 16, 0);
     end
     finish_checks("counts");
 
@@ -1785,6 +1857,7 @@ module halyard_mre_tb;
   endtask
 
   task automatic test_frees();
+    int quad_head[PIPES];
     longint first_free;
     longint start_cycle;
     longint first_cycle;
@@ -1838,6 +1911,28 @@ module halyard_mre_tb;
     drain(2000, "frees pattern");
     $display("frees pattern: desc_ready low for %0d cycles", ready_low_cycles - low_before);
     check_error_register("frees pattern");
+
+    // The same backlog with sets of 4 and 1 copies in pairs to one bank. Banks
+    // hold their updates while both their freed words wait, and a set that
+    // arrives then must not change the count of the set held before it.
+    for (int p = 0; p < PIPES; p++) begin
+      int rid[$];
+      int bitmap[$];
+      rid = '{60 + p};
+      bitmap = '{8'b0000_0100};
+      program_fixed_list(p, rid, bitmap, quad_head[p]);
+    end
+    write_group(5, make_entry(4, 4'hF, quad_head[0], quad_head[1], quad_head[2], quad_head[3], 0));
+    build_held_backlog(256, "frees pattern, unequal sets");
+    pattern_count = 8;
+    pattern_phase = 0;
+    release_held_four(256);
+    for (int i = 0; i < 96; i++) begin
+      send(5, (700 + 2 * (i / 16)) * 16 + i % 16, 0);
+      send(single_group[i % 4], (701 + 2 * (i / 16)) * 16 + i % 16, 0);
+    end
+    drain(3000, "frees pattern, unequal sets");
+    check_error_register("frees pattern, unequal sets");
 
     // one run of 17 low cycles, beyond the stated limit
     build_held_backlog(256, "frees beyond the limit");
