@@ -28,12 +28,18 @@ export BUILD_DIR := $(B)
 export MRE_PIPE_VIEWS := $(PARTITION_ROOT)/mre_pipe/views
 export MRE_COUNT_VIEWS := $(PARTITION_ROOT)/mre_count/views
 
-.PHONY: synth floorplan pdn gpl place views check check-cases images ci clean FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route finish gds views signoff check check-cases scan-flush \
+  scan-flush-cases own-checks own-check-cases images ci clean FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 pdn: $(B)/pdn.odb
 gpl: $(B)/gpl.odb
 place: $(B)/place.odb
+cts: $(B)/cts.odb
+grt: $(B)/grt.odb
+route: $(B)/route.odb
+finish: $(B)/final.odb
+gds: $(B)/final.gds
 views: $(B)/views/$(LEVEL).lef
 
 # STAMPS
@@ -80,6 +86,10 @@ PARTITION_VIEWS := $(foreach name,$(PARTITIONS),$(PARTITION_ROOT)/$(name)/views/
 $(PARTITION_VIEWS): FORCE
 	$(MAKE) --no-print-directory views LEVEL=$(basename $(@F)) BUILD_ROOT=$(PARTITION_ROOT) NETLIST= \
 	  SDC_FUNC=constraints/$(basename $(@F)).func.sdc
+PARTITION_GDS := $(foreach name,$(PARTITIONS),$(PARTITION_ROOT)/$(name)/final.gds)
+$(PARTITION_GDS): FORCE
+	$(MAKE) --no-print-directory gds LEVEL=$(notdir $(@D)) BUILD_ROOT=$(PARTITION_ROOT) NETLIST= \
+	  SDC_FUNC=constraints/$(notdir $(@D)).func.sdc
 endif
 
 # FLOORPLAN, GRID, PLACEMENT
@@ -100,21 +110,90 @@ $(STAMPS)/gpl: $(B)/pdn.odb $(COMMON) flow/gpl.tcl $(SDC) FORCE
 $(B)/gpl.odb: $(STAMPS)/gpl
 	$(call openroad,gpl)
 
-$(STAMPS)/place: $(B)/gpl.odb $(COMMON) flow/place.tcl $(wildcard flow/scan_swap.tcl) $(SDC) FORCE
+$(STAMPS)/place: $(B)/gpl.odb $(COMMON) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(SDC) FORCE
 	$(call stamp,)
 $(B)/place.odb: $(STAMPS)/place
 	$(call openroad,place)
 
+# CLOCK TREE, ROUTING, FINISH
+REPAIR := $(COMMON) flow/timing.tcl
+
+$(STAMPS)/cts: $(B)/place.odb $(REPAIR) flow/cts.tcl $(SDC) FORCE
+	$(call stamp,)
+$(B)/cts.odb: $(STAMPS)/cts
+	$(call openroad,cts)
+
+$(STAMPS)/grt: $(B)/cts.odb $(REPAIR) flow/grt.tcl $(SDC) FORCE
+	$(call stamp,)
+$(B)/grt.odb: $(STAMPS)/grt
+	$(call openroad,grt)
+
+$(STAMPS)/route: $(B)/grt.odb $(COMMON) flow/drt.tcl FORCE
+	$(call stamp,)
+$(B)/route.odb: $(STAMPS)/route
+	$(call openroad,drt)
+
+$(STAMPS)/finish: $(B)/route.odb $(REPAIR) flow/finish.tcl $(SDC) FORCE
+	$(call stamp,)
+$(B)/final.odb: $(STAMPS)/finish
+	$(call openroad,finish)
+$(B)/final.def $(B)/final.v: $(B)/final.odb
+
+# GDS
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file
+# is written beside the DEF. The kit ships no layout for the fakeram and
+# fakeregfile macros, which stay empty cells.
+KIT := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(wildcard $(KIT)/lef/fake*.lef)
+GDS_FILES := $(wildcard $(KIT)/gds/asap7sc7p5t_28_*_220121a.gds)
+ifeq ($(LEVEL),halyard_mre)
+GDS_LEFS += $(foreach name,$(PARTITIONS),$(PARTITION_ROOT)/$(name)/views/$(name).lef)
+GDS_FILES += $(PARTITION_GDS)
+endif
+
+$(STAMPS)/gds: $(B)/final.odb $(GDS_FILES) FORCE
+	$(call stamp,)
+$(B)/final.gds: $(STAMPS)/gds
+	@echo "$(LEVEL) gds: log in $(B)/logs/gds.log"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(B)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(B)
+	@start=$$SECONDS; GDS_ALLOW_EMPTY='fake.*' taskset -c $(CPUS) klayout -zz -rd design_name=$(LEVEL) \
+	  -rd in_def=$(B)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py >$(B)/logs/gds.log 2>&1 \
+	  || { tail -20 $(B)/logs/gds.log; echo "$(LEVEL) gds failed"; exit 1; }; \
+	echo "$(LEVEL) gds: $$((SECONDS - start)) s"
+
 # VIEWS
 # One session per corner, so that each Liberty view holds only its own
-# corner's delays.
-$(STAMPS)/views: $(B)/place.odb $(COMMON) flow/views.tcl $(SDC) FORCE
-	$(call stamp,)
+# corner's delays. VIEW_STAGE=place gives early views from a placement.
+VIEW_STAGE ?= final
+export VIEW_STAGE
+
+$(STAMPS)/views: $(B)/$(VIEW_STAGE).odb $(COMMON) flow/views.tcl $(SDC) FORCE
+	$(call stamp,$(VIEW_STAGE))
 $(B)/views/$(LEVEL).lef: $(STAMPS)/views
 	@mkdir -p $(@D)
-	$(call openroad,views,CORNER=fast,_fast)
-	$(call openroad,views,CORNER=typical,_typical)
-	$(call openroad,views,CORNER=slow,_slow)
+	$(call openroad,views,CORNER=fast WRITE_VIEWS=1,_fast)
+	$(call openroad,views,CORNER=typical WRITE_VIEWS=1,_typical)
+	$(call openroad,views,CORNER=slow WRITE_VIEWS=1,_slow)
+
+# SIGN-OFF
+# Every level is built to GDS, partitions first. Each sign-off run reads its
+# files from build/, as the configurations name them, and the project's own
+# checks run on the same databases. Every check runs even when one fails.
+signoff:
+	@test "$(BUILD_ROOT)" = build || { echo "signoff reads build/LEVEL: run it with BUILD_ROOT=build"; exit 1; }
+	for level in $(PARTITIONS) halyard_mre; do \
+	  $(MAKE) --no-print-directory gds views LEVEL=$$level NETLIST= SDC_FUNC=constraints/$$level.func.sdc || exit 1; \
+	done
+	@failed=; \
+	for level in $(PARTITIONS) halyard_mre; do \
+	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level || failed="$$failed signoff:$$level"; \
+	  $(MAKE) --no-print-directory scan-flush LEVEL=$$level SCAN_STAGE=final || failed="$$failed scan-flush:$$level"; \
+	  $(MAKE) --no-print-directory own-checks LEVEL=$$level || failed="$$failed own-checks:$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # CHECKS
 # The floorplan check passes only a layout that meets every target. Each bad
@@ -134,22 +213,80 @@ check-cases:
 	  echo "$$case: rejected as expected"; \
 	done
 
+# SCAN FLUSH
+# A flush pattern through every chain of the stage's netlist in shift mode.
+# At the top, SCAN_STAGE also selects the partitions' databases.
+SCAN_STAGE ?= place
+
+scan-flush: $(B)/$(SCAN_STAGE).odb
+	@mkdir -p $(B)/logs
+	python3 scripts/scan_flush.py --level $(LEVEL) --build $(B) --partition-root $(PARTITION_ROOT) \
+	  --stage $(SCAN_STAGE) --cpus $(CPUS) | tee $(B)/logs/scan_flush.log
+
+scan-flush-cases:
+	@for case in tests/cases/scan_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  level=$$(echo $$name | sed -E 's/^scan_(mre_pipe|mre_count|halyard_mre)_.*/\1/'); \
+	  out=$(BUILD_ROOT)/$$level/scan_flush_cases/$$name; \
+	  mkdir -p $$out; \
+	  $(MAKE) --no-print-directory place LEVEL=$$level SDC_FUNC=constraints/$$level.func.sdc || exit 1; \
+	  if python3 scripts/scan_flush.py --level $$level --build $(BUILD_ROOT)/$$level --edit $$case \
+	      --out $$out --cpus $(CPUS) >$$out/verdict.log 2>&1; then \
+	    echo "$$case: the flush passed a broken chain"; exit 1; \
+	  fi; \
+	  grep 'FAIL chain' $$out/verdict.log || { echo "$$case: the flush stopped without a verdict"; exit 1; }; \
+	  echo "$$case: rejected as expected"; \
+	done
+
+# OWN CHECKS
+# Targets that the sign-off command does not measure: the four-state reset
+# run, idle power, SLVT share, channels, insertion delay and flat timing.
+own-checks:
+	LEVEL_ROOT=$(BUILD_ROOT) CHECK_ROOT=$(BUILD_ROOT)/checks CHECK_CPUS=$(CPUS) scripts/own_checks.sh $(LEVEL)
+
+# Each own check must reject its bad case in tests/cases.
+own-check-cases:
+	@test -f $(BUILD_ROOT)/mre_pipe/synth.v || { echo "own-check-cases needs the pipe's netlist: make synth LEVEL=mre_pipe"; exit 1; }
+	@mkdir -p $(BUILD_ROOT)/checks
+	! BUILD_ROOT=$(BUILD_ROOT)/checks scripts/own/xcheck.sh --replace rtl/mre_reset_sync.sv tests/cases/xcheck_reset_sync_unreset.sv
+	! CHECK_ROOT=$(BUILD_ROOT)/checks scripts/own/vt_share.sh mre_pipe --input tests/cases/slvt_heavy_mre_pipe.v
+	! CHECK_ROOT=$(BUILD_ROOT)/checks scripts/own/channels.sh --input tests/cases/channels_wide_seam.def --lef tests/cases/channels_wide_seam.lef
+	@case=$(BUILD_ROOT)/checks/flatcase; \
+	for level in $(LEVELS); do \
+	  mkdir -p $$case/$$level; \
+	  ln -sf $(CURDIR)/$(BUILD_ROOT)/mre_pipe/synth.v $$case/$$level/final.v; \
+	  ln -sf $(CURDIR)/tests/cases/flat_truncated.spef $$case/$$level/final.spef; \
+	done; \
+	! LEVEL_ROOT=$$case CHECK_ROOT=$$case scripts/own/flat_timing.sh
+
 images: $(B)/place.odb
 	IMAGE_INPUT=$< IMAGE_OUTPUT=runs/$(LEVEL)_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/layout_image.tcl >$(B)/logs/image.log 2>&1
 
 # CONTINUOUS INTEGRATION
-# Sign-off groups that need only the sources, the pipe partition from RTL to
-# placement with the floorplan check on it and on the bad cases, and the early
-# constraint checks of every level.
+# The sign-off groups that need only the sources run at every level in the
+# background, while the pipe partition goes from RTL to placement with its
+# floorplan check and scan flush, and every own check meets its bad case.
+# The early constraint checks of every level come last.
 ci:
+	@mkdir -p $(BUILD_ROOT)/ci
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 2 --out $(BUILD_ROOT)/ci/$$level \
+	    >$(BUILD_ROOT)/ci/$$level.log 2>&1 & \
+	done; \
+	$(MAKE) --no-print-directory check LEVEL=mre_pipe CPUS=6-13 || status=1; \
+	$(MAKE) --no-print-directory check-cases CPUS=6-13 || status=1; \
+	$(MAKE) --no-print-directory scan-flush LEVEL=mre_pipe CPUS=6-13 || status=1; \
+	$(MAKE) --no-print-directory scan-flush-cases CPUS=6-13 || status=1; \
+	$(MAKE) --no-print-directory own-check-cases CPUS=6-13 || status=1; \
+	$(MAKE) --no-print-directory synth LEVEL=mre_count CPUS=6-13 || status=1; \
+	$(MAKE) --no-print-directory synth LEVEL=halyard_mre CPUS=6-13 || status=1; \
+	wait; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD_ROOT)/ci/$$level || exit 1; \
-	done
-	$(MAKE) --no-print-directory check LEVEL=mre_pipe
-	$(MAKE) --no-print-directory check-cases
-	$(MAKE) --no-print-directory synth LEVEL=mre_count
-	$(MAKE) --no-print-directory synth LEVEL=halyard_mre
+	  cat $(BUILD_ROOT)/ci/$$level.log; \
+	  grep -q '^SIGNOFF PARTIAL' $(BUILD_ROOT)/ci/$$level.log || status=1; \
+	done; \
+	exit $${status:-0}
 	signoff run signoff/mre_pipe.toml --early $(BUILD_ROOT)/mre_pipe/place.odb
 	signoff run signoff/mre_count.toml --early $(BUILD_ROOT)/mre_count/synth.v
 	signoff run signoff/halyard_mre.toml --early $(BUILD_ROOT)/halyard_mre/synth.v

@@ -21,3 +21,12 @@ set site_width 0.054
 set memories {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64 fakeram7_256x32}
 set macro_lefs [lmap name $memories {macro_lef $name}]
 set tap_master TAPCELL_ASAP7_75t_R
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set hold_margin_ps 10                 ;# flat timing at the top reads hold 4 to 6 ps worse
+
+# ROUTING
+set route_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15}
+set fill_cells [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]

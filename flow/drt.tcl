@@ -1,0 +1,24 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage grt
+
+# DETAILED ROUTE
+set reports $build/reports
+file mkdir $reports
+detailed_route -output_drc $reports/drt_drc.rpt -verbose 1
+set antenna_nets [check_antennas -report_file $reports/drt_antennas.rpt]
+
+# REPORTS
+# The router's own count of the markers left after its last iteration.
+set violations 0
+if {[file exists $reports/drt_drc.rpt]} {
+  set report [open $reports/drt_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+set metrics [open $reports/drt_metrics.txt w]
+puts $metrics "router_violations $violations"
+puts $metrics "antenna_nets $antenna_nets"
+close $metrics
+
+write_stage route
