@@ -118,9 +118,11 @@ at the other end sits in the top. We split each cycle between these two
 registers, and we make their clocks arrive together:
 
 - The port registers of both partitions are built to one clock insertion delay
-  of 150 ps at SS, from the partition's ``clk`` pin to the register.
+  of 350 ps at SS (within 25 ps), from the partition's ``clk`` pin to the
+  register.
 - The top balances each register that faces a partition port to the arrival at
-  that partition's ``clk`` pin plus 150 ps.
+  that partition's ``clk`` pin plus that delay, as the partition's timing view
+  gives it.
 
 Both sides then count from the same edge, and the budgets are the same for all
 four pipe placements, since each copy counts from its own clock pin.

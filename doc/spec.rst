@@ -204,7 +204,12 @@ Clocks between levels
 ---------------------
 
 Each partition's tree is built to one stated insertion delay at its port
-registers, 150 ps at SS, the same for both partition types. The top's tree
+registers, 350 ps at SS within 25 ps, the same for both partition types. The
+plan's first figure was 150 ps. The stock tree builder gave 330 ps at the
+pipe's port registers and 365 ps at the count partition's, because it puts at
+least two buffer levels on every clock net and the root gates sit above three
+more, and no option of the builder brought either below 310 ps (runs/README.md,
+clock tree). The figure follows the tree the flow can build. The top's tree
 delays the top's own registers to the partition clock pin arrival plus that
 delay, so a path between a partition port register and a top register sees
 two clocks that arrive together. The partition budgets then split each cycle

@@ -376,7 +376,7 @@ switch $level {
 
 # SCAN
 # A chain starts at a scan_in bit that reaches a scan flop's SI pin through
-# buffers. Until the flops are stitched there is none, and the count waits.
+# buffers. A layout whose flops are not stitched yet has none and fails.
 proc scan_chain_count {} {
   set chains 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -410,11 +410,7 @@ proc scan_chain_count {} {
   return $chains
 }
 set chains [scan_chain_count]
-if {$chains == 0} {
-  puts "SKIP no scan chain stitched yet"
-} else {
-  result [expr {$chains == [dict get $goal chains]}] "$chains scan chains (target [dict get $goal chains])"
-}
+result [expr {$chains == [dict get $goal chains]}] "$chains scan chains (target [dict get $goal chains])"
 
 puts "$failures failed"
 exit [expr {$failures > 0}]
