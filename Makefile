@@ -245,8 +245,12 @@ own-checks:
 	LEVEL_ROOT=$(BUILD_ROOT) CHECK_ROOT=$(BUILD_ROOT)/checks CHECK_CPUS=$(CPUS) scripts/own_checks.sh $(LEVEL)
 
 # Each own check must reject its bad case in tests/cases.
+# The flat timing case pairs each level's synthesized netlist with a
+# truncated SPEF.
 own-check-cases:
-	@test -f $(BUILD_ROOT)/mre_pipe/synth.v || { echo "own-check-cases needs the pipe's netlist: make synth LEVEL=mre_pipe"; exit 1; }
+	@for level in $(LEVELS); do \
+	  test -f $(BUILD_ROOT)/$$level/synth.v || { echo "own-check-cases needs $(BUILD_ROOT)/$$level/synth.v"; exit 1; }; \
+	done
 	@mkdir -p $(BUILD_ROOT)/checks
 	! BUILD_ROOT=$(BUILD_ROOT)/checks scripts/own/xcheck.sh --replace rtl/mre_reset_sync.sv tests/cases/xcheck_reset_sync_unreset.sv
 	! CHECK_ROOT=$(BUILD_ROOT)/checks scripts/own/vt_share.sh mre_pipe --input tests/cases/slvt_heavy_mre_pipe.v
@@ -254,7 +258,7 @@ own-check-cases:
 	@case=$(BUILD_ROOT)/checks/flatcase; \
 	for level in $(LEVELS); do \
 	  mkdir -p $$case/$$level; \
-	  ln -sf $(CURDIR)/$(BUILD_ROOT)/mre_pipe/synth.v $$case/$$level/final.v; \
+	  ln -sf $(CURDIR)/$(BUILD_ROOT)/$$level/synth.v $$case/$$level/final.v; \
 	  ln -sf $(CURDIR)/tests/cases/flat_truncated.spef $$case/$$level/final.spef; \
 	done; \
 	! LEVEL_ROOT=$$case CHECK_ROOT=$$case scripts/own/flat_timing.sh
@@ -278,9 +282,9 @@ ci:
 	$(MAKE) --no-print-directory check-cases CPUS=6-13 || status=1; \
 	$(MAKE) --no-print-directory scan-flush LEVEL=mre_pipe CPUS=6-13 || status=1; \
 	$(MAKE) --no-print-directory scan-flush-cases CPUS=6-13 || status=1; \
-	$(MAKE) --no-print-directory own-check-cases CPUS=6-13 || status=1; \
 	$(MAKE) --no-print-directory synth LEVEL=mre_count CPUS=6-13 || status=1; \
 	$(MAKE) --no-print-directory synth LEVEL=halyard_mre CPUS=6-13 || status=1; \
+	$(MAKE) --no-print-directory own-check-cases CPUS=6-13 || status=1; \
 	wait; \
 	for level in $(LEVELS); do \
 	  cat $(BUILD_ROOT)/ci/$$level.log; \
