@@ -11,39 +11,51 @@ with four pipe partitions (`mre_pipe`) and one count partition (`mre_count`).
 
 ![Top level after placement](runs/halyard_mre_place.png)
 
-The design is **not signed off**. It has been placed at every level with ideal
-clocks; the clock trees, routing, GDS and the full sign-off runs have not been
-made yet.
+The design is **not signed off**. Every level is placed on its designed
+floorplan with its scan chains stitched, and both partitions have a clock
+tree and a global route. Detailed routing, GDS, the hand-off views from
+routed databases and the full sign-off runs are not finished; the top has
+not yet been taken past placement.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS | pipe: register to register +149 ps; count: +79 ps; top: -30 ps (placed, ideal clocks) | `make place`, runs/README.md, commit of this landing |
-| copy rate, rated node placement | at least 992 per 1,000 cycles | 1000 (spread placement 1000) | `test=workload`, bench check |
+| core clock | 833 ps at SS | top +18.9 ps register to register, TNS 0 (placed, ideal clocks); count -145 ps at its root gate's enable after the tree; pipe +4.8 ps after the tree (global route) | runs/halyard_mre_place.rst, runs/clock_tree.rst |
+| copy rate, rated node placement | at least 992 per 1,000 cycles | 1000 (spread placement 1000) | `test=workload`, bench check, CI |
 | walk contexts | 12 to 24 | 24 (lower bound 9 at the 6-cycle node latency) | pipe unit testbench, doc/spec.rst |
-| node read latency | at most 9 cycles, equal from every bank | 6 | island unit testbench |
-| pipe utilization | 54% | 52.4% | `make place LEVEL=mre_pipe` |
-| count utilization | 52% | 50.7% | `make place LEVEL=mre_count` |
-| SLVT share | at most 35% | pipe 11.2%, count 20.5%, top 9.7% (placed) | `make place` |
-| cells at synthesis | estimate 116,000 in all | top 14,864 own, pipe 7,848 (x4), count 31,300; 77,556 in all | `make synth` |
-| channels between partitions | at most 12 um | not met at the top yet (die sized from the first estimate) | runs/halyard_mre_place.png |
-| static IR drop | 1% per partition, 2% top | estimates only, before the tree: pipe 0.39%, count 0.13%, top 0.41% | `make place` |
-| idle power | at most 15% of full load | not measured | |
-| flat timing across levels | closes at SS and FF | not run | |
+| node read latency | at most 9 cycles, equal from every bank | 6 | island unit testbench (128,020 checks) |
+| testbench | every run passes | 11 of 11 at every level | bench check, CI |
+| coverage | 90% of lines and branches | top 100% and 99.8%, pipe 100% and 98.9%, count 100% and 99.4% | coverage check, CI |
+| mutants | 85% of 30, 70% of 20 in control | top 90% and 100%, pipe 93% and 90%, count 100% and 95% | mutants check, CI |
+| pipe utilization | 54% | 53.5% (placed) | `make check LEVEL=mre_pipe` |
+| count utilization | 52% | 51.5% (placed) | runs/mre_count_merge.rst |
+| channels between partitions | at most 12 um | 3.94 and 4.00 um | `scripts/own/channels.sh`, runs/halyard_mre_place.rst |
+| scan | 8 chains per partition, 9 at the top | pipe 8 x 368-369, count 8 x 641-642, top 8 x 2,545-2,546 plus 136 on `pclk`; every chain flushed | `make scan-flush` |
+| clock insertion at port registers | 350 ps within 25 ps at SS (the plan's 150 ps was not reachable) | pipe 330 ps, count 365 ps (after the tree) | runs/clock_tree.rst |
+| SLVT share | at most 35% | pipe 12.4%, count 21.2%, top 16.8%; 17.2% overall (placed or synthesized) | `scripts/own/vt_share.sh all` |
+| idle power | at most 15% of full load | pipe 6.7% (global route), count 10.2% (placed); top not measured | `scripts/own/power_idle.sh` |
+| four-state reset | no control output unknown after reset | passes (462 `clk` and 34 `pclk` samples) | `scripts/own/xcheck.sh` |
+| static IR drop | 1% per partition, 2% top | estimates before the tree: pipe 0.39%, count 0.14%, top 0.43% | `make place` |
+| flat timing across levels | closes at SS and FF | not run (no routed netlists yet) | `scripts/own/flat_timing.sh` |
 | setup and hold, both modes, extracted | no violation | not run | |
 
-Figures from placement use ideal clocks and estimated wires.
+Figures from placement use ideal clocks and estimated wires; the memory
+models' timing is a typical-only view derated in the SDC, so slack next to
+the memories is an estimate.
 
 ## Status
 
 - Closed: interface and specification, reference model, top-level testbench
-  with ten runs, RTL of every unit, constraints of both modes at every level,
-  synthesis, floorplan, power grid and placement of every level.
-- Open: one testbench run fails (`test=random,seed=1`, listed in tb/pending),
-  mutants and coverage wait for a fully passing testbench, scan stitching,
-  clock trees, routing, GDS, hand-off views after routing, and the project's
-  own sign-off scripts.
+  with eleven runs, RTL of every unit, constraints of both modes at every
+  level, synthesis, floorplans derived from the partitions' sizes, power
+  grid, placement, scan stitching with a flush simulation, clock trees and
+  global routes of both partitions, mutants and coverage in CI, and the
+  project's own checks for the targets that `signoff` does not measure.
+- Open: detailed routing, GDS and routed views of every level; the top's
+  clock tree and routing; the count partition's root gate enable (-145 ps
+  after the tree, see runs/clock_tree.rst); the full sign-off runs and flat
+  timing.
 
 ## Using it
 
@@ -55,14 +67,18 @@ The test command, which continuous integration runs:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at every level, takes the pipe
-partition from RTL to placement with the floorplan check, shows that the
-check rejects the bad cases in tests/cases, and runs `signoff run --early` on
-every level.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at every
+level, takes the pipe partition from RTL to placement with the floorplan
+check and a scan flush of every chain, shows that each own check rejects its
+bad case in tests/cases, and runs `signoff run --early` on every level. It
+took 13 minutes in a clean clone.
 
-Stages of one level: `make synth|floorplan|pdn|gpl|place|views LEVEL=NAME`.
-Each stage writes a database under build/NAME/ and is redone when the content
-of its inputs changes.
+Stages of one level: `make synth|floorplan|pdn|gpl|place|cts|grt|route|finish|gds|views
+LEVEL=NAME`. Each stage writes a database under build/NAME/ and is redone
+when the content of its inputs changes. `make scan-flush` and
+`make own-checks` run the project's own checks on a level, and
+`make signoff` builds every level to GDS and runs `signoff` with those
+checks on each.
 
 ## Layout of the repository
 
@@ -73,7 +89,7 @@ of its inputs changes.
 | tb/ | top-level testbench, reference model, unit testbenches |
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| scripts/ | floorplan check and layout pictures |
+| scripts/ | floorplan check, scan flush, own checks (scripts/own/) and layout pictures |
 | designs/, signoff/ | design descriptions and sign-off configurations |
 | doc/ | specification, interface, constraints, testbench plan, review, integration notes |
 | runs/ | run table, run records and layout pictures |

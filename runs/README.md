@@ -10,6 +10,16 @@ area over the core.
 | place-1 | mre_pipe | placement | -237.8 (scan feedthrough); +149.0 register to register | -1,890 | +18.1 ideal | 0 | not run | 8,686 | 52.4% | mre_pipe_place.rst |
 | place-1 | mre_count | placement | -257.8 (scan feedthrough); +78.9 register to register | -2,001 | +17.7 ideal | 0 | not run | 33,555 | 50.7% | |
 | place-1 | halyard_mre | placement | -617.6 (scan feedthrough); -29.5 register to register; -170.3 input to register | -8,083 | +18.6 ideal | 0 | not run | 25,899 | 40.4% | |
+| place-2 | mre_count | placement, merging bank queue | +0.6 register to register (spill head compare into the spill read) | | +18.0 ideal | 0 | not run | 43,396 | 51.7% | mre_count_merge.rst |
+| place-3 | mre_count | placement, lanes-only merge, phase per bank | +9.0 register to register | | +18.2 ideal | 0 | not run | 40,848 | 51.5% | mre_count_merge.rst |
+| place-2 | halyard_mre | placement, derived floorplan | -9.9 register to register; +59.0 input to register | -132 | +18 ideal | 0 | not run | 22,613 | | halyard_mre_place.rst |
+| place-3 | halyard_mre | placement, one-hot island bank | +18.9 | 0 | +18 ideal | 0 | not run | 21,963 | | halyard_mre_place.rst |
+| scan-1 | all | placement, chains stitched | pipe +63.8, count +1.3, top -31.4 (functional paths) | | | | | chains: pipe 8 x 368-369, count 8 x 641-642, top 8 x 2,545-2,546 and 136 | | below |
+| cts-1 | mre_pipe | clock tree | +4.8 without the scan wire | | +9.4 FF | | | 10,251 (810 hold buffers) | | clock_tree.rst |
+| grt-1 | mre_pipe | global route | +4.8 without the scan wire | -1,901 | -1.5 FF | 0 at 0.15 | | 10,333 | | clock_tree.rst |
+| drt-1 | mre_pipe | detailed route, stopped | | | | | 261 after 5 iterations (7,483 at the first) | | | clock_tree.rst |
+| cts-1 | mre_count | clock tree | -140.7 (root gate enable) | -491 | +5.0 FF | | | 46,824 (4,108 hold buffers) | | clock_tree.rst |
+| grt-1 | mre_count | global route | -145.1 (root gate enable) | -730 | -10.9 FF | 0 | | 47,185 | | clock_tree.rst |
 
 ## First synthesis
 
@@ -27,9 +37,31 @@ count partition (+2 ps through six logic levels) and the response tag into the
 expander (+395 ps in the pipe). The free lanes were rebuilt so that
 `free_ready` reaches only load enables (+54 ps on that path alone).
 
+## Scan chains
+
+`flow/scan_stitch.tcl` orders each level's scan flops along a serpentine and
+cuts balanced chains during placement. The pipe has 2,950 scan flops in 8
+chains of 368 and 369, the count partition 5,135 in 8 chains of 641 and 642.
+The top's chains 0 to 7 run through 427 to 432 of its own flops, a DLLx1
+lockup latch ahead of each partition and the partitions' chain k, 2,545 to
+2,546 flops in all, and chain 8 holds the 136 `pclk` flops. The four
+synchronizer first stages stay off the chains. `make scan-flush` passed at
+every level from zero, one and random starts; the case that drops one flop
+from pipe chain 3 was rejected. Placement after stitching gave +63.8 ps
+(pipe), +1.3 ps (count) and -31.4 ps (top, before the island change) on
+functional paths.
+
+## Function
+
+In the clean-clone run of `make ci` (commit be0d224), every level passed the
+bench (11 runs), coverage (lines 100%, branches 98.9 to 99.8%) and mutants
+(top 27 of 30 and 20 of 20, pipe 28 of 30 and 18 of 20, count 30 of 30 and 19
+of 20). The survivors change only power (root gates held open), a latency
+that the specification does not bound (allocator focus, the bank's update
+cancel), or a held value that no valid reads (`fwd_handle` bit 13).
+
 ## Not run
 
-Clock trees, routing, extraction, DRC, LVS, power and the full sign-off runs.
-The scan chains are not stitched, so every level shows the `scan_in` to
-`scan_out` wire of the RTL as its worst path, and the top's partition views
-come from placed partitions without a clock tree.
+Detailed routing to the end, GDS, views from routed databases, extraction,
+DRC, LVS, IR drop with the workload's power and the full sign-off runs of
+every level; the top's clock tree and routing; flat timing.
