@@ -78,6 +78,9 @@ was 0.38% (VDD) and 0.43% (VSS) against the top's 2%. The floorplan check
 gives no failure on the placed top, and rejects the bad top case on pipe
 orientation, distance from the edge, a 20 um channel and pins off the edge.
 
+Picture: ``halyard_mre_place.png``, from the placement with the one-hot island
+bank (partitions drawn as their abstracts, cells in grey).
+
 Not run: clock tree, routing and sign-off of the top. The scan chains of the
 top were stitched in a separate placement (2,545 to 2,546 flops on chains 0
 to 7 and 136 on chain 8), which gave -31.4 ps on functional paths before the
