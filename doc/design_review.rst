@@ -55,9 +55,12 @@ named by their plusargs (``test=lists`` and so on).
        partition-to-top setup loses about 200 ps.
      - serious
      - One stated insertion delay at the port registers of both partition
-       types. The top's registers are balanced to the pin arrival plus that
+       types, 350 ps at SS within 25 ps (the stock tree builder gave 330 and
+       365 ps). The top's registers are balanced to the pin arrival plus that
        delay.
-     - flat timing across both levels at SS and FF (not run yet)
+     - ``scripts/own/insertion.sh`` on each partition (pipe 330 ps, count 365
+       to 375 ps after the tree, on estimated parasitics), flat timing across
+       both levels at SS and FF (not run yet: it needs routed netlists)
    * - DR-6
      - Pipe 2 idle, ``dep2_valid`` arrives and the register behind the closed
        root gate misses it. Closing while ``fwd_valid`` is set repeats a
