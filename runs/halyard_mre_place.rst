@@ -81,7 +81,11 @@ orientation, distance from the edge, a 20 um channel and pins off the edge.
 Picture: ``halyard_mre_place.png``, from the placement with the one-hot island
 bank (partitions drawn as their abstracts, cells in grey).
 
-Not run: clock tree, routing and sign-off of the top. The scan chains of the
-top were stitched in a separate placement (2,545 to 2,546 flops on chains 0
-to 7 and 136 on chain 8), which gave -31.4 ps on functional paths before the
-island change.
+With the chains stitched (commit d1517b2, partitions' views from their own
+placements), the top placed at +0.9 ps worst setup slack and TNS 0: register
+to register +2.8 ps, input to register +50.1 ps and register to output +26.2
+ps. Hold before the tree is -6.9 ps with ideal clocks. The nine chains hold
+2,551 to 2,552 flops (chains 0 to 7, five lockup latches each) and 136
+(chain 8), and the floorplan check passes every item on this placement.
+
+Not run: clock tree, routing and sign-off of the top.

@@ -15,6 +15,9 @@ area over the core.
 | place-2 | halyard_mre | placement, derived floorplan | -9.9 register to register; +59.0 input to register | -132 | +18 ideal | 0 | not run | 22,613 | | halyard_mre_place.rst |
 | place-3 | halyard_mre | placement, one-hot island bank | +18.9 | 0 | +18 ideal | 0 | not run | 21,963 | | halyard_mre_place.rst |
 | scan-1 | all | placement, chains stitched | pipe +63.8, count +1.3, top -31.4 (functional paths) | | | | | chains: pipe 8 x 368-369, count 8 x 641-642, top 8 x 2,545-2,546 and 136 | | below |
+| place-4 | mre_pipe | placement, chains stitched (commit d1517b2) | +63.8 | 0 | ideal | 0 | not run | 8,676 | 53.5% | |
+| place-4 | mre_count | placement, chains stitched (commit d1517b2) | +1.3 | 0 | ideal | 0 | not run | 40,876 | 51.5% | |
+| place-4 | halyard_mre | placement, chains stitched (commit d1517b2) | +0.9 (register to register +2.8, input to register +50.1, register to output +26.2) | 0 | -6.9 ideal | 0 | not run | 22,035 | | halyard_mre_place.rst |
 | cts-1 | mre_pipe | clock tree | +4.8 without the scan wire | | +9.4 FF | | | 10,251 (810 hold buffers) | | clock_tree.rst |
 | grt-1 | mre_pipe | global route | +4.8 without the scan wire | -1,901 | -1.5 FF | 0 at 0.15 | | 10,333 | | clock_tree.rst |
 | drt-1 | mre_pipe | detailed route, stopped | | | | | 261 after 5 iterations (7,483 at the first) | | | clock_tree.rst |
