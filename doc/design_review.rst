@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and
 who worked concrete cases through it. A second reading of the plan against the
-requirements added the cases R2-1 to R2-5. Each row gives the failing case, its
-severity, the fix, and the bench run or flow run that covers it. Bench runs are
-named by their plusargs (``test=lists`` and so on).
+requirements added the cases R2-1 to R2-5, and the first clock tree runs added
+R3-1 and R3-2. Each row gives the failing case, its severity, the fix, and the
+bench run or flow run that covers it. Bench runs are named by their plusargs
+(``test=lists`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -172,10 +173,29 @@ named by their plusargs (``test=lists`` and so on).
      - The staged low word keeps its table and entry address. A high word for
        another entry gets ``apb_slverr``, writes nothing and sets ``APB_PAIR``.
      - ``test=apb``
+   * - R3-1
+     - Count partition after its clock tree: the root gate is clocked 380 ps
+       before the leaf registers whose busy flags form its enable, and the
+       enable misses setup by 145 ps.
+     - serious
+     - Open. Registering the busy OR on the ungated clock, with the arrivals
+       of the cycle before covering its lag, keeps the gate open whenever the
+       partition is busy, but adds clock edges while it is idle.
+     - runs/clock_tree.rst
+   * - R3-2
+     - A departure reaches the count partition two cycles before its
+       handle's set, while the handle's count word is busy with its
+       neighbours. Whether it counts against the new count depends on the
+       bank's read and write phase: it does with the root gate as built, and
+       not with the gate held open. The interface note promises the new count,
+       and the specification rules out a departure ahead of its set.
+     - minor
+     - Open: the contract must say which holds, and the R3-1 fix waits on it.
+     - ``test=counts`` (stray departure, word busy), which passes on the
+       committed design
 
 Suspected faults that no case has shown yet are kept in view: a one-pass
 allocator losing grants under spread traffic, port register skew between gated
-and always-on branches, the root gate enable's setup at an early-clocked gate,
-and lists judged unused too early when a pipe completes descriptors out of
+and always-on branches, and lists judged unused too early when a pipe completes descriptors out of
 order. The last is handled by the epoch count in each pipe, which counts
 descriptors rather than completions in order.
