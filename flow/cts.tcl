@@ -65,6 +65,63 @@ foreach {iterm net} $memory_clocks {
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 
+# MEMORY CLOCK BUFFERS
+# A memory's clock pins load 25 fF each. Hung straight on a register leaf,
+# with the detour around the macro, they gave that leaf 80 ps of slew at the
+# typical corner, so every memory's pins on one leaf get a buffer of their own
+# beside them. The buffers are made in the database, because insert_buffer
+# right after the tree stopped OpenROAD. The pipe keeps rows for them in its
+# channel.
+set block [ord::get_db_block]
+set memory_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set memory_buffers {}
+foreach inst [macros] {
+  set by_net {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      dict lappend by_net [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {net_name iterms} $by_net {
+    set index [llength $memory_buffers]
+    set buffer [odb::dbInst_create $block $memory_buffer_master memory_clkbuf_$index]
+    set net [odb::dbNet_create $block memory_clknet_$index]
+    $net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    # The buffer takes the place of the leaf's own buffer, one level up, so
+    # that the memory is not clocked a buffer later than its registers.
+    set leaf [$block findNet $net_name]
+    set leaf_driver [$leaf getFirstOutput]
+    if {$leaf_driver ne "NULL" && [string match clkbuf* [[$leaf_driver getInst] getName]]} {
+      set leaf [[[$leaf_driver getInst] findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    set count [llength $iterms]
+    $buffer setLocation [expr {$sum_x / $count - [$memory_buffer_master getWidth] / 2}] \
+      [expr {$sum_y / $count - [$memory_buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus "PLACED"
+    lappend memory_buffers $buffer
+  }
+}
+global_connect
+detailed_placement
+set dbu [$block getDbUnitsPerMicron]
+foreach buffer $memory_buffers {
+  lassign [$buffer getLocation] x y
+  set loads [[[$buffer findITerm Y] getNet] getITermCount]
+  utl::info FLW 43 [format "%s at %.2f %.2f um, %d clock pins" [$buffer getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$loads - 1}]]
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC measures the registers' mean arrival once the tree is built and
 # counts the port budgets from it.
@@ -72,10 +129,155 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
 
+# DELAY BUFFER TRIM
+# The latency balancer pads the clock gates that hang on the root with chains
+# of delay buffers. In the pipe it overshot by 40 to 50 ps, which left port
+# registers late against the mean of all registers. Each chain
+# is cut back until its registers' mean arrival at the slow corner is within
+# half a buffer of the mean of all registers. Chains that end early are kept.
+proc clock_sink_names {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend names [$inst getName]
+    } elseif {[regexp {^(BUF|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend names {*}[clock_sink_names [$output getNet]]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+proc register_arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $arrivals
+}
+
+proc delay_chain {head} {
+  set chain [list $head]
+  while 1 {
+    set net [[[lindex $chain end] findITerm Y] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] != 1 || ![string match delaybuf* [[lindex $loads 0] getName]]} {
+      return $chain
+    }
+    lappend chain [lindex $loads 0]
+  }
+}
+
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set arrivals [register_arrivals]
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set heads {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match delaybuf* [$inst getName]]} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]]} {
+      lappend heads $inst
+    }
+  }
+}
+proc slow_arrival_ps {name} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+  expr {[dict get $times clk slow] * 1e12}
+}
+foreach head $heads {
+  set chain [delay_chain $head]
+  set sinks [clock_sink_names [[[lindex $chain end] findITerm Y] getNet]]
+  set times [lmap name $sinks {expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : [continue]}}]
+  if {[llength $times] == 0} {
+    continue
+  }
+  set excess [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+  set buffer_delay [expr {([slow_arrival_ps [[lindex $chain end] getName]/Y] - [slow_arrival_ps [$head getName]/A]) / [llength $chain]}]
+  set cut [expr {min([llength $chain], int(round($excess / $buffer_delay)))}]
+  utl::info FLW 44 [format "%s: %d delay buffers of %.1f ps, %d registers %.1f ps from the mean, %d removed" \
+    [$head getName] [llength $chain] $buffer_delay [llength $times] $excess [expr {max(0, $cut)}]]
+  for {set index 0} {$index < $cut} {incr index} {
+    remove_clock_buffer [lindex $chain end-$index]
+  }
+}
+read_constraints $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+# ROOT DELAY
+# The port registers' insertion delay at the slow corner is specified at
+# 350 ps, within 25 ps. Where the tree is short, buffers go in series after
+# each first cell on the clk port's net, which moves every register alike and
+# leaves the skew as it was. The placement estimate here reads about 14 ps
+# short of the global routes, so that much is added to it. The delay cannot
+# be set on the global routes: buffers made there in the database stop the
+# repair that follows (EST-0104).
+set target_insertion_ps 350.0
+set estimate_offset_ps 14.0
+set stage_delay_ps 22.0               ;# one BUFx12 in series, slow corner
+proc port_insertion_mean {} {
+  set registers [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]]
+  set ports [lmap pin [port_register_clock_pins] {expr {$pin in $registers ? $pin : [continue]}}]
+  set values [clock_insertion slow $ports]
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+set block [ord::get_db_block]
+set insertion [expr {[port_insertion_mean] + $estimate_offset_ps}]
+set stages [expr {max(0, int(round(($target_insertion_ps - $insertion) / $stage_delay_ps)))}]
+utl::info FLW 45 [format "port registers' insertion %.1f ps at the slow corner on global routes, %d buffers added" $insertion $stages]
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+foreach tail [lmap iterm [[[$block findBTerm clk] getNet] getITerms] {$iterm getInst}] {
+  if {[$tail findITerm Y] eq "NULL"} {
+    utl::warn FLW 46 "[$tail getName] on the clk port's net is no buffer and gets no root delay"
+    continue
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name [string map {clkbuf_ "" delaybuf_ ""} [$tail getName]]
+    set tree_net [[$tail findITerm Y] getNet]
+    set delay_buffer [odb::dbInst_create $block $root_master clkbuf_root_delay_${name}_$stage]
+    set delay_net [odb::dbNet_create $block clknet_root_delay_${name}_$stage]
+    $delay_net setSigType CLOCK
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm getInst] ne $tail} {
+        $iterm disconnect
+        $iterm connect $delay_net
+      }
+    }
+    [$delay_buffer findITerm A] connect $tree_net
+    [$delay_buffer findITerm Y] connect $delay_net
+    $delay_buffer setLocation {*}[$tail getLocation]
+    $delay_buffer setPlacementStatus "PLACED"
+    set tail $delay_buffer
+  }
+}
+global_connect
+detailed_placement
+read_constraints $::env(SDC_FUNC)
+estimate_parasitics -placement
+
 # REPAIR
 # Setup is repaired at the slow corner and hold at both.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -142,6 +142,39 @@ if {$level eq "mre_pipe"} {
   lassign [macros_of fakeregfile_128x64] first second
   lassign [master_size fakeregfile_128x64] width height
   place_pair $first $second $core_lx [expr {$core_uy - $height}] 18.5
+
+  # The channel between the pair takes no cells. Logic placed there had to
+  # route around a macro to the east (M1 to M4 are blocked over both), and
+  # congested global and detailed routing. It now carries only the pins' wires,
+  # and the clock buffers that the tree stage fixes beside the clock pins, in
+  # a few rows under a soft blockage that the placers leave alone.
+  set channel_lx [[$first getBBox] xMax]
+  set channel_ux [[$second getBBox] xMin]
+  set channel_ly [expr {min([[$first getBBox] yMin], [[$second getBBox] yMin])}]
+  set channel_uy [expr {max([[$first getBBox] yMax], [[$second getBBox] yMax])}]
+  set clock_pin_ly $channel_uy
+  set clock_pin_uy $channel_ly
+  foreach inst [list $first $second] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        set pin [$iterm getBBox]
+        set clock_pin_ly [expr {min($clock_pin_ly, [$pin yMin])}]
+        set clock_pin_uy [expr {max($clock_pin_uy, [$pin yMax])}]
+      }
+    }
+  }
+  set row_pitch [expr {round($row_height * $dbu)}]
+  set core_y0 [expr {round($core_ly * $dbu)}]
+  set keep_ly [expr {$core_y0 + $row_pitch * (($clock_pin_ly - $core_y0) / $row_pitch - 2)}]
+  set keep_uy [expr {min($channel_uy, $core_y0 + $row_pitch * (($clock_pin_uy - $core_y0) / $row_pitch + 3))}]
+  set channel_blockages {}
+  lappend channel_blockages [odb::dbBlockage_create $block $channel_lx $channel_ly $channel_ux $keep_ly]
+  if {$keep_uy < $channel_uy} {
+    lappend channel_blockages [odb::dbBlockage_create $block $channel_lx $keep_uy $channel_ux $channel_uy]
+  }
+  [odb::dbBlockage_create $block $channel_lx $keep_ly $channel_ux $keep_uy] setSoft
+  utl::info FLW 12 [format "channel %.2f to %.2f um, clock buffer rows %.2f to %.2f um" [um $channel_lx] \
+    [um $channel_ux] [um $keep_ly] [um $keep_uy]]
 }
 
 if {$level eq "mre_count"} {
@@ -202,6 +235,28 @@ foreach inst [macros] {
 # channels serve routing only.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14.0
+
+# Row pieces and their taps under the pipe's hard channel blockages go too,
+# which leaves the channel's M1 and M2 free of rails for the pins' wiring.
+if {[info exists channel_blockages]} {
+  proc in_channel {inner outer} {
+    expr {[$inner xMin] >= [$outer xMin] && [$inner xMax] <= [$outer xMax] \
+      && [$inner yMax] > [$outer yMin] && [$inner yMin] < [$outer yMax]}
+  }
+  foreach blockage $channel_blockages {
+    set box [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [in_channel [$inst getBBox] $box]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    foreach row [$block getRows] {
+      if {[in_channel [$row getBBox] $box]} {
+        odb::dbRow_destroy $row
+      }
+    }
+  }
+}
 
 # PINS
 # Each side gets its pins by name. The pipe's inner pins are packed at the

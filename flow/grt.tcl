@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 utl::teeStringBegin
@@ -38,6 +38,7 @@ set antenna_nets [check_antennas -report_file $reports/grt_antennas.rpt]
 # REPORTS
 set overflow [lindex [regexp -all -line -inline {^Total\s.*\s(\d+)\s*$} $route_log] end]
 set metrics [open $reports/grt_metrics.txt w]
+report_clock_arrivals $metrics
 puts $metrics "global_route_overflow $overflow"
 puts $metrics "antenna_nets $antenna_nets"
 foreach scene {slow fast} {

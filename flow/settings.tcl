@@ -26,7 +26,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set hold_margin_ps 10                 ;# flat timing at the top reads hold 4 to 6 ps worse
+# The scan chains' shift paths and the memories' inputs took about 1,900 hold
+# buffers in the pipe after its tree, past the default cap of 20% of the cells.
+set hold_buffer_percent 40
 
 # ROUTING
-set route_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15}
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 set fill_cells [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
