@@ -1,0 +1,75 @@
+mre_pipe routing
+================
+
+The first detailed route of the pipe started at 7,483 violations and stood at
+261 after five passes. Its global route reached zero overflow only with
+layer adjustments of 0.15 on M2 to M5.
+
+Cause
+-----
+
+The two register files stand as a facing pair at the west end of the outer
+edge, with their pins in an 18.5 um channel between them. The placer filled
+the channel with logic that connects east. M1 to M4 are blocked over the
+macros and M5 runs only vertically, so every such net detoured around a
+macro, and the channel's short row pieces took most of the violations.
+
+The memories' clock pins also hung on leaf nets 13 to 17 um long, which gave
+80 ps of clock-pin slew at TT on 29 pins against the limit of 60 ps.
+
+Fixes
+-----
+
+- A hard placement blockage covers the channel, whose row pieces and taps
+  are removed, so it carries only the memories' pin wiring. A soft blockage
+  keeps six rows by the clock pins free for the clock buffers.
+- Each memory's clock pins get their own BUFx8 at the pins, driven from one
+  level above the leaf they were hung on.
+- The tree builder's delay chains on the root's clock gates are cut back
+  toward the mean arrival, and buffers after the root bring the port
+  registers to the 350 ps target.
+- Hold repair may add up to 40% of the cells: the first repair stopped at the
+  default cap with 1,894 buffers (RSZ-0060), most on the scan flops' SI pins.
+- Global route runs at adjustments of 0.25. At 0.3 the route overflowed by 35
+  after the tree was rebuilt (GRT-0116).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (SS)
+     - hold (FF)
+     - overflow
+     - cells
+   * - place
+     - +79.4 / 0
+     - ideal
+     - 0 (trial at 0.25)
+     - 8,430 (53.3%)
+   * - cts
+     - +15.9 / 0
+     - +9.9 ps
+     -
+     - 12,439 (2,969 hold buffers)
+   * - grt
+     - +1.0 / 0
+     - +9.2 ps
+     - 0
+     - 12,518
+
+::
+
+  grt congestion: M2 44.29% M3 38.37% M4 41.33% M5 8.57%, total overflow 0
+  insertion_port_slow_ps mean 345.7 min 329.9 max 362.7
+  clock-pin slew at TT, worst 46.7 ps at u_queue.g_bank[0]...wclk, 0 pins over 60
+
+Detailed routing went 6,266, 1,728, 1,314, 232, 60, 10 and then 9 violations
+(4 metal spacing on M3, 3 on M4, one short on M2 and one cut spacing on V3),
+and stayed at 9 through later passes on cores 0 to 7. Finish, GDS, views and
+the sign-off run start when it ends; their results are not in this record.
+
+The hold buffers, nearly 3,000 after the tree and mostly on SI pins, point to
+skew between neighbouring flops of a chain; that was not confirmed.
