@@ -68,8 +68,10 @@ Results
 
 Detailed routing went 6,266, 1,728, 1,314, 232, 60, 10 and then 9 violations
 (4 metal spacing on M3, 3 on M4, one short on M2 and one cut spacing on V3),
-and stayed at 9 through later passes on cores 0 to 7. Finish, GDS, views and
-the sign-off run start when it ends; their results are not in this record.
+held at 9 for a few stubborn-tile passes and ended with 0 after the eleventh,
+in about 100 minutes on cores 0 to 7 shared with other runs. Finish took 26
+s, the GDS merge 3 s and the three views 10 to 12 s each. The sign-off run on
+the result is recorded in mre_pipe_signoff.rst.
 
 The hold buffers, nearly 3,000 after the tree and mostly on SI pins, point to
 skew between neighbouring flops of a chain; that was not confirmed.

@@ -22,7 +22,8 @@ area over the core.
 | grt-1 | mre_pipe | global route | +4.8 without the scan wire | -1,901 | -1.5 FF | 0 at 0.15 | | 10,333 | | clock_tree.rst |
 | drt-1 | mre_pipe | detailed route, stopped | | | | | 261 after 5 iterations (7,483 at the first) | | | clock_tree.rst |
 | grt-2 | mre_pipe | global route, channel blocked, memory clock buffers (commit 9196154) | +1.0 | 0 | +9.2 FF | 0 at 0.25 | | 12,518 (2,969 hold buffers) | | mre_pipe_route.rst |
-| drt-2 | mre_pipe | detailed route, 9 violations left | | | | | 9 (6,266 at the first pass) | | | mre_pipe_route.rst |
+| drt-2 | mre_pipe | detailed route | | | | | 9 after 6 passes, 0 after 11 stubborn-tile passes (6,266 at the first) | | | mre_pipe_route.rst |
+| signoff-1 | mre_pipe | sign-off, detailed route clean (0 violations) | +8.4 | 0 | +7.8 FF | 0 | 0 (17,175 stock markers) | 11,957 placed | 63.9% | mre_pipe_signoff.rst |
 | cts-1 | mre_count | clock tree | -140.7 (root gate enable) | -491 | +5.0 FF | | | 46,824 (4,108 hold buffers) | | clock_tree.rst |
 | grt-1 | mre_count | global route | -145.1 (root gate enable) | -730 | -10.9 FF | 0 | | 47,185 | | clock_tree.rst |
 
