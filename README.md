@@ -12,18 +12,17 @@ with four pipe partitions (`mre_pipe`) and one count partition (`mre_count`).
 ![Top level after placement](runs/halyard_mre_place.png)
 
 The design is **not signed off**. Every level is placed on its designed
-floorplan with its scan chains stitched, and both partitions have a clock
-tree and a global route. The pipe's detailed route was down to 9
-violations and still running when this was written; GDS, the hand-off views
-from routed databases and the full sign-off runs are not finished, and the
-top has not yet been taken past placement. Known misses stand in
-signoff/pending.
+floorplan with its scan chains stitched. The pipe partition is routed to GDS
+and its sign-off run passes 25 checks, timing among them, with gate-level
+simulation, electrical and the figures record open. The count partition has a
+clock tree and a global route, and the top has not yet been taken past
+placement. Known misses stand in signoff/pending.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS | pipe +1.0 ps setup and +9.2 ps hold (FF) on global routes after the tree; count -145 ps at its root gate's enable after the tree; top +0.9 ps (placed, ideal clocks) | runs/mre_pipe_route.rst, runs/clock_tree.rst, runs/halyard_mre_place.rst |
+| core clock | 833 ps at SS | pipe +8.4 ps setup, +7.8 ps hold at FF, both modes, extracted (signoff slack passes); count -145 ps at its root gate's enable after the tree; top +0.9 ps (placed, ideal clocks) | runs/mre_pipe_signoff.rst, runs/clock_tree.rst, runs/halyard_mre_place.rst |
 | copy rate, rated node placement | at least 992 per 1,000 cycles | 1000 (spread placement 1000) | `test=workload`, bench check, CI |
 | walk contexts | 12 to 24 | 24 (lower bound 9 at the 6-cycle node latency) | pipe unit testbench, doc/spec.rst |
 | node read latency | at most 9 cycles, equal from every bank | 6 | island unit testbench (128,020 checks) |
@@ -34,13 +33,14 @@ signoff/pending.
 | count utilization | 52% | 51.5% (placed) | runs/mre_count_merge.rst |
 | channels between partitions | at most 12 um | 3.94 and 4.00 um | `scripts/own/channels.sh`, runs/halyard_mre_place.rst |
 | scan | 8 chains per partition, 9 at the top | pipe 8 x 368-369, count 8 x 641-642, top 8 x 2,545-2,546 plus 136 on `pclk`; every chain flushed | `make scan-flush` |
-| clock insertion at port registers | 350 ps within 25 ps at SS (the plan's 150 ps was not reachable) | pipe 345.7 ps mean (329.9 to 362.7) on global routes; count 365 ps after its first tree | runs/mre_pipe_route.rst, runs/clock_tree.rst |
+| clock insertion at port registers | 350 ps within 25 ps at SS (the plan's 150 ps was not reachable) | pipe 358 ps mean, port register skew 14 ps (signoff clocks passes); count 365 ps after its first tree | runs/mre_pipe_signoff.rst, runs/clock_tree.rst |
 | SLVT share | at most 35% | pipe 12.4%, count 21.2%, top 16.8%; 17.2% overall (placed or synthesized) | `scripts/own/vt_share.sh all` |
 | idle power | at most 15% of full load | pipe 6.7% (global route), count 10.2% (placed); top not measured | `scripts/own/power_idle.sh` |
 | four-state reset | no control output unknown after reset | passes (462 `clk` and 34 `pclk` samples) | `scripts/own/xcheck.sh` |
-| static IR drop | 1% per partition, 2% top | estimates before the tree: pipe 0.39%, count 0.14%, top 0.43% | `make place` |
+| static IR drop | 1% per partition, 2% top | pipe 0.17% on the workload (signoff ir); estimates before the tree: count 0.14%, top 0.43% | runs/mre_pipe_signoff.rst, `make place` |
 | flat timing across levels | closes at SS and FF | not run (no routed netlists yet) | `scripts/own/flat_timing.sh` |
-| setup and hold, both modes, extracted | no violation | not run | |
+| setup and hold, both modes, extracted | no violation | pipe passes at SS, TT and FF; count and top not run | runs/mre_pipe_signoff.rst |
+| DRC, LVS | clean | pipe: DRC 0 beyond the stock blocks' rules, LVS passes (metal traced to pins, no device deck); others not run | runs/mre_pipe_signoff.rst |
 
 Figures from placement use ideal clocks and estimated wires; the memory
 models' timing is a typical-only view derated in the SDC, so slack next to
@@ -52,9 +52,11 @@ the memories is an estimate.
   with eleven runs, RTL of every unit, constraints of both modes at every
   level, synthesis, floorplans derived from the partitions' sizes, power
   grid, placement, scan stitching with a flush simulation, clock trees and
-  global routes of both partitions, mutants and coverage in CI, and the
+  global routes of both partitions, the pipe routed to GDS with its views,
+  mutants and coverage in CI, and the
   project's own checks for the targets that `signoff` does not measure.
-- Open: detailed routing, GDS and routed views of every level; the top's
+- Open: the pipe's slew on 8 pins and its gate-level runs from the all-ones
+  start; GDS and routed views of the count partition and the top; the top's
   clock tree and routing; the count partition's root gate enable (-145 ps
   after the tree, design review R3-1 and R3-2); the full sign-off runs and
   flat timing.
