@@ -42,7 +42,12 @@ placement. Known misses stand in signoff/pending.
 | setup and hold, both modes, extracted | no violation | pipe passes at SS, TT and FF; count and top not run | runs/mre_pipe_signoff.rst |
 | DRC, LVS | clean | pipe: DRC 0 beyond the stock blocks' rules, LVS passes (metal traced to pins, no device deck); others not run | runs/mre_pipe_signoff.rst |
 
-Figures from placement use ideal clocks and estimated wires; the memory
+Commits: the pipe's sign-off run used the flow and RTL of commit 9196154;
+the placements of every level with stitched chains are from commit d1517b2;
+bench, coverage and mutants come from `make ci` in a clean clone at commits
+be0d224 and 9196154; the count partition's clock tree and global route
+(cts-1, grt-1) are from commit cfeaedc. Figures from placement use ideal
+clocks and estimated wires; the memory
 models' timing is a typical-only view derated in the SDC, so slack next to
 the memories is an estimate.
 
