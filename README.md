@@ -46,7 +46,8 @@ Commits: the pipe's sign-off run used the flow and RTL of commit 9196154;
 the placements of every level with stitched chains are from commit d1517b2;
 bench, coverage and mutants come from `make ci` in a clean clone at commits
 be0d224 and 9196154; the count partition's clock tree and global route
-(cts-1, grt-1) are from commit cfeaedc. Figures from placement use ideal
+(cts-1, grt-1) were run while those scripts were written, before their
+first commit (cfeaedc). Figures from placement use ideal
 clocks and estimated wires; the memory
 models' timing is a typical-only view derated in the SDC, so slack next to
 the memories is an estimate.
