@@ -4,57 +4,48 @@ source $root/flow/timing.tcl
 set reports $build/reports
 file mkdir $reports
 
-# EXTRACTION OF THE ROUTED BLOCK
-# Extraction drops the router's patches from the database, so the routed
-# block is extracted by a second OpenROAD session and only its SPEF is read
-# here.
-set route_spef $build/eco_route.spef
-file delete $route_spef
-exec openroad -no_splash -exit << [join [list \
-  "source $root/flow/common.tcl" \
-  "load_stage route" \
-  "define_process_corner -ext_model_index 0 X" \
-  "extract_parasitics -ext_model_file $platform/rcx_patterns.rules" \
-  "write_spef $route_spef"] \n] >@ stdout 2>@ stderr
-if {![file exists $route_spef]} {
-  utl::error FLW 60 "extraction of $build/route.odb wrote no $route_spef"
-}
+# EXTRACTION AND OPEN NETS
+# Extraction drops the router's patches from the database, so a stage is
+# extracted by a second OpenROAD session and only its SPEF is read here. That
+# session also lists the signal nets that the extraction could not annotate:
+# such a net is open in the routed block (13 nets of the count partition, with
+# no error from the router). The annotation report reads only named
+# parasitics, and a named read in this session changed its timing, so it
+# stays in the second session. A driver alone on its net, such as the tree's
+# dummy loads, has nothing to route.
+proc extract_stage {stage spef} {
+  global root build
+  set annotation $build/${stage}_annotation.rpt
+  file delete $spef $annotation
+  exec openroad -no_splash -exit << [join [list \
+    "source $root/flow/common.tcl" \
+    "load_stage $stage" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file \$platform/rcx_patterns.rules" \
+    "write_spef $spef" \
+    "read_spef -name extracted $spef" \
+    "utl::redirectFileBegin $annotation" \
+    "report_parasitic_annotation -name extracted -report_unannotated" \
+    "utl::redirectFileEnd"] \n] >@ stdout 2>@ stderr
+  if {![file exists $spef] || ![file exists $annotation]} {
+    utl::error FLW 60 "extraction of $build/$stage.odb wrote no $spef or $annotation"
+  }
 
-load_stage route
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set block [ord::get_db_block]
-
-# Placement estimates are only for the nets that repair changes. Every other
-# net keeps its extracted parasitics.
-global_route -start_incremental
-estimate_parasitics -placement
-foreach scene {slow fast} {
-  read_spef -corner $scene $route_spef
-}
-# A named copy for the annotation report below, which reads only named
-# parasitics; timing reads the unnamed ones.
-read_spef -name routed -corner slow $route_spef
-
-# OPEN NETS
-# A signal net that the extraction could not read is open in the routed
-# block (13 nets of the count partition, with no error from the router): it
-# is routed again. A driver with one pin on its net, such as the tree's dummy
-# loads, has nothing to route.
-proc open_nets {spef_name} {
   set block [ord::get_db_block]
-  utl::teeStringBegin
-  report_parasitic_annotation -name $spef_name -report_unannotated
-  set annotation [utl::teeStringEnd]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-    utl::error FLW 82 "no parasitic annotation report"
+  set file [open $annotation]
+  set lines [split [read $file] \n]
+  close $file
+  if {[lsearch -regexp $lines {Found \d+ unannotated drivers}] < 0} {
+    utl::error FLW 82 "no parasitic annotation report in $annotation"
   }
   set open_nets {}
-  foreach line [split $annotation \n] {
+  foreach line $lines {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} {
       continue
     }
+    # The report escapes the brackets of bus bits.
+    regsub -all {\\(.)} $name {\1} name
     if {[regexp {^(.*)/([^/]+)$} $name -> inst_name mterm_name]} {
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} {
@@ -71,8 +62,85 @@ proc open_nets {spef_name} {
   }
   return $open_nets
 }
-set open_nets [open_nets routed]
+
+set route_spef $build/eco_route.spef
+load_stage route
+set open_nets [extract_stage route $route_spef]
 utl::info FLW 84 "[llength $open_nets] signal nets open in the routed block: [lrange [lmap net $open_nets {$net getName}] 0 9]"
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set block [ord::get_db_block]
+
+# CLOCK NET RULES
+# Read back from the database, the tree's double-spacing rules made the
+# router mark the routed clock wires against the rails (573 spacing markers
+# in the pipe that no iteration cleared). The ECO routes every net to the
+# technology's own rules, which the routed clock wires already meet.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# PORT BUFFERS
+# A port that meets logic directly gets a buffer beside it. The scan
+# stitching of the count partition left scan_in[0] and scan_in[1] so.
+set port_buffer_nets {}
+set port_buffers {}
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [$bterm getIoType] ni {INPUT OUTPUT}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set buffered 1
+  foreach iterm $iterms {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  if {[$bterm getName] in {clk pclk}} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
+  set inner [odb::dbNet_create $block port_net_$name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend port_buffer_nets $net $inner
+  lappend port_buffers [$buffer getName]
+  utl::info FLW 87 "port buffer added at [$bterm getName]"
+}
+global_connect
+
+# Placement estimates are only for the nets that repair changes. Every other
+# net keeps its extracted parasitics.
+global_route -start_incremental
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  read_spef -corner $scene $route_spef
+}
 
 # ELECTRICAL CHECKS
 # Pins over their slew, capacitance or fanout limit, counted from the report.
@@ -104,7 +172,7 @@ foreach scene {slow fast} {
 # A routed block that meets every limit is passed on unchanged: the
 # ECO's incremental route is then skipped.
 set clean [expr {[worst_slack -max -scene slow] >= 0 && [worst_slack -min -scene fast] >= $eco_hold_margin_ps
-  && [llength $open_nets] == 0}]
+  && [llength $open_nets] == 0 && [llength $port_buffer_nets] == 0}]
 foreach scene {slow fast} {
   dict for {check count} [dict get $before $scene] {
     if {$count > 0} {
@@ -152,10 +220,7 @@ if {$clean} {
   # placement estimate of a new net reads lighter than its extraction will,
   # and the nets rerouted around a change move the slack of their paths.
   repair_design -slew_margin 10 -cap_margin 10
-  # The top's setup misses come from its tree's skew (see cts_repair.tcl).
-  if {$is_partition} {
-    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
-  }
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
   # PLACEMENT OF NEW AND RESIZED CELLS
@@ -164,7 +229,7 @@ if {$clean} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_insts $name]
-        && [dict get $old_insts $name] eq [inst_state $inst]} {
+        && [dict get $old_insts $name] eq [inst_state $inst] && $name ni $port_buffers} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -184,7 +249,8 @@ if {$clean} {
   set changed_insts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $old_insts $name] || [dict get $old_insts $name] ne [inst_state $inst]} {
+    if {![dict exists $old_insts $name] || [dict get $old_insts $name] ne [inst_state $inst]
+        || $name in $port_buffers} {
       lappend changed_insts $inst
     }
   }
@@ -195,7 +261,7 @@ if {$clean} {
       dict set reroute $name $net
     }
   }
-  foreach net $open_nets {
+  foreach net [concat $open_nets $port_buffer_nets] {
     dict set reroute [$net getName] $net
   }
   foreach inst $changed_insts {
@@ -285,21 +351,30 @@ if {$clean} {
     utl::error FLW 80 "[llength $open] nets without a wire after the ECO: [lrange $open 0 9]"
   }
 
-  # OUTPUT
-  # Written before extraction, which drops the router's patches.
-  write_stage eco
+  # OUTPUT AND OPEN NETS
+  # Written before extraction, which drops the router's patches. A net that
+  # the reroute left open is routed again, twice at most.
+  for {set round 0} {1} {incr round} {
+    write_stage eco
+    set still_open [extract_stage eco $build/eco.spef]
+    if {[llength $still_open] == 0} {
+      break
+    }
+    set names [lmap net $still_open {$net getName}]
+    if {$round >= 2} {
+      utl::error FLW 85 "[llength $still_open] nets still open after the ECO: [lrange $names 0 9]"
+    }
+    utl::warn FLW 86 "[llength $still_open] nets open after the reroute, routed again: [lrange $names 0 9]"
+    global_route -start_incremental
+    clear_wires $still_open
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    global_connect
+  }
 
   # EXTRACTED TIMING
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco.spef
   foreach scene {slow fast} {
     read_spef -corner $scene $build/eco.spef
-  }
-  read_spef -name eco -corner slow $build/eco.spef
-  set still_open [open_nets eco]
-  if {[llength $still_open] > 0} {
-    utl::error FLW 85 "[llength $still_open] nets still open after the ECO: [lrange [lmap net $still_open {$net getName}] 0 9]"
   }
 }
 

@@ -134,8 +134,9 @@ proc scan_source_port {net} {
 
 # FEEDTHROUGH
 # The RTL joins scan_in to scan_out, so synthesis and placement leave a string
-# of buffers between the two ports. All but the port's own driver go; that
-# driver is returned, its input free for the chain's last QN.
+# of buffers between the two ports. The input's port buffer and the output's
+# driver stay and the buffers between them go. Returns the driver's free input
+# pin and the net that starts the chain.
 proc scan_open_feedthrough {in_name out_name} {
   set block [ord::get_db_block]
   set in_net [[$block findBTerm $in_name] getNet]
@@ -154,8 +155,10 @@ proc scan_open_feedthrough {in_name out_name} {
     set net [[$buffer findITerm Y] getNet]
   }
 
-  if {[llength $buffers] == 0} {
+  # One buffer or none between the ports: the output gets a driver of its own.
+  if {[llength $buffers] < 2} {
     $out_bterm disconnect
+    set source $out_net
     set out_net [odb::dbNet_create $block "${out_name}_port"]
     $out_bterm connect $out_net
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::buffer_cell] "${out_name}_driver"]
@@ -164,7 +167,8 @@ proc scan_open_feedthrough {in_name out_name} {
     [$driver findITerm Y] connect $out_net
   } else {
     set driver [lindex $buffers end]
-    foreach buffer [lrange $buffers 0 end-1] {
+    set source [[[lindex $buffers 0] findITerm Y] getNet]
+    foreach buffer [lrange $buffers 1 end-1] {
       set net [[$buffer findITerm Y] getNet]
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $net
@@ -172,7 +176,7 @@ proc scan_open_feedthrough {in_name out_name} {
   }
   set pin [$driver findITerm A]
   $pin disconnect
-  return $pin
+  return [list $pin $source]
 }
 
 # LOCKUP LATCH
@@ -331,8 +335,8 @@ apply {{} {
       set in_name "scan_in\[$chain\]"
       set out_name "scan_out\[$chain\]"
       set flops [scan_orient [lindex $pieces $chain] [scan_centre [$block findBTerm $in_name]]]
-      set driver [scan_open_feedthrough $in_name $out_name]
-      $driver connect [scan_link [[$block findBTerm $in_name] getNet] $flops]
+      lassign [scan_open_feedthrough $in_name $out_name] driver source
+      $driver connect [scan_link $source $flops]
       incr chained [llength $flops]
       lappend chains [list $chain $in_name $out_name [list [scan_own_segment $level $flops]] 0]
     }
@@ -413,8 +417,8 @@ apply {{} {
     set in_name "scan_in\[$chain\]"
     set out_name "scan_out\[$chain\]"
     set flops [scan_orient [scan_serpentine $pclk_flops] [scan_centre [$block findBTerm $in_name]]]
-    set driver [scan_open_feedthrough $in_name $out_name]
-    $driver connect [scan_link [[$block findBTerm $in_name] getNet] $flops]
+    lassign [scan_open_feedthrough $in_name $out_name] driver source
+    $driver connect [scan_link $source $flops]
     incr chained [llength $flops]
     lappend chains [list $chain $in_name $out_name [list [scan_own_segment $level $flops]] 0]
   }
