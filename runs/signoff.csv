@@ -35,15 +35,15 @@ mre_pipe,bench_idle_end_ns,13101
 mre_pipe,bench_idle_start_ns,12101
 mre_pipe,bench_load_end_ns,9978
 mre_pipe,bench_load_start_ns,7978
-mre_pipe,cell_area_um2,2029.32
+mre_pipe,cell_area_um2,2029.93
 mre_pipe,core_area_um2,4079.78
 mre_pipe,die_area_um2,4375.57
 mre_pipe,excepted_endpoints,0
 mre_pipe,exceptions,4
-mre_pipe,hold_slack_ns,0.007826
+mre_pipe,hold_slack_ns,0.007748
 mre_pipe,period_ns,0.833
-mre_pipe,power_mw,12.5949
-mre_pipe,setup_slack_ns,0.00838
+mre_pipe,power_mw,12.5953
+mre_pipe,setup_slack_ns,0.008451
 mre_pipe,synth_cells,7848
 mre_pipe,timed_endpoints,12410
-mre_pipe,wire_length_um,78716.9
+mre_pipe,wire_length_um,78690
