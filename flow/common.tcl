@@ -3,7 +3,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set root [file normalize [file dirname [info script]]/..]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 source $root/flow/settings.tcl
 
 # Partition views for the top, written from the partitions' own runs.

@@ -34,6 +34,7 @@ foreach inst [macros] {
 if {!$is_partition} {
   source $root/flow/cts_top.tcl
   set partition_clocks [partition_clocks_off]
+  lockup_clocks_off
 }
 
 # CLOCK TREE
@@ -337,6 +338,10 @@ global_connect
 detailed_placement
 read_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
+if {!$is_partition} {
+  rehang_late_leaves
+  balance_top_leaves
+}
 
 # REPAIR AND REPORTS
 # A partition is repaired in this session. The top's tree is written as it

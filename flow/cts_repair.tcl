@@ -11,13 +11,8 @@ if {[info exists ::env(REPAIR_INPUT)]} {
 }
 
 # REPAIR
-# Setup is repaired at the slow corner and hold at both. At the top, setup
-# misses after the tree come from its skew (clock gates clocked 160 ps ahead
-# of their registers); data-path repair cannot mend them, and the repair made
-# no progress in 25 minutes, so the top repairs hold only.
-if {$is_partition} {
-  repair_timing -setup -repair_tns 100
-}
+# Setup is repaired at the slow corner and hold at both.
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

@@ -15,6 +15,24 @@ proc partition_clocks_off {} {
   return $pins
 }
 
+# LOCKUP LATCH CLOCKS
+# Each lockup latch ahead of a partition's scan_in pin is clocked from the
+# trunk at that partition's clk pin. On the register tree, the latches beside
+# the count partition sat on a leaf of their own 130 ps after the registers'
+# mean, which cost the latch-to-partition path its setup.
+proc lockup_clocks_off {} {
+  set order [concat [macros_of mre_pipe] [macros_of mre_count]]
+  set ::lockup_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^scan_lockup_\d+_(\d+)$} [$inst getName] -> position]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    dict lappend ::lockup_clocks [[lindex $order [expr {$position - 1}]] getName] $pin
+  }
+}
+
 # PARTITION TRUNK
 # One buffer at the clk port starts a chain to each partition's clk pin, along
 # the port's row and then straight to the pin, a buffer every 50 um or less.
@@ -65,6 +83,11 @@ proc partition_trunk {pins} {
       }
     }
     $pin connect $net
+    if {[dict exists $::lockup_clocks $name]} {
+      foreach latch_pin [dict get $::lockup_clocks $name] {
+        $latch_pin connect $net
+      }
+    }
   }
   global_connect
   detailed_placement
@@ -128,7 +151,7 @@ proc delay_register_branches {net stages} {
       continue
     }
     set load [$iterm getInst]
-    if {[[$load getMaster] getName] in $partitions} {
+    if {[[$load getMaster] getName] in $partitions || [string match scan_lockup_* [$load getName]]} {
       continue
     }
     if {[partition_pins_below $load] > 0} {
@@ -164,4 +187,246 @@ proc delay_top_registers {pins} {
   set added [delay_register_branches [[$block findBTerm clk] getNet] $stages]
   utl::info FLW 47 [format "partition clk pins at %.1f to %.1f ps, top port registers at %.1f ps against %.1f, %d buffers added" \
     [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $insertion $target $added]
+}
+
+# LEAF BALANCE
+# The tree builder balances gated branches against free ones coarsely: on the
+# first routed top the registers' clock arrived from 640 to 720 ps, which took
+# 4,800 hold buffers and cost setup across the spread. Each leaf whose
+# registers arrive early against the mean of all registers gets buffers. A
+# leaf that drives registers alone gets them ahead of its driver, a clock gate
+# included, so that the gate keeps its place ahead of its registers. On a leaf
+# that also drives clock gates, its registers move behind buffers of their own.
+proc register_leaves {} {
+  set leaves {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match scan_lockup_* [$inst getName]]} {
+      continue
+    }
+    dict lappend leaves [[$clock_pin getNet] getName] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $leaves
+}
+
+proc leaf_mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc spread_text {leaves} {
+  set times [concat {*}[dict values $leaves]]
+  set late [lrange [lsort -real -decreasing -index 1 [lmap {name values} $leaves {list $name [leaf_mean $values]}]] 0 2]
+  format "mean %.1f, %.1f to %.1f ps (latest leaves %s)" [leaf_mean $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [join [lmap item $late {format "%s %.1f" {*}$item}] ", "]
+}
+
+proc clock_chain {input stages location} {
+  global block root_master
+  set tail $input
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set index [incr ::balance_buffers]
+    set buffer [odb::dbInst_create $block $root_master clkbuf_balance_$index]
+    set net [odb::dbNet_create $block clknet_balance_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tail
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set tail $net
+  }
+  return $tail
+}
+
+proc balance_top_leaves {} {
+  global block stage_delay_ps
+  set leaves [register_leaves]
+  set target [leaf_mean [concat {*}[dict values $leaves]]]
+  set before [spread_text $leaves]
+  if {![info exists ::balance_buffers]} {
+    set ::balance_buffers 0
+  }
+  set first_buffer $::balance_buffers
+  set delayed 0
+  dict for {name values} $leaves {
+    set stages [expr {int(round(($target - [leaf_mean $values]) / $stage_delay_ps))}]
+    if {$stages < 1} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set input [$driver_inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver_inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set registers {}
+    set tree_loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+      } else {
+        incr tree_loads
+      }
+    }
+    if {$tree_loads == 0} {
+      set tail [clock_chain [$input getNet] $stages [$driver_inst getLocation]]
+      $input disconnect
+      $input connect $tail
+    } else {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $registers]
+      set tail [clock_chain $net $stages [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+      foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $tail
+      }
+    }
+    incr delayed
+  }
+  global_connect
+  detailed_placement
+  read_constraints $::env(SDC_FUNC)
+  estimate_parasitics -placement
+  utl::info FLW 51 [format "registers' clock %s before; %d leaves delayed by %d buffers; %s after" \
+    $before $delayed [expr {$::balance_buffers - $first_buffer}] [spread_text [register_leaves]]]
+}
+
+# LATE LEAVES
+# A few registers far from the rest, such as the free event registers beside
+# the count partition's free pins, end on a leaf that the tree drags across
+# the die (780 ps against a mean of 706). Such a leaf's registers take a chain
+# of their own from the nearest buffer of the partition trunk, a buffer every
+# 40 um, padded at its end to the registers' mean.
+# A leaf behind a clock gate keeps its place in the tree.
+proc behind_clock_gate {net} {
+  for {set step 0} {$step < 100} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+proc rehang_late_leaves {} {
+  global block root_master stage_delay_ps
+  if {![info exists ::balance_buffers]} {
+    set ::balance_buffers 0
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves [register_leaves]
+  set target [leaf_mean [concat {*}[dict values $leaves]]]
+  set sources {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_trunk_* [$inst getName]]} {
+      lappend sources $inst
+    }
+  }
+  set moved {}
+  dict for {name values} $leaves {
+    if {[leaf_mean $values] < $target + $stage_delay_ps || [behind_clock_gate [$block findNet $name]]} {
+      continue
+    }
+    set net [$block findNet $name]
+    set registers [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $registers]}]
+    set centre_y [expr {$sum_y / [llength $registers]}]
+    set best ""
+    foreach source $sources {
+      lassign [$source getLocation] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $source
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign [$best getLocation] start_x start_y
+    set run [expr {abs($centre_x - $start_x)}]
+    set hops [expr {max(1, int(ceil($best_distance / (40.0 * $dbu))))}]
+    set tail [[$best findITerm Y] getNet]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set along [expr {$best_distance * $hop / $hops}]
+      if {$along <= $run} {
+        set location [list [expr {$start_x + ($centre_x > $start_x ? 1 : -1) * $along}] $start_y]
+      } else {
+        set location [list $centre_x [expr {$start_y + ($centre_y > $start_y ? 1 : -1) * ($along - $run)}]]
+      }
+      set tail [clock_chain $tail 1 [lmap value $location {expr {int($value)}}]]
+    }
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $tail
+    }
+    dict set moved $name [list $tail $registers [list $centre_x $centre_y] [$best getName] $hops]
+  }
+  if {[dict size $moved] == 0} {
+    return
+  }
+  global_connect
+  detailed_placement
+  read_constraints $::env(SDC_FUNC)
+  estimate_parasitics -placement
+
+  # Pad each chain at its end to the mean.
+  dict for {name entry} $moved {
+    lassign $entry tail registers centre source hops
+    set arrival [leaf_mean [lmap iterm $registers {
+      clock_arrival_ps [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow
+    }]]
+    set stages [expr {max(0, int(round(($target - $arrival) / $stage_delay_ps)))}]
+    set padded [clock_chain $tail $stages $centre]
+    if {$padded ne $tail} {
+      foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $padded
+      }
+    }
+    utl::info FLW 52 [format "%d registers of %s from %s through %d buffers, %.1f ps before padding, %d buffers added" \
+      [llength $registers] $name $source $hops $arrival $stages]
+  }
+  global_connect
+  detailed_placement
+  read_constraints $::env(SDC_FUNC)
+  estimate_parasitics -placement
 }

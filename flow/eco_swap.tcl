@@ -43,8 +43,23 @@ set setup_before [worst_slack -max -scene slow]
 set hold_before [worst_slack -min -scene fast]
 
 # SETUP
-if {$is_partition} {
-  repair_timing -setup -sequence vt_swap -repair_tns 100
+# The flavour move can also size a cell up (AND5x1 to AND5x2 in the count
+# partition), which overlapped its neighbour. Such a cell goes back to its own
+# size in the fastest flavour.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -sequence vt_swap -repair_tns 100
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set old [dict get $masters $name]
+  set new [[$inst getMaster] getName]
+  if {[footprint $new] ne [footprint $old]} {
+    set fastest [footprint $old]_ASAP7_75t_SL
+    replace_cell $name $fastest
+    utl::warn FLW 88 "$name: sized from $old to $new by the flavour move, set to $fastest"
+  }
 }
 
 # SLEW

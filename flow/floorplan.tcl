@@ -86,13 +86,17 @@ if {!$is_partition} {
   set island_clearance 10.0              ;# pipe rows to island
   set island_height [expr {2 * $bank_height + $crossbar_band}]
 
+  # The pipes stand off the north and south core edges by a band of six rows
+  # outside their halo, which holds the port buffers of the ports facing them.
+  set port_band [snap [expr {$macro_halo + 6 * $row_height}] $row_height]
+
   # The band west of the count keeps rows of at least 14 um beside the count's
   # halo, for the free lanes' port gates and buffers.
   set west_band [expr {15.0 + $macro_halo}]
 
   set row_width [expr {2 * $core_margin + $west_band + $count_width + 2 * ($channel + $pipe_width)}]
   set column_height [expr {2 * $core_margin + $count_height + $channel + $table_height}]
-  set stack_height [expr {2 * $core_margin + 2 * $pipe_height + $island_height + 2 * $island_clearance}]
+  set stack_height [expr {2 * $core_margin + 2 * $port_band + 2 * $pipe_height + $island_height + 2 * $island_clearance}]
   set die_height [snap [expr {max($row_width / 1.5, $column_height, $stack_height)}] [expr {2 * $row_height}]]
   set die_width [snap [expr {1.5 * $die_height}] [expr {2 * $site_width}]]
   initialize_floorplan -site $site \
@@ -200,11 +204,12 @@ if {!$is_partition} {
   set east_x [expr {$core_ux - $pipe_width}]
   set pipe_x [expr {$east_x - $channel - $pipe_width}]
   set seam_x [expr {$pipe_x + $pipe_width + $channel / 2}]
-  set north_y [expr {$core_uy - $pipe_height}]
+  set north_y [expr {$core_uy - $port_band - $pipe_height}]
+  set south_y [expr {$core_ly + $port_band}]
   place_at [lindex $pipes 0] $pipe_x $north_y R0
   place_at [lindex $pipes 1] $east_x $north_y MY
-  place_at [lindex $pipes 2] $pipe_x $core_ly MX
-  place_at [lindex $pipes 3] $east_x $core_ly R180
+  place_at [lindex $pipes 2] $pipe_x $south_y MX
+  place_at [lindex $pipes 3] $east_x $south_y R180
   place_at $count [expr {$pipe_x - $channel - $count_width}] $core_ly R0
 
   # Group table in the north-east corner of the column, one channel from
@@ -323,7 +328,7 @@ if {$level eq "mre_count"} {
 
 if {!$is_partition} {
   # Each copy, departure and free port sits on the die edge straight across
-  # from its partition pin, so the wire between them is a stub.
+  # from its partition pin, with its port buffer in the band between.
   foreach pipe {0 1 2 3} {
     face_partition_pins [lindex $pipes $pipe] {^(copy|dep)_} "\\1${pipe}_"
   }

@@ -4,29 +4,6 @@ load_stage pdn
 read_constraints $::env(SDC_FUNC)
 
 # PORT BUFFERS
-# A top port that faces its partition pin across the core margin is left
-# unbuffered and untouched, because the partition buffers the pin itself and
-# no row lies between the two.
-if {!$is_partition} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {[[[$iterm getInst] getMaster] getName] ni $partitions} {
-      continue
-    }
-    set port [$bterm getBBox]
-    set pin [$iterm getBBox]
-    set gap_x [expr {max([$pin xMin] - [$port xMax], [$port xMin] - [$pin xMax], 0)}]
-    set gap_y [expr {max([$pin yMin] - [$port yMax], [$port yMin] - [$pin yMax], 0)}]
-    if {hypot($gap_x, $gap_y) <= 2 * $dbu} {
-      $net setDoNotTouch 1
-    }
-  }
-}
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 global_connect
 

@@ -23,11 +23,7 @@ global_route -start_incremental
 repair_design
 # Buffer removal on global routes stopped the count partition's run with
 # GRT-0228 (an edge usage of 65535), so buffers are only added here.
-# At the top, setup misses come from the tree's skew and data-path repair
-# made no progress on them after the tree (cts_repair.tcl): hold only.
-if {$is_partition} {
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal
-}
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

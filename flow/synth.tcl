@@ -68,8 +68,12 @@ chformal -remove
 dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFFE_PP_ 01 -cell \$_DFF_PN0_ 01 -cell \$_DFF_PN1_ 01
 
 # A gate costs about two enable muxes and adds a clock branch, so groups under
-# four flops keep their muxes.
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# four flops keep their muxes. At the top the bar is eight: the island's
+# four-flop groups take their enables from the arrival logic, and with each
+# gate clocked about 80 ps ahead of its flops those paths missed setup by up
+# to 146 ps after routing.
+set gate_min_flops [expr {$level eq "halyard_mre" ? 8 : 4}]
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $gate_min_flops
 opt_clean
 
 # FLOPS
