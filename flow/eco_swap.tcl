@@ -45,20 +45,28 @@ set hold_before [worst_slack -min -scene fast]
 # SETUP
 # The flavour move can also size a cell up (AND5x1 to AND5x2 in the count
 # partition), which overlapped its neighbour. Such a cell goes back to its own
-# size in the fastest flavour.
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-repair_timing -setup -sequence vt_swap -repair_tns 100
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set old [dict get $masters $name]
-  set new [[$inst getMaster] getName]
-  if {[footprint $new] ne [footprint $old]} {
-    set fastest [footprint $old]_ASAP7_75t_SL
-    replace_cell $name $fastest
-    utl::warn FLW 88 "$name: sized from $old to $new by the flavour move, set to $fastest"
+# size in the fastest flavour and is kept from the next round.
+for {set round 0} {$round < 3} {incr round} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -sequence vt_swap -repair_tns 100
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set old [dict get $masters $name]
+    set new [[$inst getMaster] getName]
+    if {[footprint $new] ne [footprint $old]} {
+      set fastest [footprint $old]_ASAP7_75t_SL
+      replace_cell $name $fastest
+      $inst setDoNotTouch 1
+      incr resized
+      utl::warn FLW 88 "$name: sized from $old to $new by the flavour move, set to $fastest"
+    }
+  }
+  if {$resized == 0} {
+    break
   }
 }
 
