@@ -6,10 +6,18 @@ set net [[$block findBTerm {scan_in[3]}] getNet]
 set flops {}
 while {[llength $flops] < 11} {
   set next ""
+  set buffer ""
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
       set next [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
     }
+  }
+  # The port buffer and hold buffers pass the chain on.
+  if {$next eq "" && $buffer ne ""} {
+    set net [[$buffer findITerm Y] getNet]
+    continue
   }
   if {$next eq ""} {
     error "chain 3 ends after [llength $flops] flops"
