@@ -144,7 +144,7 @@ $(B)/route.odb: $(STAMPS)/route
 # The ECO stage mends on extracted parasitics what the repair on global
 # routes left and routes the change incrementally; a last round mends what
 # the reroute moved by threshold flavour alone, which changes no wire.
-$(STAMPS)/eco: $(B)/route.odb $(REPAIR) flow/eco.tcl flow/eco_swap.tcl $(SDC) FORCE
+$(STAMPS)/eco: $(B)/route.odb $(REPAIR) flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl $(SDC) FORCE
 	$(call stamp,)
 $(B)/eco.odb: $(STAMPS)/eco
 	$(call openroad,eco)

@@ -19,6 +19,11 @@ foreach scene {slow fast} {
   read_spef -corner $scene $build/eco.spef
 }
 
+set start_masters {}
+foreach inst [$block getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+
 proc slew_violators {scene report} {
   report_check_types -scenes $scene -max_slew -violators > $report
   set pins {}
@@ -110,8 +115,25 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $rep
 utl::info FLW 79 [format "setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d slew swaps, %d slew violations left" \
   $setup_before $setup_after $hold_before $hold_after $swapped $remaining]
 
-write_db $build/eco.odb
-utl::info FLW 3 "wrote $build/eco.odb"
+# OUTPUT
+# Wires of cells that this session's repair had swapped were missing from
+# its database (22 nets of the count partition), so the swaps are applied by
+# a second session to the ECO's database as it was, master by master. That
+# session checks that every net keeps its wire.
+set swaps $build/eco_swaps.txt
+set file [open $swaps w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $start_masters [$inst getName]]} {
+    puts $file [list [$inst getName] $master]
+  }
+}
+close $file
+exec openroad -no_splash -exit << [join [list \
+  "source $root/flow/common.tcl" \
+  "load_stage eco" \
+  "source $root/flow/eco_apply.tcl" \
+  "apply_swaps $swaps"] \n] >@ stdout 2>@ stderr
 
 # A failed round leaves no eco.odb behind. At the top, the slack misses that
 # its tree's skew causes are reported and stand in signoff/pending; the
