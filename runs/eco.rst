@@ -133,3 +133,69 @@ flavour alone is exact, since no wire changes.
        the opens; the run stopped on GRT-0703 in the incremental global
        route after 2 minutes. Not run again in this session.
 
+
+ECO with the technology's rules
+-------------------------------
+
+The pipe's router markers of eco-5 (573 spacing markers on M1 and M2) were
+all between clock nets and the rails, and every one of those nets carried
+one of the tree's double-spacing rules. Read back from the database, the
+router held the routed clock wires to those rules against the rails and
+could not clear them. The ECO now takes the rules off every net before it
+routes, since the routed clock wires already meet the technology's own
+spacing. It also extracts each stage in a second OpenROAD session, which
+writes the SPEF and the parasitic annotation report there: a named SPEF read
+in the ECO's own session had changed its timing (count: -38.2 ps instead of
+-16.3 ps on the same database) and stopped eco-4 with GRT-0703. Nets found
+open after the reroute are routed again, twice at most, and a port that
+meets logic directly gets a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - what the ECO did
+     - result
+   * - eco-6
+     - pipe
+     - 3 buffers for the slew, 3 cells changed, 5 nets rerouted
+     - router 0 markers in 11 minutes; no open net; slew met at SS and FF,
+       setup +8.5 ps, hold +7.7 ps at FF. ``eco_swap.tcl`` found nothing to
+       do. Sign-off: SIGNOFF PASS, 27 checks (runs/signoff.csv).
+   * - eco-7
+     - count
+     - port buffers at scan_en, scan_in[0], scan_in[1] and scan_in[5]; 2
+       buffers for slew, setup and hold repair; 33 cells changed, 81 nets
+       rerouted
+     - router 1,466 markers after the first pass, 0 at the end, 32 minutes
+       on 3 cores; no open net after the reroute; setup -8.3 ps (TNS -79 ps),
+       hold +6.5 ps at FF
+   * - swap-3
+     - count
+     - ``eco_swap.tcl`` on eco-7
+     - setup +0.2 ps, hold +6.5 ps, no slew over; the flavour move also
+       sized one cell up (AND5x1 to AND5x2), which then overlapped its
+       neighbour and stopped the finish (DPL-0033). ``eco_swap.tcl`` now
+       puts such a cell back to its own size in the fastest flavour.
+   * - sign-off
+     - count
+     - ``signoff run`` on eco-7 and swap-3
+     - LVS found 22 nets without a wire (the ECO's own check had found
+       none): the flavour round's session had lost the wires of the cells
+       it swapped. The swaps are now applied master by master to the ECO's
+       database in a session of its own (``flow/eco_apply.tcl``), which
+       fails if any net loses its wire.
+   * - eco-8, swap-4
+     - count
+     - as eco-7; the flavour round put one sized cell back and applied 8
+       flavour swaps by master
+     - router 0 markers, 0 nets without a wire; after fill (finish) setup
+       +0.2 ps at SS, hold +6.5 ps at FF, TNS 0
+   * - sign-off
+     - count
+     - ``signoff run`` on eco-8 and swap-4
+     - SIGNOFF OPEN: 26 checks pass, LVS, routing, parasitics, DRC,
+       electrical and slack among them; clocks stays open on one leaf of
+       11 port registers (165 ps of clock slew at TT against 60, port skew
+       46 to 49 ps against 41.7), which the ECO does not touch

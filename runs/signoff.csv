@@ -11,18 +11,18 @@ mre_count,bench_idle_end_ns,13101
 mre_count,bench_idle_start_ns,12101
 mre_count,bench_load_end_ns,9978
 mre_count,bench_load_start_ns,7978
-mre_count,cell_area_um2,6045.74
+mre_count,cell_area_um2,6045.96
 mre_count,core_area_um2,21478.6
 mre_count,die_area_um2,22116.3
 mre_count,excepted_endpoints,0
 mre_count,exceptions,4
-mre_count,hold_slack_ns,0.004848
+mre_count,hold_slack_ns,0.006516
 mre_count,period_ns,0.833
-mre_count,power_mw,56.5467
-mre_count,setup_slack_ns,0.00243
+mre_count,power_mw,56.548
+mre_count,setup_slack_ns,0.000216
 mre_count,synth_cells,38361
 mre_count,timed_endpoints,22428
-mre_count,wire_length_um,304366
+mre_count,wire_length_um,305222
 mre_pipe,bench_apb_table_cycles_idle,5
 mre_pipe,bench_apb_table_cycles_loaded,7
 mre_pipe,bench_copy_rate_permille,1000

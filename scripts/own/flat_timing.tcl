@@ -28,7 +28,12 @@ foreach cell [get_cells -filter "ref_name =~ mre_*"] {
 }
 
 # CONSTRAINTS AND PARASITICS
-# The SDC sets loads on the ports, so it is read ahead of the SPEF.
+# The SDC sets loads on the ports, so it is read ahead of the SPEF. With the
+# built tree, its port budgets count from the registers' mean arrival, which
+# is measured on the extracted parasitics: the SDC is then read again.
+if {$::env(FLAT_PROPAGATED)} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 if {$::env(FLAT_PROPAGATED)} {
   set_propagated_clock [all_clocks]
@@ -39,6 +44,10 @@ foreach {instance path} $spefs {
   } else {
     read_spef -path $instance $path
   }
+}
+if {$::env(FLAT_PROPAGATED)} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
 }
 
 # SLACK

@@ -11,18 +11,15 @@ with four pipe partitions (`mre_pipe`) and one count partition (`mre_count`).
 
 ![Top level after detailed route](runs/halyard_mre_final.png)
 
-The design is **not signed off**. All three levels are routed with no router
-marker and streamed to GDS. The pipe partition's sign-off run is OPEN: 26
-checks pass, timing, DRC, LVS, gate-level simulation and IR drop among them,
-and the slew on 8 pins of one net stands open. The count partition meets
-setup and hold in sign-off at every corner; 13 nets that its ECO left open
-fail LVS, routing and parasitics, and two scan inputs lack a port buffer.
-The top level's first sign-off run (without DRC, power and gate-level runs)
-passes 12 checks, LVS and routing among them, and misses setup by 146 ps and
-hold by 15 ps:
-its clock tree clocks many clock gates about 160 ps ahead of their
-registers (runs/halyard_mre_route.rst, runs/halyard_mre_signoff.rst). Known misses stand in
-signoff/pending.
+The design is **not signed off**. The pipe partition is signed off
+(SIGNOFF PASS, 27 checks) after an ECO that mended the slew on one net, and
+its own checks and scan flush pass on its final netlist. The count
+partition meets setup and hold at every corner after its ECO; its sign-off
+run of this layout is recorded in runs/eco.rst. The top level was built a
+second time from synthesis with port buffers beside the pipes, fewer clock
+gates and a balanced register tree, and routed; its record is
+runs/halyard_mre_route.rst and its sign-off runs/halyard_mre_signoff.rst.
+Known misses stand in signoff/pending.
 
 ## Targets and results
 
