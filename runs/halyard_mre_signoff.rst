@@ -39,3 +39,55 @@ Failed, each in signoff/pending:
 The setup misses and the clock misses come from the top's tree (see the
 top-level route record); the hold misses are on inputs that go straight to a
 pipe copy's pin, with no port buffer between.
+
+Top level sign-off run 2 (full)
+===============================
+
+``signoff run signoff/halyard_mre.toml -j 10`` on the second layout (drt-3,
+finished from the routed database, no ECO), every check, with the pipe's
+views and GDS of eco-6 and the count's of eco-8. It took 36 minutes, DRC
+most of it.
+
+Verdict: SIGNOFF FAIL, 21 checks passed, among them structure, equiv,
+crossings, rtl, bench, gatesim, coverage, mutants, power, parasitics, sdc,
+constrained and exceptions.
+
+::
+
+  OPEN  slack       38 of 42: setup passes at every corner in both modes;
+                    hold -16.0 ps at FF (52 endpoints, desc_valid to
+                    u_intake.input_valid), -7.3 ps at TT (2 endpoints)
+  OPEN  electrical  11 of 13: slew up to 398 ps at SS on 12 pins
+  FAIL  routing     4 of 7: the router's 10 markers on M5 at y = 186.2 um
+  FAIL  lvs         6 of 7: 1 short, VSS to node_rsp_data[56]
+  FAIL  drc         3 of 5: 1,127 M6.W.2 (M6 wider than 640 nm upright),
+                    2 M5.AUX.3 at the short
+  FAIL  ir          1 of 2: VSS drop 3.42% against 2% (VDD passes)
+  FAIL  clocks      16 of 17: only its pending row, which nothing fails
+                    under any more (removed)
+  FAIL  levels      1 of 2: the count partition's own run is OPEN
+  FAIL  record      no top row in runs/signoff.csv
+
+Against run 1, setup went from -146.4 ps to passing, the 288 unbuffered
+ports and the clock skew and slew misses are gone, and structure, equiv and
+crossings pass with their listings. The hold and slew misses are what the
+ECO stage mends on the other levels; it was not run on the top in this
+session. The M6 width markers were not traced in this session.
+
+Own checks on the routed levels
+-------------------------------
+
+==================  =================================================
+check               result
+==================  =================================================
+scan flush          pass at every level on the final netlists (pipe 8
+                    chains, count 8, top 9), from zeros, ones and random
+SLVT share          pipe 8.4%, count 19.0%, top 11.5%, overall 13.1%
+channels            3.94, 3.94 and 4.01 um (limit 12)
+insertion           pipe 334.6 ps, count 346.2 ps at their port
+                    registers (pass); top 258 to 284 ps after each
+                    partition's clk pin against 350 +- 25 (fail)
+idle power          pipe 6.0%, count 4.3% (pass); top 17.5% (fail)
+flat timing         setup -82.3 ps at SS, hold -14.4 ps at FF in
+                    functional mode, hold -27.0 ps at FF in shift mode
+==================  =================================================

@@ -12,20 +12,21 @@ with four pipe partitions (`mre_pipe`) and one count partition (`mre_count`).
 ![Top level after detailed route](runs/halyard_mre_final.png)
 
 The design is **not signed off**. The pipe partition is signed off
-(SIGNOFF PASS, 27 checks) after an ECO that mended the slew on one net, and
-its own checks and scan flush pass on its final netlist. The count
-partition meets setup and hold at every corner after its ECO; its sign-off
-run of this layout is recorded in runs/eco.rst. The top level was built a
-second time from synthesis with port buffers beside the pipes, fewer clock
-gates and a balanced register tree, and routed; its record is
-runs/halyard_mre_route.rst and its sign-off runs/halyard_mre_signoff.rst.
-Known misses stand in signoff/pending.
+(SIGNOFF PASS, 27 checks) after an ECO that mended the slew on one net. The
+count partition's run is OPEN: 26 checks pass, LVS, routing, DRC and slack
+among them, and one clock leaf of 11 port registers stands open. The top
+level was built a second time from synthesis, with port buffers beside the
+pipes, clock gates only on groups of eight flops or more and a register
+tree balanced leaf by leaf; it meets setup at every corner and misses hold
+by 16 ps at FF, and 10 router markers, DRC and the VSS drop fail
+(runs/halyard_mre_route.rst, runs/halyard_mre_signoff.rst). Its ECO stage
+was not run in time. Known misses stand in signoff/pending.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS | pipe +8.4 ps setup, +7.8 ps hold at FF (signoff slack passes); count: signoff slack passes at every corner in both modes (flow +2.4 ps setup, +6.4 ps hold at FF); top -146.4 ps setup at SS, -15.3 ps hold at FF (signoff; clock gates clocked early) | runs/eco.rst, runs/halyard_mre_signoff.rst |
+| core clock | 833 ps at SS | pipe and count pass setup and hold at SS, TT and FF (signoff); top passes setup at every corner, hold -16.0 ps at FF (signoff) | runs/eco.rst, runs/halyard_mre_signoff.rst |
 | copy rate, rated node placement | at least 992 per 1,000 cycles | 1000 (spread placement 1000) | `test=workload`, bench check, CI |
 | walk contexts | 12 to 24 | 24 (lower bound 9 at the 6-cycle node latency) | pipe unit testbench, doc/spec.rst |
 | node read latency | at most 9 cycles, equal from every bank | 6 | island unit testbench (128,020 checks) |
@@ -34,30 +35,29 @@ Known misses stand in signoff/pending.
 | mutants | 85% of 30, 70% of 20 in control | top 90% and 100%, pipe 93% and 90%, count 100% and 95% | mutants check, CI |
 | pipe utilization | 54% | 53.5% (placed) | `make check LEVEL=mre_pipe` |
 | count utilization | 52% | 51.5% (placed) | runs/mre_count_merge.rst |
-| channels between partitions | at most 12 um | 3.94 and 4.00 um | `scripts/own/channels.sh`, runs/halyard_mre_place.rst |
-| scan | 8 chains per partition, 9 at the top | pipe 8 x 368-369, count 8 x 641-642, top 8 x 2,545-2,546 plus 136 on `pclk`; every chain flushed | `make scan-flush` |
-| clock insertion at port registers | 350 ps within 25 ps at SS (the plan's 150 ps was not reachable) | pipe 358 ps mean, port register skew 14 ps (signoff clocks passes); count 335 ps mean (304 to 376) routed, signoff clocks fails on 11 port registers of one leaf (165 ps slew at TT); top 667 ps mean (640 to 720) routed, against the partitions' pins (351 to 370 ps) plus 350 | runs/mre_pipe_signoff.rst, runs/eco.rst, runs/halyard_mre_route.rst |
-| SLVT share | at most 35% | pipe 12.4%, count 21.2%, top 16.8%; 17.2% overall (placed or synthesized) | `scripts/own/vt_share.sh all` |
-| idle power | at most 15% of full load | pipe 6.7% (global route), count 10.2% (placed), top 6.7% (placed); not run on the routed netlists | `scripts/own/power_idle.sh` |
+| channels between partitions | at most 12 um | 3.94, 3.94 and 4.01 um (routed top) | `scripts/own/channels.sh`, runs/halyard_mre_signoff.rst |
+| scan | 8 chains per partition, 9 at the top | pipe 8 x 368-369, count 8 x 641-642, top 9 chains; every chain flushed on the final netlists of all three levels | `scripts/scan_flush.py`, runs/halyard_mre_signoff.rst |
+| clock insertion at port registers | 350 ps within 25 ps at SS (the plan's 150 ps was not reachable) | pipe 334.6 ps, count 346.2 ps (own check passes); count's signoff clocks fails on 11 port registers of one leaf; top registers 258 to 284 ps after each partition's clk pin (own check fails), signoff clocks passes at the top | runs/eco.rst, runs/halyard_mre_signoff.rst |
+| SLVT share | at most 35% | pipe 8.4%, count 19.0%, top 11.5%; 13.1% overall (final databases) | `scripts/own/vt_share.sh all` |
+| idle power | at most 15% of full load | pipe 6.0%, count 4.3%, top 17.5% (final netlists; the top fails) | `scripts/own/power_idle.sh` |
 | four-state reset | no control output unknown after reset | passes (462 `clk` and 34 `pclk` samples) | `scripts/own/xcheck.sh` |
-| static IR drop | 1% per partition, 2% top | pipe 0.17% on the workload (signoff ir), count passes (signoff ir); top 0.43% estimated before the tree | runs/mre_pipe_signoff.rst, runs/eco.rst, `make place` |
-| flat timing across levels | closes at SS and FF | not run on the routed levels | `scripts/own/flat_timing.sh` |
-| setup and hold, both modes, extracted | no violation | pipe and count pass at SS, TT and FF in signoff; top misses 344 setup and 67 hold endpoints (signoff) | runs/eco.rst, runs/halyard_mre_route.rst |
-| DRC, LVS | clean | pipe: DRC and LVS pass (metal traced to pins, no device deck); count: DRC passes, LVS fails on 13 open nets; top: LVS passes, DRC not run | runs/mre_pipe_signoff.rst, runs/eco.rst |
+| static IR drop | 1% per partition, 2% top | pipe and count pass (signoff ir); top VDD passes, VSS 3.42% (signoff ir) | runs/halyard_mre_signoff.rst |
+| flat timing across levels | closes at SS and FF | setup -82.3 ps at SS, hold -14.4 ps at FF (functional), hold -27.0 ps at FF (shift) | `scripts/own/flat_timing.sh`, runs/halyard_mre_signoff.rst |
+| setup and hold, both modes, extracted | no violation | pipe and count pass at SS, TT and FF; top passes setup, misses hold on 52 endpoints at FF (signoff) | runs/eco.rst, runs/halyard_mre_signoff.rst |
+| DRC, LVS | clean | pipe and count: DRC and LVS pass (metal traced to pins, no device deck); top: 1 short in LVS, 1,127 M6 width and 2 M5 bend markers in DRC | runs/halyard_mre_signoff.rst |
 
-Commits: the count partition's tree and global route used the flow of
-commit b617fe7; its detailed route, ECO (eco-3, swap-2), finish and views,
-and the top's placement, tree, routes and finish used the flow of commit
-57aae00 (the top's finish read its routed database, with no ECO); all used
-the frozen RTL (runs/eco.rst, runs/halyard_mre_route.rst); the partitions'
-sign-off runs of this session used those databases at commit a65c0d2. The
-pipe's routed database and its first sign-off run used the flow and RTL of
-commit 9196154;
-the placements of every level with stitched chains are from commit d1517b2;
-bench, coverage and mutants come from `make ci` in a clean clone at commits
-be0d224 and 9196154; the count partition's clock tree and global route
-(cts-1, grt-1) were run while those scripts were written, before their
-first commit (cfeaedc). Figures from placement use ideal
+Commits: the pipe partition's routed database used the flow and RTL of
+commit 9196154, and its ECO (eco-6), finish, views and GDS the ECO scripts
+of commit 54b7f9a before their port-buffer step. The count partition's tree
+and global route used the flow of commit b617fe7, its detailed route that of
+57aae00, and its ECO (eco-8, swap-4), finish, views and GDS that of 562df5a.
+The top's second layout, from synthesis to detailed route (r3), used the
+flow of commit a6ade02; its finish read the routed database directly, with
+no ECO. All used the frozen RTL. Sign-off runs of this layout were made at
+commits 54b7f9a (pipe), 562df5a (count) and 989aca6 (top); runs were started
+by hand with the Makefile's environment, and `make signoff` has not yet been
+run from a clean checkout. Bench, coverage and mutants also come from
+`make ci` in a clean clone. Figures from placement use ideal
 clocks and estimated wires; the memory
 models' timing is a typical-only view derated in the SDC, so slack next to
 the memories is an estimate.
@@ -71,11 +71,11 @@ the memories is an estimate.
   three levels, GDS of all three, the partitions' hand-off views from their
   routed databases, an ECO stage, mutants and coverage in CI, and the
   project's own checks for the targets that `signoff` does not measure.
-- Open: the pipe's slew on 8 pins (its ECO did not route, runs/eco.rst); the
-  count partition's 13 open nets and two unbuffered scan inputs; the top's
-  clock tree skew and the setup and hold misses that follow from it; the
-  top's full sign-off run with DRC, its ECO and hand-off of figures; flat
-  timing across levels and the own checks on the routed top.
+- Open: the count partition's clock leaf of 11 port registers; on the top,
+  the ECO stage on its routed database (hold at FF, slew on 12 pins), the 10
+  router markers and the short they make, the M6 width markers, the VSS
+  drop, its idle power and its registers' insertion against the partitions'
+  pins; flat timing across levels; `make signoff` from a clean checkout.
 
 ## RTL freeze
 

@@ -35,6 +35,14 @@ area over the core.
 | grt-1 | halyard_mre | global route | -203.4 | -20,820 | -17.9 FF | 0 | | 28,637 | | halyard_mre_route.rst |
 | drt-1 | halyard_mre | detailed route, finish, GDS (no ECO) | -146.3 extracted | -11,998 | -15.4 FF | | 0 after 11 passes | | | halyard_mre_route.rst |
 | signoff-1 | halyard_mre | sign-off, partial (no DRC, power, IR, gate-level): FAIL, 12 pass; structure, equiv, crossings, electrical, slack, clocks fail | -146.4 | | -15.3 FF | | routing passes | | | halyard_mre_signoff.rst |
+| eco-6 | mre_pipe | ECO routed to the technology's rules: 3 buffers, 5 nets, 0 markers in 11 minutes | +8.5 | 0 | +7.7 FF | | 0 | 12,521 | | eco.rst |
+| signoff-3 | mre_pipe | sign-off PASS, 27 checks | +8.5 | 0 | +7.7 FF | | 0 | | | eco.rst, signoff.csv |
+| eco-8, swap-4 | mre_count | ECO with port buffers, flavour swaps applied by master | +0.2 | 0 | +6.5 FF | | 0 | 43,504 | | eco.rst |
+| signoff-2 | mre_count | sign-off OPEN, 26 checks pass, LVS and routing among them; clocks open on one leaf | | | | | 0 | | | eco.rst |
+| cts-3 | halyard_mre | second layout: port band, gates of eight flops or more, lockups on the trunk, leaf balance, setup repair | -2.0 | -4.6 | +3.4 FF | | | 27,903 (3,839 hold buffers) | | halyard_mre_route.rst |
+| grt-3 | halyard_mre | global route | -43.5 | -151 | +5.1 FF | 0 | | 28,333 | | halyard_mre_route.rst |
+| drt-3 | halyard_mre | detailed route on 11 cores, finish from the routed database, GDS (no ECO) | | | | | 10 after 64 passes | | | halyard_mre_route.rst |
+| signoff-2 | halyard_mre | full sign-off: FAIL, 21 pass; setup passes; hold, slew, routing, LVS, DRC, IR, levels, record fail or open | passes | | -16.0 FF | | 10 | | | halyard_mre_signoff.rst |
 ## First synthesis
 
 The first synthesis of every level, with `WALK_CONTEXTS` at 16, gave the top
