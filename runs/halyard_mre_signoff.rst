@@ -91,3 +91,9 @@ idle power          pipe 6.0%, count 4.3% (pass); top 17.5% (fail)
 flat timing         setup -82.3 ps at SS, hold -14.4 ps at FF in
                     functional mode, hold -27.0 ps at FF in shift mode
 ==================  =================================================
+
+Run 3 repeated run 2 on the same layout with ``--record`` and wrote the
+top's figures to runs/signoff.csv. Verdict SIGNOFF FAIL, 22 checks passed;
+every other item stood on its pending row except ``record`` (its row, which
+run 3 made stale, is removed). The static drop on VDD read 3.32% in this run
+against a pass in run 2.
