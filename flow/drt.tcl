@@ -5,7 +5,11 @@ load_stage grt
 # DETAILED ROUTE
 set reports $build/reports
 file mkdir $reports
-detailed_route -output_drc $reports/drt_drc.rpt -verbose 1
+set route_args {}
+if {$route_end_iteration ne ""} {
+  lappend route_args -droute_end_iter $route_end_iteration
+}
+detailed_route -output_drc $reports/drt_drc.rpt -verbose 1 {*}$route_args
 set antenna_nets [check_antennas -report_file $reports/drt_antennas.rpt]
 
 # REPORTS

@@ -106,10 +106,14 @@ foreach net {VDD VSS} {
 
 # ROUTER MARKERS
 # Every net named in a marker of the detailed route is routed again, and a
-# supply strap whose end a marker touches is cut back like a channel strap.
+# supply strap of 20 um or more whose end a marker touches is cut back like a
+# channel strap.
 proc trim_strap_end {net layer_name marker} {
   set block [ord::get_db_block]
   set reach [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  # Straps only, as in the channel cut: the third layout's router marked two
+  # nets against the M6 patch of a split via stack, which has no via of its own.
+  set min_length [expr {20 * [$block getDbUnitsPerMicron]}]
   lassign $marker mx0 my0 mx1 my1
   foreach swire [$net getSWires] {
     foreach strap [$swire getWires] {
@@ -117,6 +121,7 @@ proc trim_strap_end {net layer_name marker} {
         continue
       }
       if {[$strap yMax] - [$strap yMin] <= [$strap xMax] - [$strap xMin]
+          || [$strap yMax] - [$strap yMin] < $min_length
           || $mx1 < [$strap xMin] - $reach || $mx0 > [$strap xMax] + $reach} {
         continue
       }
