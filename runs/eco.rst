@@ -217,6 +217,64 @@ banks, which is a change to the partition's tree, not to its routes. The
 own checks on eco-9 pass (idle power 4.3%, SLVT 19.0%, port registers at
 346.3 ps), and the scan flush passes on all 8 chains.
 
+Moving the leaf's driver (eco-10 attempts, not landed)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ECO step was tried that moves a clock buffer driving a detoured net to
+the centre of its loads when it stands more than 20 um from their box: here
+``clkbuf_3_2__f_clk_regs`` by 22.9 um to (61.5, 141.8) um, so that the long
+wire carries the buffer's input (one more BUFx12 load on
+``clknet_2_1_0_clk_regs``) instead of the 11 registers. Each attempt ran
+the count's ECO from its routed database on 5 threads; none completed, and
+the step was not committed (the flow keeps eco-9's behaviour).
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - order
+     - result
+   * - alone
+     - incremental global route started, buffer moved and legalized, both
+       nets' wires taken away, routed
+     - the input went along the 1.1 um strip above banks 3 and 4 on M4;
+       0 markers after 3 passes (no repair in this run)
+   * - 1
+     - moved before the ECO's incremental global route read the block
+     - the global route kept the old route and joined the new pin straight
+       across banks 3 and 4 on M4 (shorts at y = 141.3 to 142.1 um; 20 to
+       25 markers from the 17th pass to the 21st, stopped by hand)
+   * - 2
+     - moved, legalized and routed first in the ECO's own session (0
+       markers), then the ECO
+     - setup repair stopped at its first change (GRT-0703)
+   * - 3, 4
+     - moved and routed in a session of its own (0 markers), the ECO in the
+       next; 4 without pin swaps
+     - GRT-0703 in setup repair
+   * - 5
+     - moved after the incremental global route read the block, the two
+       nets' extracted wires left out of the repair's SPEF
+     - GRT-0703 in setup repair
+   * - 6, 7
+     - both nets' wires and global routes taken away before the incremental
+       global route read the block; the nets (6) and also their cells (7)
+       kept from repair
+     - GRT-0703 in setup repair
+   * - 8, 9
+     - as 7, with no buffer removal in setup repair; 9 also routes the two
+       nets globally in a round of their own
+     - repair ran; the detailed route left both moved nets without a wire
+       (FLW-0080)
+
+GRT-0703 is raised where a global route has no segment ending at a pin,
+which buffer removal meets when it merges two nets' routes. With the driver
+moved, the worst setup endpoint before repair was
+``arrive_set_count[5]`` at -36.7 ps (182 endpoints), against -30.0 ps (171)
+in eco-9: the moved leaf's registers take their clock earlier. The leaf stays
+open (``mre_count:clocks``); the next attempt is in the partition's tree
+step, where the driver is placed before any route exists.
+
 Top level: the second layout
 ----------------------------
 

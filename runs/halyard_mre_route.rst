@@ -228,6 +228,52 @@ padding change alone.
 The detailed route of the third layout (drt-4b, 7 threads) went from 1,941
 markers in its first pass to 14 at the 10th and 6 at the 16th, and was
 stopped during its 17th pass after 2 hours 10 minutes, for want of time.
-No sign-off run has seen the third layout, so its drop and idle power are
-not measured yet. Sign-off's drop analysis cannot run on the global route
-(it extracts routed nets for the power figures).
+Sign-off's drop analysis cannot run on the global route (it extracts
+routed nets for the power figures), nor on the detailed route before the
+finish stage (4,255 cells that repair added after the tree have no supply
+connection until then).
+
+Third layout: detailed route and ECO (drt-4c, eco-13)
+-----------------------------------------------------
+
+The detailed route was run again from grt-4b on 10 threads, with the
+router stopped after 18 passes (commit cfefbbc): 8,946 markers in the first
+pass, 260 at the 5th, 14 at the 15th and 6 at the 17th and 18th (one M2 and
+one M3 spacing, one M3 and two M6 shorts, all beside one M5 to M8 stack at
+x = 127.7 um, y = 170 um), in 1 hour 41 minutes. Passes from the 11th on
+run on one thread.
+
+The ECO's first round stopped on one of those markers: its strap cut took
+the M6 patch that the grid edit lays over a split stack for a strap end,
+and found no via under it (FLW-0093). The cut now takes straps of 20 um or
+more only (commit cfefbbc); the first round then rerouted the five marker
+nets with the rest of its change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - change
+     - after the round (extracted)
+   * - ECO round 1
+     - 10,184 stack vias and M6 landings split, 6 markers' 5 nets, 55 hold
+       buffers of its own, 143 cells changed, 290 nets routed; one pin without
+       an access point (DRT-1231) took its cell's 5 nets through the route
+       again; 0 markers after 11 passes
+     - setup 0.0 ps at SS, hold -0.4 ps at FF, 4 slew misses at SS
+   * - ECO round 2
+     - hold and slew only: 91 cells changed, 182 nets routed, 0 markers
+     - setup 0.0 ps, hold +6.6 ps at SS and +2.7 ps at FF, no slew miss
+   * - flavour round
+     - no swap needed
+     - as round 2
+   * - finish
+     - 21,992 cells without fill and taps, 28,475 with them
+     - register insertion at SS: mean 641.4 ps from the clk port (329.2 to
+       704.6), port registers 610.3 to 658.2
+
+The finish, GDS and sign-off used the partitions' views and GDS of the pipe's
+eco-6 and the count's eco-9. The ECO took 39 minutes (round 1) and 18
+minutes (round 2) on 10 threads. Sign-off runs 6 and 7 in
+runs/halyard_mre_signoff.rst judge this layout; the layout picture is
+runs/halyard_mre_final.png.
