@@ -279,7 +279,10 @@ row cut-out, so that the rail of the first row beside a memory keeps its vias.
 
 Sign-off injects a partition's current into its M5 straps at their middle
 row, so the drop along each strap to the nearest M8 crossing counts at the
-top. The runs record the figures (runs/halyard_mre_signoff.rst).
+top. The runs record the figures (runs/halyard_mre_signoff.rst): on the
+third layout, with three M9 straps a column and every partition's current,
+the top read 2.48% on VDD and 2.62% on VSS at the count partition, over its
+2% share.
 
 Pipe partition
 --------------

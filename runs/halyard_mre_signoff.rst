@@ -155,3 +155,53 @@ clk pin (fails); flat timing setup -82.5 ps at SS
 (``u_count/u_sets.set_ready`` into the top), hold -2.9 ps at FF in
 functional mode and -15.3 ps at FF in shift mode, both on top paths of the
 ``pclk`` side (``u_apb_slave``) that the top's own run passes.
+
+Top level sign-off run 6 (third layout, eco-13)
+===============================================
+
+``signoff run signoff/halyard_mre.toml -j 8`` on the third layout after its
+ECO (eco-13 in runs/halyard_mre_route.rst), with the pipe's views and GDS of
+eco-6 and the count's of eco-9, in 42 minutes. The partitions' own runs were
+not under build/signoff for this run, so sign-off counted no current for
+the five partitions (``power_mw`` 74.5 against 131.5 in run 5) and its drop
+figures do not stand. Verdict SIGNOFF FAIL, 26 checks passed.
+
+::
+
+  PASS  drc          3 of 3 (173 of 864 windows; 101,251 markers in the
+                     16 rules that stock blocks break too)
+  PASS  lvs, routing, electrical, clocks, gatesim, equiv, crossings,
+        structure, parasitics, power, sdc, constrained, exceptions, macros,
+        bench, coverage, mutants, rtl, grid, placement, corners
+  FAIL  slack        setup -1.2 ps at SS (functional), free_ready[3] to
+                     u_count/free_ready[3], 1 of 8,815 endpoints; hold passes
+  FAIL  ir           VDD 0.95%, VSS 0.63% without the partitions' current
+  FAIL  record       power_mw 74.5 against the recorded 131.5
+  OPEN  levels       no own run of either partition found
+
+The setup miss is a feedthrough: the ``free_ready[3]`` input passes a port
+buffer and an AND gate, both already in the fastest flavour, into the
+count partition's pin. Its input budget counts from the top's latest port
+register, which the tree clocks 708 ps after the clk port behind two clock
+gates, while the count's clk pin sees 332 ps. The flow's own timing read
++0.7 ps on the same path.
+
+Top level sign-off run 7 (drop only)
+====================================
+
+``signoff run signoff/halyard_mre.toml -j 8 --only ir`` on the same layout
+with the partitions' own runs in build/signoff (the pipe's run of eco-6,
+SIGNOFF PASS, 12.6 mW a copy; the count's recorded run of eco-9, OPEN,
+56.5 mW):
+
+::
+
+  FAIL  ir   VDD 2.48% (17.3 mV), VSS 2.62% (18.3 mV), both at u_count
+             (93.5, 75.6) um
+
+Run 5 read 3.42% and 3.50% on the second layout with the count's current
+alone (the pipes' runs were not under build/signoff then either), so the
+third layout's grid, three M9 straps per bump column, takes about a quarter
+off the drop with four pipes' current added. The worst node stays at the
+count partition, whose current sign-off takes in at the middle row of its
+M5 straps.

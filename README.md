@@ -14,20 +14,19 @@ with four pipe partitions (`mre_pipe`) and one count partition (`mre_count`).
 The design is **not signed off**. The pipe partition is signed off
 (SIGNOFF PASS, 27 checks). The count partition's run is OPEN: 26 checks
 pass, and one clock leaf of 11 port registers, routed round two memories,
-stands open. The top level's second layout, after its ECO stage (eco-12),
-is SIGNOFF OPEN with 27 checks passed: setup and hold at every corner in
-both modes, DRC, LVS, routing, electrical and clocks among them. Its static
-drop (3.4% and 3.5% against 2%) and the count partition's open run stand
-open (runs/halyard_mre_signoff.rst).
-A third top layout with the grid that should meet the drop limit and
-cheaper idle padding was placed and globally routed; its detailed route
-was stopped with 6 markers left, and no sign-off run has seen it. Known misses stand in signoff/pending.
+stands open. The top level's third layout, routed and mended by its ECO
+stage (eco-13), passes DRC, LVS, routing, electrical, clocks and hold at
+every corner in sign-off; setup misses by 1.2 ps on one feedthrough
+(`free_ready[3]` into the count partition), and the static drop reads
+2.48% and 2.62% against 2% with every partition's current
+(runs/halyard_mre_signoff.rst, runs 6 to 8).
+Known misses stand in signoff/pending.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS | pipe, count and top pass setup and hold at SS, TT and FF in both modes (signoff; top on eco-12) | runs/eco.rst, runs/halyard_mre_signoff.rst |
+| core clock | 833 ps at SS | pipe and count pass setup and hold at SS, TT and FF in both modes (signoff); top (eco-13) passes hold everywhere and misses setup by 1.2 ps at SS on one feedthrough | runs/eco.rst, runs/halyard_mre_signoff.rst |
 | copy rate, rated node placement | at least 992 per 1,000 cycles | 1000 (spread placement 1000) | `test=workload`, bench check, CI |
 | walk contexts | 12 to 24 | 24 (lower bound 9 at the 6-cycle node latency) | pipe unit testbench, doc/spec.rst |
 | node read latency | at most 9 cycles, equal from every bank | 6 | island unit testbench (128,020 checks) |
@@ -36,16 +35,16 @@ was stopped with 6 markers left, and no sign-off run has seen it. Known misses s
 | mutants | 85% of 30, 70% of 20 in control | top 90% and 100%, pipe 93% and 90%, count 100% and 95% | mutants check, CI |
 | pipe utilization | 54% | 53.5% (placed) | `make check LEVEL=mre_pipe` |
 | count utilization | 52% | 51.5% (placed) | runs/mre_count_merge.rst |
-| channels between partitions | at most 12 um | 3.94, 3.94 and 4.01 um (routed top) | `scripts/own/channels.sh`, runs/halyard_mre_signoff.rst |
+| channels between partitions | at most 12 um | 3.94, 3.94 and 4.01 um (routed top, eco-13) | `scripts/own/channels.sh`, runs/halyard_mre_signoff.rst |
 | scan | 8 chains per partition, 9 at the top | pipe 8 x 368-369, count 8 x 641-642, top 9 chains; every chain flushed on the final netlists of all three levels | `scripts/scan_flush.py`, runs/halyard_mre_signoff.rst |
-| clock insertion at port registers | 350 ps within 25 ps at SS (the plan's 150 ps was not reachable) | pipe 334.6 ps, count 346.2 ps (own check passes); count's signoff clocks fails on 11 port registers of one leaf; top registers 259 to 284 ps after each partition's clk pin (own check fails, eco-12), signoff clocks passes at the top | runs/eco.rst, runs/halyard_mre_route.rst |
-| SLVT share | at most 35% | pipe 8.4%, count 19.0%, top 11.5%; 13.1% overall (final databases) | `scripts/own/vt_share.sh all` |
-| idle power | at most 15% of full load | pipe 6.0%, count 4.3%, top 17.5% (final netlists, top eco-12; the top fails) | `scripts/own/power_idle.sh` |
+| clock insertion at port registers | 350 ps within 25 ps at SS (the plan's 150 ps was not reachable) | pipe 334.6 ps, count 346.2 ps (own check passes); count's signoff clocks fails on 11 port registers of one leaf; top registers 263 to 294 ps after each partition's clk pin (own check fails, eco-13), signoff clocks passes at the top | runs/eco.rst, runs/halyard_mre_route.rst |
+| SLVT share | at most 35% | pipe 8.4%, count 19.0%, top 10.9%; 13.0% overall (final databases, top eco-13) | `scripts/own/vt_share.sh all` |
+| idle power | at most 15% of full load | pipe 6.0%, count 4.3%, top 15.2% (final netlists, top eco-13; the top fails; 17.5% on the second layout) | `scripts/own/power_idle.sh` |
 | four-state reset | no control output unknown after reset | passes (462 `clk` and 34 `pclk` samples) | `scripts/own/xcheck.sh` |
-| static IR drop | 1% per partition, 2% top | pipe and count pass (signoff ir); top VDD 3.42%, VSS 3.50% at the count partition (signoff ir, eco-12) | runs/halyard_mre_signoff.rst |
-| flat timing across levels | closes at SS and FF | setup -82.5 ps at SS and hold -2.9 ps at FF (functional), hold -15.3 ps at FF (shift), top eco-12 | `scripts/own/flat_timing.sh`, runs/halyard_mre_signoff.rst |
-| setup and hold, both modes, extracted | no violation | pipe, count and top (eco-12) pass at SS, TT and FF (signoff) | runs/eco.rst, runs/halyard_mre_signoff.rst |
-| DRC, LVS | clean | pipe and count: DRC and LVS pass (metal traced to pins, no device deck); top (eco-12): DRC passes on the 173 windows that sign-off draws of 864, LVS passes | runs/halyard_mre_signoff.rst |
+| static IR drop | 1% per partition, 2% top | pipe and count pass (signoff ir); top VDD 2.48%, VSS 2.62% at the count partition with every partition's current (signoff ir, eco-13) | runs/halyard_mre_signoff.rst |
+| flat timing across levels | closes at SS and FF | setup -79.1 ps at SS (functional), hold -9.3 ps at FF (shift); functional hold at FF passes (+2.7 ps), top eco-13 | `scripts/own/flat_timing.sh`, runs/halyard_mre_signoff.rst |
+| setup and hold, both modes, extracted | no violation | pipe and count pass at SS, TT and FF (signoff); top (eco-13): hold passes, setup -1.2 ps at SS on `free_ready[3]` | runs/eco.rst, runs/halyard_mre_signoff.rst |
+| DRC, LVS | clean | pipe and count: DRC and LVS pass (metal traced to pins, no device deck); top (eco-13): DRC passes on the 173 windows that sign-off draws of 864, LVS passes | runs/halyard_mre_signoff.rst |
 
 Commits: the pipe partition's routed database used the flow and RTL of
 commit 9196154, and its ECO (eco-6), finish, views and GDS the ECO scripts
@@ -53,12 +52,17 @@ of commit 54b7f9a before their port-buffer step. The count partition's tree
 and global route used the flow of commit b617fe7, its detailed route that of
 57aae00, and its ECO (eco-9), finish, views and GDS the ECO scripts as
 first committed in 49d1a83. The top's second layout, from synthesis to detailed route
-(r3), used the flow of commit a6ade02. Its ECO (eco-12, four rounds run
-with the ECO scripts as they grew to commit 22f18a1), flavour round, finish
-and GDS are described round by round in runs/eco.rst. All used the frozen RTL. The sign-off runs recorded in
-runs/signoff.csv were made at commits 54b7f9a (pipe) and 4ba0609 (count
-and top, with the pending rows of f9a3e11); runs were started by hand with the Makefile's
-environment, and `make signoff` has not yet been run from a clean checkout. Bench, coverage and mutants also come from
+(r3), used the flow of commit a6ade02, and its ECO (eco-12) the ECO
+scripts as they grew to commit 22f18a1. The top's third layout, from its power grid to its
+global route, used the flow of commit 4ba0609; it was routed in detail with the pass limit of
+commit cfefbbc, and mended (eco-13), finished and streamed with the ECO
+scripts of cfefbbc (which apply the grid edits of 22f18a1 to it) plus a
+leaf-driver step that found nothing to move at the top and was not
+committed; runs/eco.rst and runs/halyard_mre_route.rst give the rounds. All used the frozen RTL. The sign-off runs recorded in
+runs/signoff.csv were made at commits 54b7f9a (pipe), 4ba0609 (count) and
+cfefbbc (top, eco-13, with the partitions' own runs under build/signoff);
+runs were started by hand with the Makefile's environment, and `make signoff`
+has not yet been run from a clean checkout. Bench, coverage and mutants also come from
 `make ci` in a clean clone. Figures from placement use ideal
 clocks and estimated wires; the memory
 models' timing is a typical-only view derated in the SDC, so slack next to
@@ -74,11 +78,14 @@ the memories is an estimate.
   routed databases, an ECO stage, mutants and coverage in CI, and the
   project's own checks for the targets that `signoff` does not measure.
 - Open: the count partition's clock leaf of 11 port registers, whose driver
-  stands across two memories from its registers; on the top, the static
-  drop (third layout's grid not yet routed), its idle power and its
-  registers' insertion against the partitions' pins, which the port
-  registers behind two gate levels hold back; flat timing across levels;
-  `make signoff` from a clean checkout.
+  stands across two memories from its registers (moving the driver in the
+  ECO was tried nine ways and did not route with repair, runs/eco.rst); on
+  the top, the static drop (2.48% and 2.62%), one 1.2 ps setup miss on a
+  feedthrough, its idle power (15.2%) and its registers' insertion against
+  the partitions' pins, which the port registers behind two gate levels
+  hold back; flat timing across levels; `make signoff` from a clean
+  checkout (the top's detailed route alone takes 1 hour 41 minutes on 10
+  threads).
 
 ## RTL freeze
 
