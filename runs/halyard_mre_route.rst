@@ -225,9 +225,11 @@ padding change alone.
      - 28,373
      - 28,256
 
-The detailed route of the third layout (drt-4b, 7 threads) went from 1,941
-markers in its first pass to 14 at the 10th and 6 at the 16th, and was
-stopped during its 17th pass after 2 hours 10 minutes, for want of time.
+The detailed route of the third layout (drt-4b, 7 threads) went from 8,946
+markers in its first pass to 14 at the 15th and 6 at the 17th, and was
+stopped with 6 markers after 2 hours 10 minutes, for want of time (its log,
+read again, gives these counts; an earlier version of this record gave
+1,941 at the first pass).
 Sign-off's drop analysis cannot run on the global route (it extracts
 routed nets for the power figures), nor on the detailed route before the
 finish stage (4,255 cells that repair added after the tree have no supply
@@ -240,8 +242,9 @@ The detailed route was run again from grt-4b on 10 threads, with the
 router stopped after 18 passes (commit cfefbbc): 8,946 markers in the first
 pass, 260 at the 5th, 14 at the 15th and 6 at the 17th and 18th (one M2 and
 one M3 spacing, one M3 and two M6 shorts, all beside one M5 to M8 stack at
-x = 127.7 um, y = 170 um), in 1 hour 41 minutes. Passes from the 11th on
-run on one thread.
+x = 127.7 um, y = 170 um), in 1 hour 41 minutes. The 9th to 16th and the
+18th passes ran on one thread (their processor time equals their elapsed
+time). The counts equal drt-4b's pass by pass.
 
 The ECO's first round stopped on one of those markers: its strap cut took
 the M6 patch that the grid edit lays over a split stack for a strap end,

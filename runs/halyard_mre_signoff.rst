@@ -205,3 +205,33 @@ third layout's grid, three M9 straps per bump column, takes about a quarter
 off the drop with four pipes' current added. The worst node stays at the
 count partition, whose current sign-off takes in at the middle row of its
 M5 straps.
+
+Top level sign-off run 8 (eco-13, recorded)
+===========================================
+
+``signoff run signoff/halyard_mre.toml -j 8 --record`` on the same layout,
+with the partitions' own runs under build/signoff as in run 7 and the
+pending rows of commit f45c69a, in 41 minutes. Verdict SIGNOFF OPEN, 26
+checks passed; open: slack, ir and levels, each on its pending row. The
+figures are in runs/signoff.csv (``power_mw`` 181.4 with every partition's
+own power).
+
+::
+
+  PASS  drc          3 of 3 (173 of 864 windows; 101,251 markers in the
+                     16 rules that stock blocks break too)
+  PASS  lvs, routing, electrical, clocks, gatesim, equiv, crossings,
+        structure, parasitics, power, sdc, constrained, exceptions, macros,
+        bench, coverage, mutants, rtl, grid, placement, corners, goals
+  OPEN  slack        setup -1.2 ps at SS on free_ready[3]; hold +2.7 ps at FF
+  OPEN  ir           VDD 2.48% (17.3 mV), VSS 2.62% (18.3 mV) at u_count
+  OPEN  levels       the pipe's own run passes on this GDS; the count's is OPEN
+
+Own checks on eco-13: scan flush passes on all 9 chains (zeros, ones,
+random); SLVT 10.9% at the top and 13.0% overall; channels 3.94, 3.94 and
+4.01 um; idle power 15.2% (fails); the registers facing each partition 263
+to 294 ps after its clk pin (fails); flat timing (the levels' own final
+netlists and SPEF) setup -79.1 ps at SS in functional mode
+(``u_count/u_sets.set_ready`` into ``u_intake.credit[3][8]``), hold -9.3
+ps at FF in shift mode (the ``copy1_credit`` port into
+``u_pipe1/copy_credit_q``); functional hold at FF and shift setup pass.

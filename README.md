@@ -19,7 +19,8 @@ stage (eco-13), passes DRC, LVS, routing, electrical, clocks and hold at
 every corner in sign-off; setup misses by 1.2 ps on one feedthrough
 (`free_ready[3]` into the count partition), and the static drop reads
 2.48% and 2.62% against 2% with every partition's current
-(runs/halyard_mre_signoff.rst, runs 6 to 8).
+(runs/halyard_mre_signoff.rst, runs 6 to 8; the recorded run 8 is SIGNOFF
+OPEN with 26 checks passed).
 Known misses stand in signoff/pending.
 
 ## Targets and results

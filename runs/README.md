@@ -96,9 +96,10 @@ every level; the top's clock tree and routing; flat timing.
 | cts-4a | halyard_mre | third layout's grid, padding behind the gates on BUFx4, top registers padded to 350 ps after the partition pins | -70.0 | -750 | +3.2 FF | | | 28,373 (4,323 hold buffers) | | halyard_mre_route.rst |
 | cts-4b | halyard_mre | as cts-4a without the last register padding | -1.1 | -2 | +3.2 FF | | | 27,958 (3,927 hold buffers) | | halyard_mre_route.rst |
 | grt-4b | halyard_mre | global route of cts-4b | -24.6 | -61 | +10.0 FF | 0 | | 28,256 | | halyard_mre_route.rst |
-| drt-4b | halyard_mre | detailed route of grt-4b on 7 threads, stopped in its 17th pass | | | | | 6 after 16 passes (1,941 at the first) | | | halyard_mre_route.rst |
+| drt-4b | halyard_mre | detailed route of grt-4b on 7 threads, stopped after 2 hours 10 minutes | | | | | 6 from the 17th pass (8,946 at the first) | | | halyard_mre_route.rst |
 | drt-4c | halyard_mre | detailed route of grt-4b on 10 threads, stopped after 18 passes (commit cfefbbc), 1 hour 41 minutes | | | | | 6 after 18 passes (8,946 at the first) | | | halyard_mre_route.rst |
 | eco-13 | halyard_mre | two ECO rounds on drt-4c (marker nets, 55 hold endpoints with a buffer of their own, strap cut only on straps of 20 um or more), flavour round, finish, GDS | 0.0 | 0 | +2.7 FF | | 0 | 28,475 | | halyard_mre_route.rst |
 | eco-10 (attempts) | mre_count | the late leaf's driver moved to its registers: nine orders of move, route and repair, none completed (GRT-0703, FLW-0080) | | | | | | | | eco.rst |
 | signoff-6 | halyard_mre | full sign-off on eco-13 without the partitions' runs under build/signoff: DRC, LVS, routing, electrical, clocks, hold pass; setup -1.2 ps on free_ready[3]; drop read without the partitions' current | -1.2 | | +2.7 FF | | 0 | | | halyard_mre_signoff.rst |
 | signoff-7 | halyard_mre | drop only, with the partitions' own runs: VDD 2.48%, VSS 2.62% at u_count | | | | | | | | halyard_mre_signoff.rst |
+| signoff-8 | halyard_mre | sign-off OPEN with --record on eco-13, 26 checks pass; open: slack (-1.2 ps on free_ready[3]), ir (2.48% and 2.62%), levels (count OPEN) | -1.2 | | +2.7 FF | | 0 | | | halyard_mre_signoff.rst |
