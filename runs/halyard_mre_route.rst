@@ -277,6 +277,6 @@ nets with the rest of its change.
 
 The finish, GDS and sign-off used the partitions' views and GDS of the pipe's
 eco-6 and the count's eco-9. The ECO took 39 minutes (round 1) and 18
-minutes (round 2) on 10 threads. Sign-off runs 6 and 7 in
+minutes (round 2) on 10 threads. Sign-off runs 6 to 8 in
 runs/halyard_mre_signoff.rst judge this layout; the layout picture is
 runs/halyard_mre_final.png.
