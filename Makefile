@@ -87,6 +87,10 @@ PARTITION_VIEWS := $(foreach name,$(PARTITIONS),$(PARTITION_ROOT)/$(name)/views/
 $(PARTITION_VIEWS): FORCE
 	$(MAKE) --no-print-directory views LEVEL=$(basename $(@F)) BUILD_ROOT=$(PARTITION_ROOT) NETLIST= \
 	  SDC_FUNC=constraints/$(basename $(@F)).func.sdc
+# The timing views come with the abstract, and the top's stamps hash them too.
+PARTITION_LIBS := $(foreach name,$(PARTITIONS),$(foreach corner,fast typical slow,\
+  $(PARTITION_ROOT)/$(name)/views/$(name)_$(corner).lib))
+$(PARTITION_LIBS): $(PARTITION_VIEWS) ;
 PARTITION_GDS := $(foreach name,$(PARTITIONS),$(PARTITION_ROOT)/$(name)/final.gds)
 $(PARTITION_GDS): FORCE
 	$(MAKE) --no-print-directory gds LEVEL=$(notdir $(@D)) BUILD_ROOT=$(PARTITION_ROOT) NETLIST= \
@@ -96,7 +100,7 @@ endif
 # FLOORPLAN, GRID, PLACEMENT
 COMMON := flow/common.tcl flow/settings.tcl flow/platform.tcl
 
-$(STAMPS)/floorplan: $(B)/synth.v $(COMMON) flow/floorplan.tcl $(SDC) $(PARTITION_VIEWS) FORCE
+$(STAMPS)/floorplan: $(B)/synth.v $(COMMON) flow/floorplan.tcl $(SDC) $(PARTITION_VIEWS) $(PARTITION_LIBS) FORCE
 	$(call stamp,$(FLOW_HOME))
 $(B)/floorplan.odb: $(STAMPS)/floorplan
 	$(call openroad,floorplan)
@@ -197,23 +201,43 @@ $(B)/views/$(LEVEL).lef: $(STAMPS)/views
 	$(call openroad,views,CORNER=slow WRITE_VIEWS=1,_slow)
 
 # SIGN-OFF
-# Every level is built to GDS, partitions first. Each sign-off run reads its
-# files from build/, as the configurations name them, and the project's own
-# checks run on the same databases. Every check runs even when one fails.
+# Every level is built to GDS, the two partitions side by side and the top
+# after them. Each sign-off run reads its files from build/, as the
+# configurations name them, and the project's own checks run on the same
+# databases. The partitions are signed off while the top is built, and the
+# top's run comes last, since it counts their power from their own runs.
+# The checks call the scan flush script straight, because a second make
+# reading the partitions' stamps while the top's make reads them could race.
+# Every check runs even when one fails.
+SIGNOFF_LOGS := $(BUILD_ROOT)/signoff_logs
+
+define level_signoff
+signoff run signoff/$(1).toml -j $(2) --out build/signoff/$(1) || echo signoff:$(1) >>$(SIGNOFF_LOGS)/failed; \
+python3 scripts/scan_flush.py --level $(1) --build build/$(1) --partition-root build --stage final --cpus $(3) \
+  || echo scan-flush:$(1) >>$(SIGNOFF_LOGS)/failed; \
+$(MAKE) --no-print-directory own-checks LEVEL=$(1) CPUS=$(3) || echo own-checks:$(1) >>$(SIGNOFF_LOGS)/failed
+endef
+
 signoff:
 	@test "$(BUILD_ROOT)" = build || { echo "signoff reads build/LEVEL: run it with BUILD_ROOT=build"; exit 1; }
-	for level in $(PARTITIONS) halyard_mre; do \
-	  $(MAKE) --no-print-directory gds views LEVEL=$$level NETLIST= SDC_FUNC=constraints/$$level.func.sdc || exit 1; \
-	done
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory gds views LEVEL=mre_pipe NETLIST= SDC_FUNC=constraints/mre_pipe.func.sdc CPUS=0-6 \
+	  >$(SIGNOFF_LOGS)/mre_pipe.build.log 2>&1 & pipe=$$!; \
+	$(MAKE) --no-print-directory gds views LEVEL=mre_count NETLIST= SDC_FUNC=constraints/mre_count.func.sdc CPUS=7-13 \
+	  >$(SIGNOFF_LOGS)/mre_count.build.log 2>&1 & count=$$!; \
+	wait $$pipe || { cat $(SIGNOFF_LOGS)/mre_pipe.build.log; wait $$count; exit 1; }; \
+	wait $$count || { cat $(SIGNOFF_LOGS)/mre_count.build.log; exit 1; }; \
+	cat $(SIGNOFF_LOGS)/mre_pipe.build.log $(SIGNOFF_LOGS)/mre_count.build.log
+	@{ $(call level_signoff,mre_pipe,3,8-10); } >$(SIGNOFF_LOGS)/mre_pipe.log 2>&1 & pipe=$$!; \
+	{ $(call level_signoff,mre_count,3,11-13); } >$(SIGNOFF_LOGS)/mre_count.log 2>&1 & count=$$!; \
+	$(MAKE) --no-print-directory gds views LEVEL=halyard_mre NETLIST= SDC_FUNC=constraints/halyard_mre.func.sdc CPUS=0-7 \
+	  || echo build:halyard_mre >>$(SIGNOFF_LOGS)/failed; \
+	wait $$pipe $$count; cat $(SIGNOFF_LOGS)/mre_pipe.log $(SIGNOFF_LOGS)/mre_count.log
+	@test ! -f $(SIGNOFF_LOGS)/failed || ! grep -q '^build:' $(SIGNOFF_LOGS)/failed || { cat $(SIGNOFF_LOGS)/failed; exit 1; }
 	@grep '^sources\.' signoff/halyard_mre.toml | cmp -s - build/halyard_mre/bumps.toml \
 	  || { echo "signoff/halyard_mre.toml: power sources differ from build/halyard_mre/bumps.toml"; exit 1; }
-	@failed=; \
-	for level in $(PARTITIONS) halyard_mre; do \
-	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level || failed="$$failed signoff:$$level"; \
-	  $(MAKE) --no-print-directory scan-flush LEVEL=$$level SCAN_STAGE=final || failed="$$failed scan-flush:$$level"; \
-	  $(MAKE) --no-print-directory own-checks LEVEL=$$level || failed="$$failed own-checks:$$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	@{ $(call level_signoff,halyard_mre,8,0-7); } 2>&1 | tee $(SIGNOFF_LOGS)/halyard_mre.log
+	@if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "failed: $$(tr '\n' ' ' <$(SIGNOFF_LOGS)/failed)"; exit 1; fi
 
 # CHECKS
 # The floorplan check passes only a layout that meets every target. Each bad

@@ -122,9 +122,54 @@ foreach inst [macros] {
     lappend memory_buffers $buffer
   }
 }
+# LEAF DRIVERS
+# The builder can leave a leaf's buffer on the far side of a memory bank from
+# its registers. In the count one such leaf ran 126 um round two banks for a
+# span of 41 um and gave its 11 port registers 171 ps of slew. A leaf buffer
+# more than 10 um outside its registers' box moves to their centre, so that
+# the detour falls on the strong net above it. The tree builder had left that
+# buffer 20 um out, and legalizing took it to 22 um.
+set dbu [$block getDbUnitsPerMicron]
+set leaf_limit [expr {10 * $dbu}]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set xs {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set outside_x [expr {max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs])}]
+  set outside_y [expr {max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys])}]
+  if {$outside_x + $outside_y <= $leaf_limit} {
+    continue
+  }
+  set master [$inst getMaster]
+  set centre_x [expr {round(([tcl::mathop::+ {*}$xs] / [llength $xs]) - [$master getWidth] / 2)}]
+  set centre_y [expr {round(([tcl::mathop::+ {*}$ys] / [llength $ys]) - [$master getHeight] / 2)}]
+  $inst setLocation $centre_x $centre_y
+  $inst setPlacementStatus "PLACED"
+  utl::info FLW 102 [format "%s moved from %.1f %.1f to %.1f %.1f um, beside its %d registers" [$inst getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$centre_x / double($dbu)}] \
+    [expr {$centre_y / double($dbu)}] [llength $xs]]
+}
+
 global_connect
 detailed_placement
-set dbu [$block getDbUnitsPerMicron]
 foreach buffer $memory_buffers {
   lassign [$buffer getLocation] x y
   set loads [[[$buffer findITerm Y] getNet] getITermCount]
