@@ -105,7 +105,12 @@ $(STAMPS)/floorplan: $(B)/synth.v $(COMMON) flow/floorplan.tcl $(SDC) $(PARTITIO
 $(B)/floorplan.odb: $(STAMPS)/floorplan
 	$(call openroad,floorplan)
 
-$(STAMPS)/pdn: $(B)/floorplan.odb $(COMMON) flow/pdn.tcl FORCE
+# The grid edits (flow/grid.tcl) split the top's M5 to M8 stacks and cut its
+# straps beside the partitions. The partitions' stamps leave the file out:
+# their grids end at M5, and only the ECO's strap trim at a marker uses it.
+TOP_GRID := $(if $(filter halyard_mre,$(LEVEL)),flow/grid.tcl)
+
+$(STAMPS)/pdn: $(B)/floorplan.odb $(COMMON) flow/pdn.tcl $(TOP_GRID) FORCE
 	$(call stamp,)
 $(B)/pdn.odb: $(STAMPS)/pdn
 	$(call openroad,pdn)
@@ -148,7 +153,7 @@ $(B)/route.odb: $(STAMPS)/route
 # The ECO stage mends on extracted parasitics what the repair on global
 # routes left and routes the change incrementally; a last round mends what
 # the reroute moved by threshold flavour alone, which changes no wire.
-$(STAMPS)/eco: $(B)/route.odb $(REPAIR) flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl $(SDC) FORCE
+$(STAMPS)/eco: $(B)/route.odb $(REPAIR) flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl $(TOP_GRID) $(SDC) FORCE
 	$(call stamp,)
 $(B)/eco.odb: $(STAMPS)/eco
 	$(call openroad,eco)

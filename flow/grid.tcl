@@ -161,10 +161,12 @@ proc cut_strap_back {net swire strap side} {
   # A box that reaches past the kept via belongs to a stack beyond it.
   foreach box $vias {
     if {($side eq "top" && [$box yMax] > $keep) || ($side eq "bottom" && [$box yMin] < $keep)} {
+      lappend ::destroyed_boxes $box
       odb::dbSBox_destroy $box
     }
   }
   set type [$strap getWireShapeType]
+  lappend ::destroyed_boxes $strap
   odb::dbSBox_destroy $strap
   if {$side eq "top"} {
     return [odb::dbSBox_create $swire $layer $x0 $y0 $x1 $keep $type]
@@ -198,15 +200,16 @@ proc strap_reach {swire strap side} {
 # A via or landing within the strap's width that reaches past its end is left
 # from a stack beyond it.
 proc drop_beyond_end {swire strap side} {
-  set dropped 0
+  set dropped {}
   foreach box [$swire getWires] {
     if {$box eq $strap || [$box xMin] < [$strap xMin] || [$box xMax] > [$strap xMax]} {
       continue
     }
     if {($side eq "top" && [$box yMax] > [$strap yMax] && [$box yMin] < [$strap yMax] + 1000)
         || ($side eq "bottom" && [$box yMin] < [$strap yMin] && [$box yMax] > [$strap yMin] - 1000)} {
+      lappend dropped $box
+      lappend ::destroyed_boxes $box
       odb::dbSBox_destroy $box
-      incr dropped
     }
   }
   return $dropped
@@ -231,8 +234,17 @@ proc cut_channel_straps {block} {
       continue
     }
     foreach swire [$net getSWires] {
-      foreach strap [$swire getWires] {
-        if {[$strap isVia] || [$strap yMax] - [$strap yMin] < $long} {
+      # The straps are listed before any cut, since a cut destroys the boxes
+      # within the strap's width beyond its last via. M9 straps are left whole:
+      # their width spans the lower grid's stacks and M5 straps, which a cut
+      # took with it once the M8 straps moved.
+      set straps [lmap strap [$swire getWires] {
+        expr {![$strap isVia] && [$strap yMax] - [$strap yMin] >= $long
+          && [[$strap getTechLayer] getName] ne "M9" ? $strap : [continue]}
+      }]
+      set ::destroyed_boxes {}
+      foreach strap $straps {
+        if {$strap in $::destroyed_boxes} {
           continue
         }
         foreach side {top bottom} {
@@ -252,7 +264,7 @@ proc cut_channel_straps {block} {
             set strap [cut_strap_back $net $swire $strap $side]
             incr cut
           }
-          incr cut [drop_beyond_end $swire $strap $side]
+          incr cut [llength [drop_beyond_end $swire $strap $side]]
         }
       }
     }

@@ -31,22 +31,28 @@ add_pdn_connect -grid core -layers {M2 M5}
 # Sign-off draws a partition's whole current in at the middle row of its M5
 # straps. The count's 80 mA then ran up to 2.3 um of 0.12 um M5 to the nearest
 # M8 crossing of its net, 11 of the 17 mV of drop on the third layout. So each
-# pair of M8 straps lies 1 um apart, the deck's spacing for long edges, and
-# one pair straddles the count's middle row. That strap then carries most of
-# the count's current to the M9 columns, so the straps are 2 um wide, the
-# technology's limit for M8.
+# VSS and VDD pair of M8 straps lies 1.1 um apart, just over the deck's 1 um
+# for long edges, and one pair straddles the count's middle row, 0.35 um from
+# the VSS strap, which has the longer way to its M9 columns. That strap then
+# carries most of the count's current to the columns, so the straps are 2 um
+# wide, the technology's limit for M8. Each strip between the pipes and the
+# core's edges takes one whole strap at its inner edge and leaves pdngen room
+# for a thin strap of the other net at the core's edge, or it cannot close
+# the strip (PDN-0179). The pitch, 8.805 um, meets both strips from the
+# count's middle row, and only 8.802 to 8.809 um would.
 if {!$is_partition} {
   set bump_pitch 50.0
   set m9_straps {-7.0 0.0 7.0}
   set m8_width 2.0
-  set m8_spacing 1.0
-  set m8_pitch 10.8
+  set m8_spacing 1.1
+  set m8_pitch 8.805
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count_box [[$block findInst u_count] getBBox]
   set count_middle [expr {([$count_box yMin] + [$count_box yMax]) / 2.0 / $dbu}]
   set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-  set m8_offset [expr {fmod($count_middle - ($m8_width + $m8_spacing) / 2 - $core_y0, $m8_pitch)}]
+  set m8_vss_gap 0.35
+  set m8_offset [expr {fmod($count_middle - $m8_vss_gap - $m8_width / 2 - $core_y0, $m8_pitch)}]
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
   foreach net {VSS VDD} column [list [expr {$bump_pitch / 4}] [expr {3 * $bump_pitch / 4}]] {
     foreach shift $m9_straps {
