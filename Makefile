@@ -108,9 +108,11 @@ $(B)/floorplan.odb: $(STAMPS)/floorplan
 # The grid edits (flow/grid.tcl) split the top's M5 to M8 stacks and cut its
 # straps beside the partitions. The partitions' stamps leave the file out:
 # their grids end at M5, and only the ECO's strap trim at a marker uses it.
+# The top's M8 and M9 straps and bumps are in a file of their own.
 TOP_GRID := $(if $(filter halyard_mre,$(LEVEL)),flow/grid.tcl)
+TOP_PDN := $(if $(filter halyard_mre,$(LEVEL)),flow/pdn_top.tcl)
 
-$(STAMPS)/pdn: $(B)/floorplan.odb $(COMMON) flow/pdn.tcl $(TOP_GRID) FORCE
+$(STAMPS)/pdn: $(B)/floorplan.odb $(COMMON) flow/pdn.tcl $(TOP_PDN) $(TOP_GRID) FORCE
 	$(call stamp,)
 $(B)/pdn.odb: $(STAMPS)/pdn
 	$(call openroad,pdn)
