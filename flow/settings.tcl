@@ -41,7 +41,9 @@ set eco_setup_margin_ps 5
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 # The top's router had 6 markers left after its pass 16 and held them through
 # the next passes on one thread (up to 10 minutes a pass); it stops after 18
-# passes and the ECO reroutes the nets that the markers name. The partitions
-# converge earlier and keep the router's own limit.
-set route_end_iteration [dict get {mre_pipe {} mre_count {} halyard_mre 18} $level]
+# passes and the ECO reroutes the nets that the markers name. The pipe's
+# router held 4 markers from its pass 9, and its passes on stubborn tiles took
+# 23 minutes each, so it stops after 11. The count converges and keeps the
+# router's own limit.
+set route_end_iteration [dict get {mre_pipe 11 mre_count {} halyard_mre 18} $level]
 set fill_cells [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
