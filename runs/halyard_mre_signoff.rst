@@ -235,3 +235,77 @@ netlists and SPEF) setup -79.1 ps at SS in functional mode
 (``u_count/u_sets.set_ready`` into ``u_intake.credit[3][8]``), hold -9.3
 ps at FF in shift mode (the ``copy1_credit`` port into
 ``u_pipe1/copy_credit_q``); functional hold at FF and shift setup pass.
+
+Drop with paired M8 straps (trial grids on eco-13)
+==================================================
+
+Run 7's current flow, read from the solver's edge currents, put 11 of the
+17.3 mV at the count partition in its own M5 straps: sign-off draws the
+count's 80 mA in at the middle row of its 49 straps a net, and the nearest
+M8 crossing of each net lay 1.5 um (VDD) and 2.3 um (VSS) of 0.12 um M5
+away, at 3.9 ohm a micron. We moved the top's M8 straps instead of the
+count's: each VSS and VDD pair now lies 1.1 um apart, and one pair straddles
+the count's middle row (flow/pdn_top.tcl).
+
+Each trial below rebuilt the top's whole grid with the pdn scripts on the
+routed eco-13 database (its supply wires taken off first, and for the last
+trial its supply pins too, which gave the same figures) and ran
+``signoff run --only ir`` on it, with a copy of the configuration that names
+that database and the partitions' own runs under build/signoff as in run 7.
+Signal routes were left as they were, so these figures judge the grid only,
+not a layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 straps
+     - VDD
+     - VSS
+     - note
+   * - 1.6 um, 3.8 um apart, 10.8 um pitch (eco-13, run 7)
+     - 2.48%, 17.3 mV
+     - 2.62%, 18.3 mV
+     -
+   * - 1.6 um, 0.4 um apart, 10.8 um pitch
+     - 1.51%, 10.5 mV
+     - 2.05%, 14.4 mV
+     - under the deck's 1 um for long M8 edges (M8.S.8)
+   * - 4 um
+     -
+     -
+     - pdngen refuses: M8 is 2 um at most in the technology
+   * - 2 um, 1 um apart, 10.8 um pitch
+     -
+     -
+     - PDN-0179: no VDD strap by the strip between the upper pipes and the
+       core's edge
+   * - 2 um, each net its own call, 9.92 and 8.85 um pitch
+     -
+     -
+     - pdngen kept 7 VSS straps against 30 VDD at 8.85 um; VSS not in one
+       piece at both pitches
+   * - 2 um, 1.1 um apart, 8.81 um pitch, middle row centred
+     - 1.64%, 11.5 mV
+     - 1.98%, 13.8 mV
+     -
+   * - 2 um, 1.1 um apart, 8.805 um pitch, middle row 0.35 um from VSS
+     - 1.75%, 12.2 mV
+     - 1.88%, 13.2 mV
+     - committed (87fd288, moved to flow/pdn_top.tcl in 368d3df)
+
+With the pair at the middle row, most of the count's VSS current runs along
+one M8 strap to the VSS M9 columns, up to 16 um away where a VDD column
+stands between them, and that strap is at the technology's width. The
+strips between the pipes and the core's edges set the pitch: each needs one
+whole strap at its inner edge and room for the thin strap that pdngen adds
+for the other net, which leaves 8.802 to 8.809 um. The committed grid,
+built from the floorplan, matches the last trial strap for strap (29 M8
+straps a net, 21 and 22 M9) and gives the same bump file as the
+configuration. The figures have no margin to speak of (0.8 mV on VSS), and
+the next layout's own run decides the row ``halyard_mre:ir``.
+
+While the trials ran, the channel strap cut crashed (signal 11) once the M8
+straps moved: cutting an M9 strap back to its last via took every box
+within its 4 um width below that via, M5 straps included, and a later entry
+of the list it walked was one of them. The cut now lists its straps first
+and leaves M9 whole.

@@ -21,7 +21,11 @@ every corner in sign-off; setup misses by 1.2 ps on one feedthrough
 2.48% and 2.62% against 2% with every partition's current
 (runs/halyard_mre_signoff.rst, runs 6 to 8; the recorded run 8 is SIGNOFF
 OPEN with 26 checks passed).
-Known misses stand in signoff/pending.
+Known misses stand in signoff/pending. The flow has since changed for two
+of them, and no built layout has been judged with the changes yet: the clock
+tree step now moves a leaf's buffer to its registers (the count's late leaf),
+and the top's M8 straps lie in pairs across the count's middle row, a grid
+that reads 1.75% and 1.88% when rebuilt on eco-13 (runs/halyard_mre_signoff.rst).
 
 ## Targets and results
 
@@ -42,7 +46,7 @@ Known misses stand in signoff/pending.
 | SLVT share | at most 35% | pipe 8.4%, count 19.0%, top 10.9%; 13.0% overall (final databases, top eco-13) | `scripts/own/vt_share.sh all` |
 | idle power | at most 15% of full load | pipe 6.0%, count 4.3%, top 15.2% (final netlists, top eco-13; the top fails; 17.5% on the second layout) | `scripts/own/power_idle.sh` |
 | four-state reset | no control output unknown after reset | passes (462 `clk` and 34 `pclk` samples) | `scripts/own/xcheck.sh` |
-| static IR drop | 1% per partition, 2% top | pipe and count pass (signoff ir); top VDD 2.48%, VSS 2.62% at the count partition with every partition's current (signoff ir, eco-13) | runs/halyard_mre_signoff.rst |
+| static IR drop | 1% per partition, 2% top | pipe and count pass (signoff ir); top VDD 2.48%, VSS 2.62% at the count partition with every partition's current (signoff ir, eco-13); the paired M8 grid rebuilt on eco-13 reads 1.75% and 1.88% (signoff ir, trial, not a layout) | runs/halyard_mre_signoff.rst |
 | flat timing across levels | closes at SS and FF | setup -79.1 ps at SS (functional), hold -9.3 ps at FF (shift); functional hold at FF passes (+2.7 ps), top eco-13 | `scripts/own/flat_timing.sh`, runs/halyard_mre_signoff.rst |
 | setup and hold, both modes, extracted | no violation | pipe and count pass at SS, TT and FF (signoff); top (eco-13): hold passes, setup -1.2 ps at SS on `free_ready[3]` | runs/eco.rst, runs/halyard_mre_signoff.rst |
 | DRC, LVS | clean | pipe and count: DRC and LVS pass (metal traced to pins, no device deck); top (eco-13): DRC passes on the 173 windows that sign-off draws of 864, LVS passes | runs/halyard_mre_signoff.rst |
@@ -62,8 +66,9 @@ leaf-driver step that found nothing to move at the top and was not
 committed; runs/eco.rst and runs/halyard_mre_route.rst give the rounds. All used the frozen RTL. The sign-off runs recorded in
 runs/signoff.csv were made at commits 54b7f9a (pipe), 4ba0609 (count) and
 cfefbbc (top, eco-13, with the partitions' own runs under build/signoff);
-runs were started by hand with the Makefile's environment, and `make signoff`
-has not yet been run from a clean checkout. Bench, coverage and mutants also come from
+runs were started by hand with the Makefile's environment. `make signoff`
+from a clean clone of commit 3c2b582 is under way and has not yet finished
+(runs/README.md). Bench, coverage and mutants also come from
 `make ci` in a clean clone. Figures from placement use ideal
 clocks and estimated wires; the memory
 models' timing is a typical-only view derated in the SDC, so slack next to
@@ -79,14 +84,14 @@ the memories is an estimate.
   routed databases, an ECO stage, mutants and coverage in CI, and the
   project's own checks for the targets that `signoff` does not measure.
 - Open: the count partition's clock leaf of 11 port registers, whose driver
-  stands across two memories from its registers (moving the driver in the
-  ECO was tried nine ways and did not route with repair, runs/eco.rst); on
-  the top, the static drop (2.48% and 2.62%), one 1.2 ps setup miss on a
-  feedthrough, its idle power (15.2%) and its registers' insertion against
-  the partitions' pins, which the port registers behind two gate levels
-  hold back; flat timing across levels; `make signoff` from a clean
-  checkout (the top's detailed route alone takes 1 hour 41 minutes on 10
-  threads).
+  stood across two memories from its registers (the tree step now moves it,
+  not yet judged by sign-off); on the top, the static drop (2.48% and 2.62%
+  on eco-13; the new grid is not yet built into a layout), one 1.2 ps setup
+  miss on a feedthrough, its idle power (15.2%) and its registers' insertion
+  against the partitions' pins, which the port registers behind two gate
+  levels hold back; flat timing across levels; `make signoff` from a clean
+  checkout, which is under way (the top's detailed route alone takes 1 hour
+  41 minutes on 10 threads).
 
 ## RTL freeze
 
@@ -115,7 +120,9 @@ LEVEL=NAME`. Each stage writes a database under build/NAME/ and is redone
 when the content of its inputs changes. `make scan-flush` and
 `make own-checks` run the project's own checks on a level, and
 `make signoff` builds every level to GDS and runs `signoff` with those
-checks on each.
+checks on each. It builds the two partitions side by side (cores 0 to 6 and
+7 to 13), signs them off while the top is built, and signs off the top last,
+since the top's run counts the partitions' power from their own runs.
 
 ## Layout of the repository
 
