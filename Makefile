@@ -166,7 +166,7 @@ $(STAMPS)/finish: $(B)/eco.odb $(REPAIR) flow/finish.tcl $(SDC) FORCE
 	$(call stamp,)
 $(B)/final.odb: $(STAMPS)/finish
 	$(call openroad,finish)
-$(B)/final.def $(B)/final.v: $(B)/final.odb
+$(B)/final.def $(B)/final.v $(B)/final.spef: $(B)/final.odb
 
 # GDS
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file
@@ -199,7 +199,9 @@ $(B)/final.gds: $(STAMPS)/gds
 VIEW_STAGE ?= final
 export VIEW_STAGE
 
-$(STAMPS)/views: $(B)/$(VIEW_STAGE).odb $(COMMON) flow/views.tcl $(SDC) FORCE
+VIEW_SPEF := $(if $(filter final,$(VIEW_STAGE)),$(B)/final.spef)
+
+$(STAMPS)/views: $(B)/$(VIEW_STAGE).odb $(VIEW_SPEF) $(COMMON) flow/views.tcl $(SDC) FORCE
 	$(call stamp,$(VIEW_STAGE))
 $(B)/views/$(LEVEL).lef: $(STAMPS)/views
 	@mkdir -p $(@D)

@@ -6,14 +6,17 @@ set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}
 load_stage $stage
 
 # PARASITICS
-# The routed views take extracted parasitics and the propagated tree. The SDC
-# is read with WRITE_VIEWS set, so the clock port has no driving cell and no
-# arc of the model counts one.
+# The routed views take the finish stage's SPEF and the propagated tree. The
+# SDC is read with WRITE_VIEWS set, so the clock port has no driving cell and
+# no arc of the model counts one.
+# The SPEF is read, not extracted here: extraction in the same session gave
+# STA a fifth to a half of the capacitance that the written SPEF holds (the
+# count's set_ready path 442 ps against 688 ps, as sign-off reads it), and
+# the top, timed on such a view, missed by 79 ps in flat timing.
 if {$stage eq "final"} {
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FUNC)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef $build/final.spef
 } else {
   read_constraints $::env(SDC_FUNC)
   estimate_parasitics -placement
