@@ -49,7 +49,10 @@ A partition's timing view is written with ``WRITE_VIEWS=1`` in the
 environment. Its clock port then has no driving cell, because
 ``write_timing_model`` would otherwise add the driver's delay (about 25 ps) to
 every arc of the view, and the top would read hold at the partition pins as
-better than it is.
+better than it is. The view's arcs are timed on the finish stage's SPEF,
+read back from the file. Extracted in the same session, the parasitics
+reached STA with a fifth to a half of the SPEF's capacitance, and the views
+were up to 265 ps short on the count's outputs.
 
 Port budgets are set with ``at_mean_arrival``. Before the clock tree is built
 they count from the ideal clock edge, and after it from the register whose

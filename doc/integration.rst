@@ -53,4 +53,6 @@ Hand-off views
 --------------
 
 ``make views`` writes, for each level, the GDS, the LEF abstract, Liberty for
-the slow and fast corners, the netlist, SPEF and the SDC of each mode.
+the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode. Each
+Liberty view is written in a session with its corner alone, timed on the
+routed SPEF.

@@ -309,3 +309,36 @@ straps moved: cutting an M9 strap back to its last via took every box
 within its 4 um width below that via, M5 straps included, and a later entry
 of the list it walked was one of them. The cut now lists its straps first
 and leaves M9 whole.
+
+Flat timing against the partitions' views
+=========================================
+
+Flat timing on eco-13 missed setup by 79.1 ps from the count's
+``u_sets.set_ready`` register into ``u_intake.credit[3][8]``, while the top's
+own sign-off run passed every path into that register (+57 ps). We timed the
+path three ways at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing
+     - count ``clk`` pin to ``set_ready``
+     - parasitics
+   * - flat (both netlists, sign-off's SPEF)
+     - 642 ps (368 ps of tree, 83 ps clock to Q, 74 ps INVx1, 118 ps BUFx2)
+     - sign-off's SPEF
+   * - the count alone in ``sta``
+     - 642 ps (687.5 ps from the clock port with its driver)
+     - sign-off's SPEF
+   * - the count's slow view
+     - 377 ps at the smallest load, 447 ps at 23 fF
+     - extracted in the view's own session
+
+In the view's session the same path read 442 ps: the INVx1 saw 1.9 fF against
+10.7 fF, and the tree's nets a fifth to a half of their capacitance. Read
+back from the written SPEF in the same kind of session, the path equals
+sign-off's to the picosecond. The views now read the finish stage's SPEF
+(commit c3dd495), and the count's slow view then gives 562 ps at the
+smallest load. The top's tree, balanced to the old views' latency, clocked
+its registers that face each partition 263 to 294 ps after its pin, against
+350 ps (``insertion_halyard_mre``); the next top is built on the new views.
