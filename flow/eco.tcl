@@ -45,16 +45,20 @@ proc extract_stage {stage spef} {
     if {$name eq "" || [string match Found* $name]} {
       continue
     }
-    # The report escapes the brackets of bus bits.
-    regsub -all {\\(.)} $name {\1} name
+    # The report escapes the brackets of bus bits. The database keeps them
+    # escaped in the names of instances inside generate blocks, and plain in
+    # pin and port names.
     if {[regexp {^(.*)/([^/]+)$} $name -> inst_name mterm_name]} {
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL"} {
+        set inst [$block findInst [regsub -all {\\(.)} $inst_name {\1}]]
+      }
+      if {$inst eq "NULL"} {
         utl::error FLW 83 "no instance $inst_name for the unannotated driver $name"
       }
-      set net [[$inst findITerm $mterm_name] getNet]
+      set net [[$inst findITerm [regsub -all {\\(.)} $mterm_name {\1}]] getNet]
     } else {
-      set net [[$block findBTerm $name] getNet]
+      set net [[$block findBTerm [regsub -all {\\(.)} $name {\1}]] getNet]
     }
     if {$net ne "NULL" && ![$net isSpecial]
         && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
