@@ -275,6 +275,46 @@ in eco-9: the moved leaf's registers take their clock earlier. The leaf stays
 open (``mre_count:clocks``); the next attempt is in the partition's tree
 step, where the driver is placed before any route exists.
 
+Leaf drivers moved in the tree step (clean build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree step now moves a leaf buffer that stands more than 10 um
+outside its registers' box to their centre, before the first legalization
+(commit 84e26ef), so that the route round the banks falls on the strong net
+above the leaf. In the count's tree of the clean ``make signoff`` build
+(commit c3dd495) it moved four buffers:
+
+::
+
+  clkbuf_3_1__f_clk_regs from 101.9 104.7 to 138.5 77.8 um, 9 registers
+  clkbuf_3_7__f_clk_regs from 130.9  85.0 to 143.5 74.4 um, 18 registers
+  clkbuf_3_2__f_clk_regs from  82.6 144.7 to  61.5 141.6 um, 11 registers
+  clkbuf_3_5__f_clk_regs from 130.9  85.0 to 143.5 74.0 um, 12 registers
+
+The tree builder had left the late leaf's buffer 20 um outside its
+registers' box, and legalizing had taken it to 22 um, which is why the
+threshold is 10 um. The pipe's tree has no leaf buffer more than 5 um out.
+``signoff run --only clocks`` on that build's count, after its ECO (setup
++1.9 ps at SS, hold +6.2 ps at FF on the flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - eco-9 (run recorded)
+     - clean build
+   * - clock slew at TT
+     - 171.45 ps (11 pins over 60)
+     - 46.3 ps
+   * - port register skew SS / TT / FF
+     - 43.3 / 47.8 / 51.4 ps
+     - 27.8 / 21.2 / 22.1 ps (limit 41.7)
+
+Every clock item passed; the item failed only on the pending row
+``mre_count:clocks``, which is removed with this record. That run was made
+before the ECO of commit 7d6e803 changed the ECO stage, which the count's
+build then ran again; the tree is the same.
+
 Top level: the second layout
 ----------------------------
 

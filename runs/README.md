@@ -104,3 +104,5 @@ every level; the top's clock tree and routing; flat timing.
 | signoff-7 | halyard_mre | drop only, with the partitions' own runs: VDD 2.48%, VSS 2.62% at u_count | | | | | | | | halyard_mre_signoff.rst |
 | signoff-8 | halyard_mre | sign-off OPEN with --record on eco-13, 26 checks pass; open: slack (-1.2 ps on free_ready[3]), ir (2.48% and 2.62%), levels (count OPEN) | -1.2 | | +2.7 FF | | 0 | | | halyard_mre_signoff.rst |
 | ir-trials | halyard_mre | the top's grid rebuilt on eco-13 with M8 straps paired across the count's middle row, drop only (trial database, signal routes unchanged): VDD 1.75%, VSS 1.88% with the committed pairs | | | | | | | | halyard_mre_signoff.rst |
+| cts-clean | mre_count | clock tree of the clean build (commit c3dd495): four leaf buffers moved to their registers | | | | | | | | eco.rst |
+| clocks-clean | mre_count | `signoff run --only clocks` on the clean build's count after its ECO: every clock item passes (slew 46.3 ps at TT, port skew 27.8 ps at SS) | +1.9 flow | 0 | +6.2 FF flow | | | 43,450 | | eco.rst |
