@@ -75,3 +75,31 @@ the result is recorded in mre_pipe_signoff.rst.
 
 The hold buffers, nearly 3,000 after the tree and mostly on SI pins, point to
 skew between neighbouring flops of a chain; that was not confirmed.
+
+Clean build (make signoff)
+--------------------------
+
+The pipe was built again from a clean clone by ``make signoff`` (commits
+3c2b582 to 7d6e803; the stages are the same for the pipe). Its detailed
+route went 6,787, 1,726, 1,549, 166, 76, 31, 30, 30, 5 and then 4 markers,
+and held 4 through the last passes, in 1 hour 46 minutes on cores 0 to 6.
+The killed build of commit 368d3df had shown the same counts pass by pass
+with 23 minutes for a pass on stubborn tiles, so the router now stops after
+those 12 passes (commit 3c2b582) and the ECO reroutes the markers' nets.
+
+The ECO then stopped twice:
+
+- FLW-0083 at commit 3c2b582: the annotation report named an unannotated
+  regfile output pin, and the instance was looked up with its brackets
+  unescaped, while the database keeps them escaped inside generate blocks.
+  Fixed in commit 7d6e803.
+- FLW-0066 at commit 7d6e803: 69 router markers after the ECO's route
+  (24 shorts, 27 end-of-line keep-outs, 6 cut spacings, 6 metal spacings,
+  5 end-of-line spacings, 1 cut short), held from its fifth pass to its
+  sixtieth. The ECO had changed two cells (a port buffer at ``scan_en``
+  and one slew buffer) and named five nets, but its route started at 4,964
+  markers. The markers cluster at the south edge (y = 0 to 17 um), where
+  the ``scan_en`` port and its new buffer stand, and three of them name
+  ``port_net_scan_en``; why so small a change started the route so high was
+  not found. The recorded pipe (eco-6) was mended before the ECO had its
+  port-buffer step. Not fixed yet; the pipe of this build has no GDS.

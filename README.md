@@ -70,8 +70,10 @@ committed; runs/eco.rst and runs/halyard_mre_route.rst give the rounds. All used
 runs/signoff.csv were made at commits 54b7f9a (pipe), 4ba0609 (count) and
 cfefbbc (top, eco-13, with the partitions' own runs under build/signoff);
 runs were started by hand with the Makefile's environment. `make signoff`
-from a clean clone of commit 3c2b582 is under way and has not yet finished
-(runs/README.md). Bench, coverage and mutants also come from
+has been run from a clean clone (commits 3c2b582 to 7d6e803, each stage
+redone when its inputs changed): the count partition was built to GDS and
+views, the pipe partition's ECO stopped with 69 router markers
+(runs/mre_pipe_route.rst), and the top was not reached. Bench, coverage and mutants also come from
 `make ci` in a clean clone. Figures from placement use ideal
 clocks and estimated wires; the memory
 models' timing is a typical-only view derated in the SDC, so slack next to
@@ -91,8 +93,9 @@ the memories is an estimate.
   miss on a feedthrough, its idle power (15.2%) and its registers' insertion
   against the partitions' pins, which the port registers behind two gate
   levels hold back; flat timing across levels; `make signoff` from a clean
-  checkout, which is under way (the top's detailed route alone takes 1 hour
-  41 minutes on 10 threads).
+  checkout, which stops at the pipe's ECO (69 router markers after its port
+  buffer at `scan_en`) and has not reached the top (whose detailed route
+  alone takes 1 hour 41 minutes on 10 threads).
 
 ## RTL freeze
 

@@ -106,3 +106,4 @@ every level; the top's clock tree and routing; flat timing.
 | ir-trials | halyard_mre | the top's grid rebuilt on eco-13 with M8 straps paired across the count's middle row, drop only (trial database, signal routes unchanged): VDD 1.75%, VSS 1.88% with the committed pairs | | | | | | | | halyard_mre_signoff.rst |
 | cts-clean | mre_count | clock tree of the clean build (commit c3dd495): four leaf buffers moved to their registers | | | | | | | | eco.rst |
 | clocks-clean | mre_count | `signoff run --only clocks` on the clean build's count after its ECO: every clock item passes (slew 46.3 ps at TT, port skew 27.8 ps at SS) | +1.9 flow | 0 | +6.2 FF flow | | | 43,450 | | eco.rst |
+| make-signoff (clean) | all | `make signoff` from a clean clone, commits 3c2b582 to 7d6e803: count to GDS and views; pipe's route stops after 12 passes with 4 markers, its ECO with 69 (FLW-0066); top not reached | | | | | pipe 69 after the ECO | | | mre_pipe_route.rst |
