@@ -102,4 +102,8 @@ The ECO then stopped twice:
   the ``scan_en`` port and its new buffer stand, and three of them name
   ``port_net_scan_en``; why so small a change started the route so high was
   not found. The recorded pipe (eco-6) was mended before the ECO had its
-  port-buffer step. Not fixed yet; the pipe of this build has no GDS.
+  port-buffer step, and its route started at 64 markers for five nets. A
+  trial ECO on the same routed database that moved only the logic loads of
+  ``scan_en`` behind the new buffer (not committed) started at 4,934 and
+  held 75, so the buffer's reconnection is not the cause. Not fixed yet; the
+  pipe of this build has no GDS.
