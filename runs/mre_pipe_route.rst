@@ -83,6 +83,7 @@ The pipe was built again from a clean clone by ``make signoff`` (commits
 3c2b582 to 7d6e803; the stages are the same for the pipe). Its detailed
 route went 6,787, 1,726, 1,549, 166, 76, 31, 30, 30, 5 and then 4 markers,
 and held 4 through the last passes, in 1 hour 46 minutes on cores 0 to 6.
+The 4 are the router's Recheck markers, all on ``net683`` at (66.6, 19.7) um.
 The killed build of commit 368d3df had shown the same counts pass by pass
 with 23 minutes for a pass on stubborn tiles, so the router now stops after
 those 12 passes (commit 3c2b582) and the ECO reroutes the markers' nets.
