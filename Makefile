@@ -157,9 +157,24 @@ $(B)/route.odb: $(STAMPS)/route
 # the reroute moved by threshold flavour alone, which changes no wire.
 $(STAMPS)/eco: $(B)/route.odb $(REPAIR) flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl $(TOP_GRID) $(SDC) FORCE
 	$(call stamp,)
+# A round that stops on a pin without access point (FLW-0071) has recorded
+# the pin and is run again, four attempts at most; its first attempt starts
+# with no recorded pins.
+define eco_round
+	@mkdir -p $(B)/logs; rm -f $(B)/eco_access_pins_$(3).txt
+	@echo "$(LEVEL) eco$(2): log in $(B)/logs/eco$(2).log"
+	@start=$$SECONDS; for attempt in 1 2 3 4; do \
+	  if $(1) $(OPENROAD) flow/eco.tcl >$(B)/logs/eco$(2).log 2>&1; then break; fi; \
+	  if [ $$attempt -lt 4 ] && grep -q 'ERROR FLW-0071' $(B)/logs/eco$(2).log; then \
+	    mv $(B)/logs/eco$(2).log $(B)/logs/eco$(2)_attempt$$attempt.log; \
+	    echo "$(LEVEL) eco$(2): attempt $$attempt stopped on a pin without access point, run again"; \
+	  else tail -30 $(B)/logs/eco$(2).log; echo "$(LEVEL) eco$(2) failed"; exit 1; fi; \
+	done; echo "$(LEVEL) eco$(2): $$((SECONDS - start)) s"
+endef
+
 $(B)/eco.odb: $(STAMPS)/eco
-	$(call openroad,eco)
-	$(call openroad,eco,ECO_ROUND=2,_round2)
+	$(call eco_round,,,route)
+	$(call eco_round,ECO_ROUND=2,_round2,eco)
 	$(call openroad,eco_swap)
 
 $(STAMPS)/finish: $(B)/eco.odb $(REPAIR) flow/finish.tcl $(SDC) FORCE

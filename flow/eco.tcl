@@ -73,6 +73,15 @@ proc extract_stage {stage spef} {
 # first round's output and mends what its extraction still shows: on the top
 # the first round left 70 hold endpoints at FF, with -3.2 ps at worst.
 set source_stage [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2 ? "eco" : "route"}]
+# Pins that stopped an earlier attempt of this round (the Makefile clears the
+# file before the first attempt).
+set access_file $build/eco_access_pins_$source_stage.txt
+set access_pins {}
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  set access_pins [lsearch -all -inline -not [split [read $file] \n] {}]
+  close $file
+}
 set route_spef $build/eco_${source_stage}_input.spef
 load_stage $source_stage
 set open_nets [extract_stage $source_stage $route_spef]
@@ -477,7 +486,21 @@ if {$clean} {
   foreach net [concat $open_nets $port_buffer_nets [dict values $marker_nets] [dict values $detour_nets]] {
     dict set reroute [$net getName] $net
   }
-  foreach inst $changed_insts {
+  # Cells named by an earlier attempt's pin without access point (see below)
+  # have all their nets routed again.
+  set access_insts {}
+  foreach pin_name $access_pins {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [regsub -all {\\(.)} $inst_name {\1}]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 72 "no instance $inst_name for the pin $pin_name of $access_file"
+    }
+    lappend access_insts $inst
+  }
+  foreach inst [concat $changed_insts $access_insts] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -501,8 +524,8 @@ if {$clean} {
     return $cleared
   }
   set wires_removed [clear_wires [dict values $reroute]]
-  utl::info FLW 63 "[llength $changed_insts] cells changed, [dict size $reroute] nets to route,\
-    $wires_removed wires removed"
+  utl::info FLW 63 "[llength $changed_insts] cells changed, [dict size $reroute] nets to route\
+    ([llength $access_insts] cells after a pin without access point), $wires_removed wires removed"
 
   # GLOBAL AND DETAILED ROUTE
   # Flavour swaps alone leave every wire in place and need no route.
@@ -511,31 +534,23 @@ if {$clean} {
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
     # A pin left without an access point stops the router (DRT-1231), also on
-    # nets that the ECO did not touch. The nets on that pin's cell are then
-    # routed again, globally and in detail, three times at most.
-    set attempts 0
-    while 1 {
-      utl::teeStringBegin
-      set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-      set route_log [utl::teeStringEnd]
-      if {!$failed} {
-        break
-      }
-      if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name] || [incr attempts] > 3} {
+    # nets that the ECO did not touch. Routed again in the same session, with
+    # that cell's nets cleared, the pipe partition started from 4,964 markers,
+    # as an unrouted block does, and held 69 after 60 passes. So the pin is
+    # recorded and the session stops; the Makefile runs the stage again, and
+    # that attempt routes every net of the recorded pins' cells as well as
+    # its own.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {$failed} {
+      if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
         utl::error FLW 64 "detailed route failed: $message"
       }
-      regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
-      set nets {}
-      foreach iterm [[$block findInst $inst_name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          lappend nets $net
-        }
-      }
-      global_route -start_incremental
-      clear_wires $nets
-      global_route -end_incremental
-      utl::warn FLW 71 "no access point on $pin_name: [join [lmap net $nets {$net getName}] {, }] routed again"
+      set file [open $access_file a]
+      puts $file $pin_name
+      close $file
+      utl::error FLW 71 "no access point on $pin_name, recorded in $access_file: the stage is to be run again"
     }
     global_connect
 
