@@ -106,5 +106,25 @@ The ECO then stopped twice:
   port-buffer step, and its route started at 64 markers for five nets. A
   trial ECO on the same routed database that moved only the logic loads of
   ``scan_en`` behind the new buffer (not committed) started at 4,934 and
-  held 75, so the buffer's reconnection is not the cause. Not fixed yet; the
-  pipe of this build has no GDS.
+  held 75, so the buffer's reconnection is not the cause.
+
+The cause was in the log before the 4,964: the ECO's first route had
+stopped after a minute of passes with DRT-1231 (no access point on
+``u_walker.fields[2][156]$_DFFE_PP_/D``, a register that the ECO did not
+touch), and the stage had then cleared that cell's five nets and routed
+again in the same session. That second route is the one that started at
+4,964 markers, near the 6,787 of the clean route's first pass on an
+unrouted block. Since commit aa167db the
+stage records such a pin and stops (FLW-0071), and the Makefile runs the
+round again, which then reroutes the recorded cell's nets with its own.
+On the same routed database (``make signoff`` at aa167db):
+
+- attempt 1: 2 cells changed, 5 nets, DRT-1231 on the same pin, stopped;
+- attempt 2: 10 nets (the cell's five added), route passes 90, 6, 2 and 0
+  markers, 416 s for both attempts;
+- second round: no change; flavour round: no swap, setup +12.3 ps at SS
+  and hold +7.3 ps at FF on the extracted ECO database, no slew,
+  capacitance or fanout violation.
+
+Finish, GDS and the three timing views followed in 76 s.
+
