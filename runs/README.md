@@ -107,3 +107,4 @@ every level; the top's clock tree and routing; flat timing.
 | cts-clean | mre_count | clock tree of the clean build (commit c3dd495): four leaf buffers moved to their registers | | | | | | | | eco.rst |
 | clocks-clean | mre_count | `signoff run --only clocks` on the clean build's count after its ECO: every clock item passes (slew 46.3 ps at TT, port skew 27.8 ps at SS) | +1.9 flow | 0 | +6.2 FF flow | | | 43,450 | | eco.rst |
 | make-signoff (clean) | all | `make signoff` from a clean clone, commits 3c2b582 to 7d6e803: count to GDS and views; pipe's route stops after 12 passes with 4 markers, its ECO with 69 (FLW-0066); top not reached | | | | | pipe 69 after the ECO | | | mre_pipe_route.rst |
+| make-signoff (clean, aa167db) | mre_pipe, mre_count | `make signoff` from a clean clone at commit aa167db, stages redone when their inputs changed (count from its ECO, pipe from its ECO): pipe ECO routes clean on its second attempt after a DRT-1231 stop; both partitions SIGNOFF PASS (28 checks) and pass their own checks (scan flush, idle power 6.0% and 4.2%, SLVT 8.5% and 19.1%, port insertion 335.7 and 343.1 ps) | pipe +12.3 flow | 0 | pipe +7.3 FF flow | | 0 | pipe 11,948, count 43,434 | | mre_pipe_route.rst |
