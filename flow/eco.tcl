@@ -108,6 +108,57 @@ set dbu [$block getDbUnitsPerMicron]
 set landings_split [split_landings $block]
 utl::info FLW 92 "$landings_split vias and M6 landings of the M5 to M8 stacks edited"
 
+# STUBS UNDER THE PARTITIONS
+# Between the core's south edge and the south pipes, the top's M5 straps are
+# stubs under 5 um long, each with its own stacks up to the M8 strap there
+# and its vias down to the rails. The clean build's top held five markers
+# against the north ends of such stubs, 0.1 um below the pipes' edge, where
+# the pipes' outputs come down to their port buffers; 64 passes of the ECO's
+# route did not clear them. A stub of under 20 um whose end a marker touches
+# is taken out with every box within its width; the rails it crossed keep
+# the stubs beside it, 3 um away. Only the top has such stubs, all on M5.
+# Returns 1 if a stub was taken out.
+proc drop_stub {net layer_name marker} {
+  if {$::level ne "halyard_mre" || $layer_name ne "M5"} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.1 * $dbu)}]
+  set max_length [expr {20 * $dbu}]
+  lassign $marker mx0 my0 mx1 my1
+  foreach swire [$net getSWires] {
+    foreach strap [$swire getWires] {
+      if {[$strap isVia] || [[$strap getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      set x0 [$strap xMin]
+      set x1 [$strap xMax]
+      set y0 [$strap yMin]
+      set y1 [$strap yMax]
+      if {$y1 - $y0 <= $x1 - $x0 || $y1 - $y0 >= $max_length
+          || $mx1 < $x0 - $reach || $mx0 > $x1 + $reach
+          || ($my1 < $y1 - $reach && $my0 > $y0 + $reach) || $my0 > $y1 + $reach || $my1 < $y0 - $reach} {
+        continue
+      }
+      set boxes {}
+      foreach box [$swire getWires] {
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1
+            && [$box yMin] >= $y0 - $reach && [$box yMax] <= $y1 + $reach} {
+          lappend boxes $box
+        }
+      }
+      foreach box $boxes {
+        lappend ::destroyed_boxes $box
+        odb::dbSBox_destroy $box
+      }
+      utl::info FLW 103 "[$net getName] stub at [expr {$x0 / double($dbu)}] um, [expr {$y0 / double($dbu)}] to [expr {$y1 / double($dbu)}] um, taken out with [expr {[llength $boxes] - 1}] boxes within its width"
+      return 1
+    }
+  }
+  return 0
+}
+
 # CHANNEL STRAPS
 # The layouts made before the grid cut its channel straps back get the same
 # cut here (flow/grid.tcl).
@@ -173,6 +224,7 @@ if {[llength $markers] != 7 * $marker_count} {
 }
 set marker_nets {}
 set markers_cut 0
+set stubs_dropped 0
 foreach {- sources x0 y0 x1 y1 layer_name} $markers {
   set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
   set supplies {}
@@ -197,10 +249,20 @@ foreach {- sources x0 y0 x1 y1 layer_name} $markers {
     }
   }
   foreach net $supplies {
-    incr markers_cut [trim_strap_end $net $layer_name $box]
+    if {[trim_strap_end $net $layer_name $box]} {
+      incr markers_cut
+    } else {
+      incr stubs_dropped [drop_stub $net $layer_name $box]
+    }
   }
 }
 utl::info FLW 98 "$marker_count router markers, [dict size $marker_nets] nets named in them, $markers_cut supply straps cut back at them"
+utl::info FLW 104 "$stubs_dropped supply stubs under a partition's edge taken out at markers"
+if {$stubs_dropped > 0} {
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
 
 # CLOCK DETOURS
 # A leaf of the count partition ran 120 um on M2 and M3 round a crowded
