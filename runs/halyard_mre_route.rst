@@ -280,3 +280,63 @@ eco-6 and the count's eco-9. The ECO took 39 minutes (round 1) and 18
 minutes (round 2) on 10 threads. Sign-off runs 6 to 8 in
 runs/halyard_mre_signoff.rst judge this layout; the layout picture is
 runs/halyard_mre_final.png.
+
+Clean build (make signoff)
+--------------------------
+
+``make signoff`` in a clean clone built the top for the first time at commit
+aa167db, on the partitions' views of the same build (views from the routed
+SPEF, one corner a session) and with the paired M8 grid of commit 87fd288.
+Stage times on cores 0 to 7 with 8 threads: synthesis 19 s, floorplan 6 s,
+grid 213 s, global placement 93 s, placement 139 s, tree 122 s, global route
+408 s, detailed route 4,114 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold
+     - other
+   * - tree and its repair
+     - -8.5 ps (TNS -8.8 ps)
+     - -18.8 ps at FF before the global route's hold repair
+     - register insertion at SS from the clk port: mean 660.7 ps (345.7 to
+       712.9), port registers 643.2 to 683.2 ps
+   * - global route
+     - -16.9 ps (TNS -102 ps)
+     - +9.0 ps at FF, +15.1 ps at SS
+     - no overflow, 28,817 cells
+   * - detailed route
+     -
+     -
+     - passes 9,190, 1,843, 1,491, 194, 109, 50, 36, 36, 13, 12, 12, 10,
+       10, 10, 10, 9, 26 and 22 markers, stopped after 18 passes
+       (68 minutes)
+
+The first ECO round then stopped twice; each cause was mended at the ECO
+and tried on the same routed database in a session of its own (the
+flow as committed, run outside make into a scratch folder) before the
+commit:
+
+- GRT-0703 ("no segment ... connects to the pin position") at the first
+  move of the setup repair, whose move list begins with buffer removal. The
+  repair without buffer removal ran through (5 buffers, 75 cells resized, 5
+  pin swaps). Commit 0b8d172 skips buffer removal in the top's first round;
+  the partitions keep it (the count's first round removes one buffer).
+- FLW-0066 with 5 markers after 64 route passes (35 minutes), all M5
+  spacing between a pipe output on its way to its port buffer at the south
+  edge and the north end of a VSS M5 stub 0.1 um below the pipe's edge
+  (x = 216.7, 219.7, 309.1, 312.1 and 315.1 um). The paired M8 grid puts a
+  2 um VSS strap at y = 2.83 to 4.83 um, under the south pipes (their edge
+  at 4.86 um), and each 3.7 um stub under them carries two stacks up to it.
+  The route stage's 22 markers already held these sites (6 shorts and 14
+  spacings against VSS on M5 and M6 at y = 4.6 to 4.8 um). Commit 70ea052
+  takes such a stub out, with its stacks and rail vias, where a router
+  marker touches its end: six stubs went, both grids stayed connected
+  (PSM-0040), and the ECO's route went 582, 25, 13, 8, 8 and 0 markers.
+  After that round the extracted top read setup -5.0 ps at SS (TNS
+  -13.4 ps, eight endpoints), hold +2.2 ps at FF. The worst path is inside
+  the top, from ``u_island.arrival_hit[10]`` to
+  ``u_island.g_pipe[3].u_buffer.entry_rank[9]``: its launch clock arrives
+  689 ps after the clk port and its capture clock 604 ps.
