@@ -340,3 +340,35 @@ commit:
   the top, from ``u_island.arrival_hit[10]`` to
   ``u_island.g_pipe[3].u_buffer.entry_rank[9]``: its launch clock arrives
   689 ps after the clk port and its capture clock 604 ps.
+
+``make signoff`` then ran the ECO as committed (70ea052) on that routed
+top, with the same figures as the trial for the first round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - change
+     - after the round (extracted)
+   * - ECO round 1 (1,428 s)
+     - 480 stack vias and M6 landings split, six VSS stubs taken out, 22
+       markers' 14 nets, slew repair (6 buffers, 4 resized), setup repair
+       without buffer removal, 58 hold endpoints with a buffer of their own;
+       148 cells changed, 313 nets routed; route 582, 25, 13, 8, 8, 0
+       markers
+     - setup -5.0 ps at SS (TNS -13.4 ps), hold +2.2 ps at FF, no slew miss
+   * - ECO round 2
+     - hold and slew only: 2 hold endpoints with a buffer, 4 cells changed,
+       8 nets routed; route 7, 0 markers
+     - setup -5.0 ps, hold +6.1 ps at FF
+   * - flavour round
+     - 2 flavour swaps
+     - setup 0.0 ps at SS (the flow's own timing), hold +6.1 ps at FF
+   * - finish
+     - 28,958 cells with fill and taps
+     - register insertion at SS: mean 631.4 ps from the clk port (335.2 to
+       686.5), port registers 617.7 to 653.9 ps
+
+The layout picture of this top is runs/halyard_mre_final.png; those of the
+partitions of the same build are runs/mre_pipe_final.png and
+runs/mre_count_final.png (scripts/layout_image.tcl on each final database).
