@@ -342,3 +342,55 @@ sign-off's to the picosecond. The views now read the finish stage's SPEF
 smallest load. The top's tree, balanced to the old views' latency, clocked
 its registers that face each partition 263 to 294 ps after its pin, against
 350 ps (``insertion_halyard_mre``); the next top is built on the new views.
+
+Clean build (make signoff at commit 70ea052)
+============================================
+
+``make signoff`` in a clean clone signed off the partitions while the top
+was mended and finished, then the top with ``-j 8``; the partitions' own
+runs of the same build stood under build/signoff. The top's run took 33
+minutes (drc 1,959 s). Verdict SIGNOFF FAIL, 26 checks passed:
+
+.. code-block:: text
+
+   OPEN  slack   setup/func/SS -1.7 ps, desc_data[44] to
+                 u_intake.input_fields[34]; 4 of 8815 endpoints miss, by
+                 3.0 ps in all
+   FAIL  drc     rule/M6.W.2: 38 'Max. vertical width of M6 : 640nm' at
+                 (239.99, 50.30), (242.96, 50.30), (245.94, 50.30) and 35
+                 more; rule/V7.M7.EN.1: 34 at (248.92, 49.98) and 33 more;
+                 173 of 864 windows drawn
+   FAIL  ir      nothing fails under the pending row halyard_mre:ir
+   FAIL  levels  nothing fails under the pending row halyard_mre:levels
+
+Figures from its report: static drop 1.88% (13.2 mV) with every
+partition's current from its own run (power 181.4 mW, of it 167.6 mW in
+the memories); the paired M8 grid brought it under 2% as the trial on
+eco-13 had foretold. LVS, routing, electrical, clocks, corners, power and
+the rest passed. The DRC markers are new with that grid (eco-13 on the
+earlier grid passed both rules): the stacks from M5 to the 2 um M8 straps
+leave M6 landings and V7 enclosures that the deck rejects, which the ECO's
+landing split (480 stacks edited) did not reach. The ir and levels rows
+have been removed and a drc row added in signoff/pending.
+
+The project's own checks on the same databases (a run of
+scripts/own_checks.sh and scripts/scan_flush.py beside the make, cores 8
+to 14):
+
+.. code-block:: text
+
+   PASS xcheck halyard_mre: no control output X or Z after reset (462 clk, 34 pclk)
+   FAIL power halyard_mre: idle/full standard-cell power 0.1518 (limit 0.15)
+   PASS slvt overall: 14736 of 113687 cells SLVT, 13.0% (limit 35%)
+   PASS channels: u_count and u_pipe2 4.01 um (limit 12)
+   FAIL insertion halyard_mre: u_count: mean 280.6 ps after its clk pin at 94 top registers
+   FAIL insertion halyard_mre: u_pipe2: mean 259.9 ps after its clk pin at 138 top registers
+   FAIL flat func SS: worst setup -37.6 ps, hold 12.7 ps
+   FAIL flat func FF: worst setup 0.0 ps, hold -2.6 ps
+   PASS flat shift SS: worst setup 516.5 ps, hold 26.3 ps
+   FAIL flat shift FF: worst setup 670.8 ps, hold -2.6 ps
+   SCAN FLUSH PASS: halyard_mre, 9 chains, from zeros, ones and random
+
+With the views read from the routed SPEF, flat timing moved from -79.1 ps
+to -37.6 ps; its worst path is now the input port path that sign-off reads
+at -1.7 ps against the top's port register.

@@ -34,7 +34,7 @@ them yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS | pipe and count pass setup and hold at SS, TT and FF in both modes (signoff); top (eco-13) passes hold everywhere and misses setup by 1.2 ps at SS on one feedthrough | runs/eco.rst, runs/halyard_mre_signoff.rst |
+| core clock | 833 ps at SS | clean build (make signoff, commit 70ea052): pipe and count pass setup and hold at SS, TT and FF in both modes (signoff); the top passes hold everywhere and misses setup by 1.7 ps at SS on 4 of 8,815 endpoints (input ports through hold buffers) | runs/mre_pipe_route.rst, runs/halyard_mre_route.rst |
 | copy rate, rated node placement | at least 992 per 1,000 cycles | 1000 (spread placement 1000) | `test=workload`, bench check, CI |
 | walk contexts | 12 to 24 | 24 (lower bound 9 at the 6-cycle node latency) | pipe unit testbench, doc/spec.rst |
 | node read latency | at most 9 cycles, equal from every bank | 6 | island unit testbench (128,020 checks) |
@@ -43,37 +43,33 @@ them yet.
 | mutants | 85% of 30, 70% of 20 in control | top 90% and 100%, pipe 93% and 90%, count 100% and 95% | mutants check, CI |
 | pipe utilization | 54% | 53.5% (placed) | `make check LEVEL=mre_pipe` |
 | count utilization | 52% | 51.5% (placed) | runs/mre_count_merge.rst |
-| channels between partitions | at most 12 um | 3.94, 3.94 and 4.01 um (routed top, eco-13) | `scripts/own/channels.sh`, runs/halyard_mre_signoff.rst |
-| scan | 8 chains per partition, 9 at the top | pipe 8 x 368-369, count 8 x 641-642, top 9 chains; every chain flushed on the final netlists of all three levels | `scripts/scan_flush.py`, runs/halyard_mre_signoff.rst |
-| clock insertion at port registers | 350 ps within 25 ps at SS (the plan's 150 ps was not reachable) | pipe 334.6 ps, count 346.2 ps (own check passes); count's signoff clocks failed on 11 port registers of one leaf (eco-9) and passes on the clean build (slew 46.3 ps, port skew 27.8 ps at SS); top registers 263 to 294 ps after each partition's clk pin (own check fails, eco-13), signoff clocks passes at the top | runs/eco.rst, runs/halyard_mre_route.rst |
-| SLVT share | at most 35% | pipe 8.4%, count 19.0%, top 10.9%; 13.0% overall (final databases, top eco-13) | `scripts/own/vt_share.sh all` |
-| idle power | at most 15% of full load | pipe 6.0%, count 4.3%, top 15.2% (final netlists, top eco-13; the top fails; 17.5% on the second layout) | `scripts/own/power_idle.sh` |
+| channels between partitions | at most 12 um | 3.94, 3.94 and 4.01 um (routed top, clean build) | `scripts/own/channels.sh`, runs/halyard_mre_route.rst |
+| scan | 8 chains per partition, 9 at the top | pipe 8 x 368-369, count 8 x 641-642, top 8 x 2,552 and 136; every chain flushed on the final netlists of all three levels (clean build) | `scripts/scan_flush.py` |
+| clock insertion at port registers | 350 ps within 25 ps at SS (the plan's 150 ps was not reachable) | clean build: pipe 335.7 ps, count 343.1 ps (own check passes), signoff clocks passes at all three levels; the top's registers facing each partition 259.9 to 280.6 ps after its clk pin (own check fails) | runs/halyard_mre_route.rst |
+| SLVT share | at most 35% | clean build: pipe 8.5%, count 19.1%, top 10.7%; 13.0% overall | `scripts/own/vt_share.sh all` |
+| idle power | at most 15% of full load | clean build: pipe 6.0%, count 4.2%, top 15.18% (fails) | `scripts/own/power_idle.sh` |
 | four-state reset | no control output unknown after reset | passes (462 `clk` and 34 `pclk` samples) | `scripts/own/xcheck.sh` |
-| static IR drop | 1% per partition, 2% top | pipe and count pass (signoff ir); top VDD 2.48%, VSS 2.62% at the count partition with every partition's current (signoff ir, eco-13); the paired M8 grid rebuilt on eco-13 reads 1.75% and 1.88% (signoff ir, trial, not a layout) | runs/halyard_mre_signoff.rst |
-| flat timing across levels | closes at SS and FF | setup -79.1 ps at SS (functional), hold -9.3 ps at FF (shift); functional hold at FF passes (+2.7 ps), top eco-13 | `scripts/own/flat_timing.sh`, runs/halyard_mre_signoff.rst |
-| setup and hold, both modes, extracted | no violation | pipe and count pass at SS, TT and FF (signoff); top (eco-13): hold passes, setup -1.2 ps at SS on `free_ready[3]` | runs/eco.rst, runs/halyard_mre_signoff.rst |
-| DRC, LVS | clean | pipe and count: DRC and LVS pass (metal traced to pins, no device deck); top (eco-13): DRC passes on the 173 windows that sign-off draws of 864, LVS passes | runs/halyard_mre_signoff.rst |
+| static IR drop | 1% per partition, 2% top | clean build: pipe and count pass (signoff ir); top 1.88% (13.2 mV) with every partition's current and the paired M8 grid (signoff ir passes) | runs/halyard_mre_signoff.rst |
+| flat timing across levels | closes at SS and FF | clean build: setup -37.6 ps at SS (functional, input port desc_data[44]); hold -2.6 ps at FF in both modes | `scripts/own/flat_timing.sh`, runs/halyard_mre_signoff.rst |
+| setup and hold, both modes, extracted | no violation | clean build: pipe and count pass at SS, TT and FF (signoff); top: hold passes, setup -1.7 ps at SS on 4 endpoints | runs/halyard_mre_signoff.rst |
+| DRC, LVS | clean | clean build: pipe and count DRC and LVS pass (metal traced to pins, no device deck); top LVS passes, DRC fails with 38 M6.W.2 and 34 V7.M7.EN.1 in the M5 to M8 stacks under the new M8 straps (173 of 864 windows drawn) | runs/halyard_mre_signoff.rst |
 
-Commits: the pipe partition's routed database used the flow and RTL of
-commit 9196154, and its ECO (eco-6), finish, views and GDS the ECO scripts
-of commit 54b7f9a before their port-buffer step. The count partition's tree
-and global route used the flow of commit b617fe7, its detailed route that of
-57aae00, and its ECO (eco-9), finish, views and GDS the ECO scripts as
-first committed in 49d1a83. The top's second layout, from synthesis to detailed route
-(r3), used the flow of commit a6ade02, and its ECO (eco-12) the ECO
-scripts as they grew to commit 22f18a1. The top's third layout, from its power grid to its
-global route, used the flow of commit 4ba0609; it was routed in detail with the pass limit of
-commit cfefbbc, and mended (eco-13), finished and streamed with the ECO
-scripts of cfefbbc (which apply the grid edits of 22f18a1 to it) plus a
-leaf-driver step that found nothing to move at the top and was not
-committed; runs/eco.rst and runs/halyard_mre_route.rst give the rounds. All used the frozen RTL. The sign-off runs recorded in
-runs/signoff.csv were made at commits 54b7f9a (pipe), 4ba0609 (count) and
-cfefbbc (top, eco-13, with the partitions' own runs under build/signoff);
-runs were started by hand with the Makefile's environment. `make signoff`
-has been run from a clean clone (commits 3c2b582 to 7d6e803, each stage
-redone when its inputs changed): the count partition was built to GDS and
-views, the pipe partition's ECO stopped with 69 router markers
-(runs/mre_pipe_route.rst), and the top was not reached. Bench, coverage and mutants also come from
+Commits: every figure marked "clean build" comes from `make signoff` in a
+clean clone, last at commit 70ea052 (runs started at commit 3c2b582; each
+stage was redone when the content of its inputs changed, so the partitions'
+routes date from commit 3c2b582, their ECOs and everything after from
+70ea052, and the top, first built in that clone, from synthesis at aa167db
+and from its ECO at 70ea052). The sign-off runs of the clean build are
+build/signoff/LEVEL of that clone: SIGNOFF PASS for the pipe and the count,
+SIGNOFF FAIL for the top (failed: drc; ir and levels failed only on their
+pending rows, which those runs passed and which are now removed; open:
+slack); runs/halyard_mre_signoff.rst
+gives the top's items. The project's own checks ran on the same databases
+(scan flush and the top's own checks also from a second run beside the
+make). runs/signoff.csv holds the figures recorded with `--record` at
+commits 54b7f9a (pipe), 4ba0609 (count) and cfefbbc (top, eco-13); the
+clean build's runs pass its record check (within 2%). Earlier layouts
+(eco-6, eco-9, eco-13) are described in runs/. Bench, coverage and mutants also come from
 `make ci` in a clean clone. Figures from placement use ideal
 clocks and estimated wires; the memory
 models' timing is a typical-only view derated in the SDC, so slack next to
@@ -88,14 +84,14 @@ the memories is an estimate.
   three levels, GDS of all three, the partitions' hand-off views from their
   routed databases, an ECO stage, mutants and coverage in CI, and the
   project's own checks for the targets that `signoff` does not measure.
-- Open: on the top, the static drop (2.48% and 2.62%
-  on eco-13; the new grid is not yet built into a layout), one 1.2 ps setup
-  miss on a feedthrough, its idle power (15.2%) and its registers' insertion
-  against the partitions' pins, which the port registers behind two gate
-  levels hold back; flat timing across levels; `make signoff` from a clean
-  checkout, which stops at the pipe's ECO (69 router markers after its port
-  buffer at `scan_en`) and has not reached the top (whose detailed route
-  alone takes 1 hour 41 minutes on 10 threads).
+- Open: on the top of the clean build, DRC (38 M6.W.2 and 34 V7.M7.EN.1
+  markers in the M5 to M8 stacks under the new M8 straps), a 1.7 ps setup
+  miss on input ports whose paths hold hold buffers, idle power (15.18%),
+  its registers' insertion against the partitions' pins (260 to 281 ps,
+  held back by the port registers behind two gate levels), and flat timing
+  across levels (setup -37.6 ps, hold -2.6 ps). `make signoff` now runs
+  from a clean checkout through every level to sign-off (the top's detailed
+  route takes 68 minutes on 8 threads).
 
 ## RTL freeze
 
@@ -117,7 +113,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at every
 level, takes the pipe partition from RTL to placement with the floorplan
 check and a scan flush of every chain, shows that each own check rejects its
 bad case in tests/cases, and runs `signoff run --early` on every level. It
-took 12 minutes in a clean clone (commit 44aaa67), beside a build on most cores.
+took 13 minutes in a clean clone (commit f20a61f), beside a build on most cores.
 
 Stages of one level: `make synth|floorplan|pdn|gpl|place|cts|grt|route|eco|finish|gds|views
 LEVEL=NAME`. Each stage writes a database under build/NAME/ and is redone

@@ -108,3 +108,5 @@ every level; the top's clock tree and routing; flat timing.
 | clocks-clean | mre_count | `signoff run --only clocks` on the clean build's count after its ECO: every clock item passes (slew 46.3 ps at TT, port skew 27.8 ps at SS) | +1.9 flow | 0 | +6.2 FF flow | | | 43,450 | | eco.rst |
 | make-signoff (clean) | all | `make signoff` from a clean clone, commits 3c2b582 to 7d6e803: count to GDS and views; pipe's route stops after 12 passes with 4 markers, its ECO with 69 (FLW-0066); top not reached | | | | | pipe 69 after the ECO | | | mre_pipe_route.rst |
 | make-signoff (clean, aa167db) | mre_pipe, mre_count | `make signoff` from a clean clone at commit aa167db, stages redone when their inputs changed (count from its ECO, pipe from its ECO): pipe ECO routes clean on its second attempt after a DRT-1231 stop; both partitions SIGNOFF PASS (28 checks) and pass their own checks (scan flush, idle power 6.0% and 4.2%, SLVT 8.5% and 19.1%, port insertion 335.7 and 343.1 ps) | pipe +12.3 flow | 0 | pipe +7.3 FF flow | | 0 | pipe 11,948, count 43,434 | | mre_pipe_route.rst |
+| eco-14 (clean) | halyard_mre | the clean build's top: route 18 passes (22 markers), ECO stops on GRT-0703 and then on 5 markers at VSS stubs under the south pipes, both mended (0b8d172, 70ea052); rounds 582 to 0 markers, flavour round | 0.0 flow | | +6.1 FF flow | 0 | 0 | 28,958 | | halyard_mre_route.rst |
+| make-signoff (clean, 70ea052) | all | `make signoff` from a clean clone through every level: pipe and count SIGNOFF PASS; top SIGNOFF FAIL (drc: 38 M6.W.2, 34 V7.M7.EN.1; slack -1.7 ps open; ir 1.88% passes); own checks: idle 15.18%, insertion 260 to 281 ps, flat -37.6 ps and -2.6 ps fail | -1.7 (top) | -3.0 | +6.1 FF flow | | top 72 deck markers | | | halyard_mre_signoff.rst |
