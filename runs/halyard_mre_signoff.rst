@@ -348,7 +348,7 @@ Clean build (make signoff at commit 70ea052)
 
 ``make signoff`` in a clean clone signed off the partitions while the top
 was mended and finished, then the top with ``-j 8``; the partitions' own
-runs of the same build stood under build/signoff. The top's run took 33
+runs of the same build stood under build/signoff. The top's run took about 36
 minutes (drc 1,959 s). Verdict SIGNOFF FAIL, 26 checks passed:
 
 .. code-block:: text
