@@ -373,9 +373,9 @@ leave M6 landings and V7 enclosures that the deck rejects, which the ECO's
 landing split (480 stacks edited) did not reach. The ir and levels rows
 have been removed and a drc row added in signoff/pending.
 
-The project's own checks on the same databases (a run of
-scripts/own_checks.sh and scripts/scan_flush.py beside the make, cores 8
-to 14):
+The project's own checks on the same databases (the make's own run, which
+ended the make with "failed: signoff:halyard_mre own-checks:halyard_mre",
+gave the same lines as a run beside it on cores 8 to 14):
 
 .. code-block:: text
 
