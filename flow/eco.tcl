@@ -101,12 +101,7 @@ foreach net [$block getNets] {
   }
 }
 
-# M6 LANDINGS
-# The layouts made before the grid split its tall M5 to M8 vias get the same
-# split here (flow/grid.tcl). It takes metal away and touches no wire.
 set dbu [$block getDbUnitsPerMicron]
-set landings_split [split_landings $block]
-utl::info FLW 92 "$landings_split vias and M6 landings of the M5 to M8 stacks edited"
 
 # STUBS UNDER THE PARTITIONS
 # Between the core's south edge and the south pipes, the top's M5 straps are
@@ -416,7 +411,7 @@ foreach scene {slow fast} {
 # ECO's incremental route is then skipped.
 set clean [expr {[worst_slack -max -scene slow] >= 0 && [worst_slack -min -scene fast] >= $eco_hold_margin_ps
   && [llength $open_nets] == 0 && [llength $port_buffer_nets] == 0
-  && $landings_split == 0 && $straps_cut == 0 && $marker_count == 0 && [dict size $detour_nets] == 0}]
+  && $straps_cut == 0 && $marker_count == 0 && [dict size $detour_nets] == 0}]
 foreach scene {slow fast} {
   dict for {check count} [dict get $before $scene] {
     if {$count > 0} {

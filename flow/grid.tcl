@@ -1,14 +1,16 @@
 # M6 LANDINGS
 # pdngen stacks the M5 to M8 vias across the whole width of an M8 strap, and
 # the M6 landing of a 20-row stack (1.57 um) breaks the deck's 640 nm limit on
-# an upright M6 width (M6.W.2, 1,127 markers on the second layout). Each such
-# via becomes two of eight rows (614 nm) at the ends of its array. A stack of
-# 9 to 16 rows, where an M8 strap ends over a partition's edge, is removed:
-# cut to eight rows, its arrays of 12 and 13 rows no longer lined up and left
-# V7 short of its M7 enclosure. pdngen also lays an M6 patch of the stack's
-# full height under it. That patch goes, and each new stack gets a patch of
-# its own over its M6 landing: without one, the V5 and V6 enclosures of
-# unequal width made a stepped M6 shape (M6.AUX.3, "M6 may not bend").
+# an upright M6 width (M6.W.2, 1,127 markers on the second layout). Each stack
+# is drawn again as two stacks of eight rows at the ends of the span that its
+# V5, V6 and V7 arrays share, every layer's cuts on the same rows, so that V7
+# keeps its M7 enclosure from V6. pdngen sizes each array to its own overlap,
+# and splitting them one by one left V7 a row off its M7 (V7.M7.EN.1) and a
+# 690 nm M6 patch where V5's M5 enclosure was wide. Each new stack gets an M6
+# patch over the M6 of its V5 and V6 arrays only: without one, the enclosures
+# of unequal width made a stepped M6 shape (M6.AUX.3, "M6 may not bend").
+# A stack of 9 to 16 rows, where an M8 strap ends over a partition's edge, is
+# removed.
 set landing_rows 8
 
 proc landing_via {block via rows} {
@@ -26,96 +28,175 @@ proc landing_via {block via rows} {
   return $short
 }
 
-proc landing_vias {swire cut_layer rows} {
-  set vias {}
-  foreach box [$swire getWires] {
-    if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[$box getBlockVia] hasParams]} {
-      set params [[$box getBlockVia] getViaParams]
-      if {[[$params getCutLayer] getName] eq $cut_layer && [$params getNumCutRows] == $rows} {
-        lappend vias $box
-      }
-    }
-  }
-  return $vias
+# Cut span of a one-column via array in y, centred on its box.
+proc cut_span {box} {
+  set params [[$box getBlockVia] getViaParams]
+  set rows [$params getNumCutRows]
+  set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]}]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  list [expr {$centre - $height / 2}] [expr {$centre + $height / 2}]
 }
 
-proc patch_landings {block swire} {
-  global landing_rows
-  set m6 [[$block getTech] findLayer M6]
-  set lower {}
-  foreach box [landing_vias $swire V5 $landing_rows] {
-    dict set lower [expr {[$box xMin] + [$box xMax]}],[expr {[$box yMin] + [$box yMax]}] $box
+proc stack_via {box} {
+  if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![[$box getBlockVia] hasParams]} {
+    return ""
   }
-  set patches {}
-  foreach box [$swire getWires] {
-    if {![$box isVia] && [$box getTechLayer] eq $m6} {
-      dict set patches [$box xMin],[$box yMin],[$box xMax],[$box yMax] 1
-    }
+  set params [[$box getBlockVia] getViaParams]
+  set cut [[$params getCutLayer] getName]
+  if {$cut ni {V5 V6 V7} || [$params getNumCutCols] != 1} {
+    return ""
   }
-  set patched 0
-  foreach upper [landing_vias $swire V6 $landing_rows] {
-    set key [expr {[$upper xMin] + [$upper xMax]}],[expr {[$upper yMin] + [$upper yMax]}]
-    if {![dict exists $lower $key]} {
-      continue
-    }
-    set below [dict get $lower $key]
-    set y0 [expr {min([$below yMin], [$upper yMin])}]
-    set y1 [expr {max([$below yMax], [$upper yMax])}]
-    if {[dict exists $patches [$upper xMin],$y0,[$upper xMax],$y1]} {
-      continue
-    }
-    odb::dbSBox_create $swire $m6 [$upper xMin] $y0 [$upper xMax] $y1 [$upper getWireShapeType]
-    incr patched
+  return $cut
+}
+
+# A short stack whose arrays differ, such as the two V7 rows over one V6 row
+# under the thin strap at the core's top edge, is drawn again with every
+# array on the rows that they share.
+proc align_stack {block swire stack low high} {
+  set params [[[lindex $stack 0] getBlockVia] getViaParams]
+  set pitch [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
+  set rows [expr {int(($high - $low + [$params getYCutSpacing]) / $pitch)}]
+  set x [expr {([[lindex $stack 0] xMin] + [[lindex $stack 0] xMax]) / 2}]
+  set centre [expr {($low + $high) / 2}]
+  set type [[lindex $stack 0] getWireShapeType]
+  set vias [lmap box $stack {$box getBlockVia}]
+  foreach box $stack {
+    odb::dbSBox_destroy $box
   }
-  return $patched
+  if {$rows < 1} {
+    return [llength $stack]
+  }
+  foreach via $vias {
+    odb::dbSBox_create $swire [landing_via $block $via $rows] $x $centre $type
+  }
+  return [llength $stack]
 }
 
 proc split_landings {block} {
   global landing_rows
-  set tech [$block getTech]
+  set m6 [[$block getTech] findLayer M6]
   set limit [expr {round(0.64 * [$block getDbUnitsPerMicron])}]
-  set split 0
+  set edited 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
       continue
     }
     foreach swire [$net getSWires] {
+      # STACKS
+      # The arrays of one stack share their x centre and overlap in y.
+      set columns {}
+      set patches {}
       foreach box [$swire getWires] {
-        if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![[$box getBlockVia] hasParams]} {
-          continue
-        }
-        set via [$box getBlockVia]
-        set params [$via getViaParams]
-        set rows [$params getNumCutRows]
-        if {[[$params getCutLayer] getName] ni {V5 V6 V7} || [$params getNumCutCols] != 1 || $rows <= $landing_rows} {
-          continue
-        }
-        set pitch [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set type [$box getWireShapeType]
-        odb::dbSBox_destroy $box
-        incr split
-        if {$rows <= 2 * $landing_rows} {
-          continue
-        }
-        set short [landing_via $block $via $landing_rows]
-        set shift [expr {($rows - $landing_rows) * $pitch / 2}]
-        foreach offset [list -$shift $shift] {
-          odb::dbSBox_create $swire $short $x [expr {$y + $offset}] $type
+        if {[stack_via $box] ne ""} {
+          dict lappend columns [expr {[$box xMin] + [$box xMax]}] $box
+        } elseif {![$box isVia] && [$box getTechLayer] eq $m6 && [$box yMax] - [$box yMin] > $limit} {
+          dict lappend patches [expr {[$box xMin] + [$box xMax]}] $box
         }
       }
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"
-            && [$box yMax] - [$box yMin] > $limit && [$box xMax] - [$box xMin] < $limit} {
+      set stacks {}
+      dict for {centre boxes} $columns {
+        set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+        set stack {}
+        set top ""
+        foreach box $boxes {
+          if {$top ne "" && [$box yMin] >= $top} {
+            lappend stacks $stack
+            set stack {}
+            set top ""
+          }
+          lappend stack $box
+          set top [expr {$top eq "" ? [$box yMax] : max($top, [$box yMax])}]
+        }
+        lappend stacks $stack
+      }
+
+      foreach stack $stacks {
+        set tall 0
+        foreach box $stack {
+          if {[[[$box getBlockVia] getViaParams] getNumCutRows] > $landing_rows} {
+            set tall 1
+          }
+        }
+        # Shared span and the pitch of its rows
+        set low ""
+        set high ""
+        set aligned 1
+        foreach box $stack {
+          lassign [cut_span $box] span_low span_high
+          if {$low ne "" && ($span_low != $low || $span_high != $high)} {
+            set aligned 0
+          }
+          set low [expr {$low eq "" ? $span_low : max($low, $span_low)}]
+          set high [expr {$high eq "" ? $span_high : min($high, $span_high)}]
+        }
+        if {!$tall} {
+          if {!$aligned} {
+            incr edited [align_stack $block $swire $stack $low $high]
+          }
+          continue
+        }
+        set x0 [tcl::mathfunc::min {*}[lmap box $stack {$box xMin}]]
+        set x1 [tcl::mathfunc::max {*}[lmap box $stack {$box xMax}]]
+        set y0 [tcl::mathfunc::min {*}[lmap box $stack {$box yMin}]]
+        set y1 [tcl::mathfunc::max {*}[lmap box $stack {$box yMax}]]
+        set x [expr {($x0 + $x1) / 2}]
+        set type [[lindex $stack 0] getWireShapeType]
+        set kept {}
+        foreach box $stack {
+          lappend kept [list [$box getBlockVia] [stack_via $box]]
           odb::dbSBox_destroy $box
-          incr split
+          incr edited
+        }
+        # pdngen's M6 patch of the stack's full height
+        set centre_key [expr {$x0 + $x1}]
+        if {[dict exists $patches $centre_key]} {
+          set left {}
+          foreach box [dict get $patches $centre_key] {
+            if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+              odb::dbSBox_destroy $box
+              incr edited
+            } else {
+              lappend left $box
+            }
+          }
+          dict set patches $centre_key $left
+        }
+        set params [[lindex $kept 0 0] getViaParams]
+        set pitch [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
+        set height [expr {$landing_rows * [$params getYCutSize] + ($landing_rows - 1) * [$params getYCutSpacing]}]
+        if {$high - $low < 2 * $height + $pitch} {
+          continue
+        }
+        # Two stacks at the span's ends, each with its M6 patch
+        set patch_x0 ""
+        set patch_x1 ""
+        set reach 0
+        foreach item $kept {
+          lassign $item via cut
+          set params [$via getViaParams]
+          if {$cut eq "V5"} {
+            set reach [expr {max($reach, [$params getYTopEnclosure])}]
+          } elseif {$cut eq "V6"} {
+            set reach [expr {max($reach, [$params getYBottomEnclosure])}]
+            set half [expr {[$params getXCutSize] / 2 + [$params getXBottomEnclosure]}]
+            set patch_x0 [expr {$x - $half}]
+            set patch_x1 [expr {$x + $half}]
+          }
+        }
+        foreach centre [list [expr {$low + $height / 2}] [expr {$high - $height / 2}]] {
+          foreach item $kept {
+            lassign $item via cut
+            odb::dbSBox_create $swire [landing_via $block $via $landing_rows] $x $centre $type
+          }
+          if {$patch_x0 ne ""} {
+            odb::dbSBox_create $swire $m6 $patch_x0 [expr {$centre - $height / 2 - $reach}] \
+              $patch_x1 [expr {$centre + $height / 2 + $reach}] $type
+          }
         }
       }
-      incr split [patch_landings $block $swire]
     }
   }
-  return $split
+  return $edited
 }
 
 # CHANNEL STRAPS
