@@ -314,7 +314,9 @@ own-checks:
 
 # Each own check must reject its bad case in tests/cases.
 # The flat timing case pairs each level's synthesized netlist with a
-# truncated SPEF.
+# truncated SPEF. Each idle power case writes the three levels' power results
+# beside links to the synthesized netlists, and the block judgement must stop
+# on it with the line that the case expects.
 own-check-cases:
 	@for level in $(LEVELS); do \
 	  test -f $(BUILD_ROOT)/$$level/synth.v || { echo "own-check-cases needs $(BUILD_ROOT)/$$level/synth.v"; exit 1; }; \
@@ -330,6 +332,22 @@ own-check-cases:
 	  ln -sf $(CURDIR)/tests/cases/flat_truncated.spef $$case/$$level/final.spef; \
 	done; \
 	! LEVEL_ROOT=$$case CHECK_ROOT=$$case scripts/own/flat_timing.sh
+	@for case in tests/cases/power_block_*.sh; do \
+	  tree=$(BUILD_ROOT)/checks/power_cases/$$(basename $$case .sh); \
+	  rm -rf $$tree; \
+	  for level in $(LEVELS); do \
+	    mkdir -p $$tree/$$level; \
+	    ln -s $$(realpath $(BUILD_ROOT)/$$level/synth.v) $$tree/$$level/final.v; \
+	  done; \
+	  (cd $$tree && bash $(CURDIR)/$$case) || { echo "$$case: the case could not be applied"; exit 1; }; \
+	  if LEVEL_ROOT=$$tree CHECK_ROOT=$$tree scripts/own/power_idle.sh block >$$tree/block.log 2>&1; then \
+	    cat $$tree/block.log; echo "$$case: the block judgement passed bad results"; exit 1; \
+	  fi; \
+	  expected=$$(sed -n 's/^# Expect: //p' $$case); \
+	  test -n "$$expected" || { echo "$$case: no Expect line"; exit 1; }; \
+	  grep -E "$$expected" $$tree/block.log || { cat $$tree/block.log; echo "$$case: the block judgement stopped without '$$expected'"; exit 1; }; \
+	  echo "$$case: rejected as expected"; \
+	done
 
 # IMAGE_STAGE=final draws the routed block.
 IMAGE_STAGE ?= place
