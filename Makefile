@@ -28,7 +28,7 @@ export BUILD_DIR := $(B)
 export MRE_PIPE_VIEWS := $(PARTITION_ROOT)/mre_pipe/views
 export MRE_COUNT_VIEWS := $(PARTITION_ROOT)/mre_count/views
 
-.PHONY: synth floorplan pdn gpl place cts grt route eco finish gds views signoff check check-cases scan-flush \
+.PHONY: synth floorplan pdn gpl place cts grt route eco finish gds views handoff signoff check check-cases scan-flush \
   scan-flush-cases own-checks own-check-cases images ci clean FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -223,6 +223,8 @@ $(B)/views/$(LEVEL).lef: $(STAMPS)/views
 	$(call openroad,views,CORNER=fast WRITE_VIEWS=1,_fast)
 	$(call openroad,views,CORNER=typical WRITE_VIEWS=1,_typical)
 	$(call openroad,views,CORNER=slow WRITE_VIEWS=1,_slow)
+
+include handoff.mk
 
 # SIGN-OFF
 # Every level is built to GDS, the two partitions side by side and the top
