@@ -116,73 +116,725 @@ Partition budgets
 -----------------
 
 Every partition port is driven by a register or goes straight to one (ready
-inputs drive only the load enable of their output register), and the register
-at the other end sits in the top. We split each cycle between these two
-registers, and we make their clocks arrive together:
+inputs drive only the load enable of their output register). The register at
+the other end sits in the top, in the other partition (forwarded departures)
+or behind a lockup latch (scan). We split each cycle between the two ends and
+count both shares from one point, the partition's reference: the arrival at
+the partition's ``clk`` pin plus the latency of the register that
+``at_mean_arrival`` picks inside it. The clocks are planned so that the two
+ends arrive together:
 
 - The port registers of both partitions are built to one clock insertion delay
   of 350 ps at SS (within 25 ps), from the partition's ``clk`` pin to the
   register.
-- The top balances each register that faces a partition port to the arrival at
-  that partition's ``clk`` pin plus that delay, as the partition's timing view
-  gives it.
+- The top's registers that face a partition sit at that partition's ``clk``
+  pin arrival plus the arrival of its port registers. The top's tree is being
+  rebuilt to this plan. The clean build's tree put them 260 to 281 ps after
+  the pin.
 
-Both sides then count from the same edge, and the budgets are the same for all
-four pipe placements, since each copy counts from its own clock pin.
+Each pipe copy counts from its own clock pin, so one set of budgets serves all
+four placements. Shift mode keeps 4,000 ps maximum and 0 minimum on every port,
+5,975 ps inside.
 
-Of the 808 ps left after the setup uncertainty, the inside of a partition needs
-only the register (about 50 ps from clock to output at SS, or 16 ps of setup),
-one output inverter or input gate, and the wire to the pin. The outside holds
-the top's register, its routing across the floorplan and at most a few levels
-of selection. We therefore give 60% of the period to the outside. A ready
-input's load enable logic must fit in the inside's 308 ps, placement included.
+Measuring the split
+~~~~~~~~~~~~~~~~~~~
+
+The budgets come from the clean build (``make signoff`` at commit 70ea052). We
+timed its routed top in an OpenROAD session that loads it as sign-off's timing
+check does (sign-off's Liberty with the partitions' views, its layout and SPEF,
+the functional SDC, propagated clocks, OCV). The session gave sign-off's worst
+slacks (setup -1.7 ps at SS, hold +6.1 ps at FF). For every partition pin we
+took the worst path through it in functional mode, at SS for setup and at FF
+for hold, and split it at the reference:
+
+- The inside is what the partition's view takes. For an input it is the view's
+  setup arc plus the reference latency M (for hold, M less the hold arc). For
+  an output it is the view's clock-to-output arc as the top times it, less M.
+- The outside is the rest of the 808 ps, that is 808 less the slack and the
+  inside (for hold, the slack plus 8 ps, less the inside). It holds the top's
+  logic and wires, the offset between the top register's clock and the
+  reference, and the on-chip variation of both clock paths (63 to 69 ps at SS
+  on paths from a top register).
+
+M is the latency of the reference register from the ``clk`` pin in the views'
+own setting (final database, finish-stage SPEF, no driver on ``clk``): 326.1 ps
+at SS and 187.8 ps at FF in the pipe, 326.0 and 193.1 ps in the count
+partition.
+
+Under the new plan only the clock offset of a path to or from a top register
+changes. We took the offset as routed out (the top register's arrival, midway
+between early and late, against the reference) and put the plan's in: the
+partition's port registers against its reference register, -3.3 ps at SS and
++2.3 ps at FF in the pipe, -0.8 and +2.4 ps in the count partition (outputs
+take the opposite sign). Facing registers placed elsewhere, F ps after the
+pin, give an offset of F less M instead. Paths to and from the top's ports
+count from the top's port reference (657.1 ps after the ``clk`` port, midway,
+at SS), and paths between two partitions from the trunk at both pins, so their
+outsides stay as routed.
+
+A partition's own run, a session that loads it as its sign-off does, reads
+the same ports differently from its view at the top. Its inside is 808 ps less
+the 500 ps budget and the port's slack there. The worst input of an interface
+takes 47 to 64 ps more in the own run, because the BUFx2 driver at the port and
+the reference register's late arrival count there, and the worst output
+between 81 ps less and 8 ps more. A budget must pass the partition's own run
+too, so each is split against the own run's inside:
+
+- A maximum gives the top its outside at the plan plus half of what the own
+  run's inside leaves of the 808 ps, rounded to 5 ps.
+- Between two partitions (forwarded departures, scan), the near partition, the
+  top and the far partition each keep a third of the spare.
+- A minimum stays 0 where the top's outside and the partition's own hold margin
+  both allow it. Otherwise it lies halfway between the two, and where no value
+  allows both, at the partition's limit.
+
+To redo a budget on the new top, take the worst outside of each interface from
+the same kind of session on the new routed top, and keep the view and own-run
+figures, which hold until a partition is rebuilt.
+
+Functional budgets
+~~~~~~~~~~~~~~~~~~
+
+Setup at SS. Every figure is in ps and is the worst over the interface's pins
+and, for the pipe, over its four copies. For forwarded departures and scan, the
+top's figure is the far partition's own inside plus the top's part.
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
-     - input delay (ps)
-     - output delay (ps)
-     - left inside (ps)
-   * - func
-     - 500 max, 0 min
-     - 500 max, 0 min
-     - 308
-   * - shift
-     - 4,000 max, 0 min
-     - 4,000 max, 0 min
-     - 5,975
+   * - ports
+     - top, routed
+     - top, new plan
+     - inside, view
+     - inside, own run
+     - maximum
+     - top keeps
+     - partition keeps
+   * - pipe ``push_valid``, ``push_data``
+     - 324
+     - 372
+     - 238
+     - 286
+     - 445
+     - 73
+     - 77
+   * - pipe ``push_credit``
+     - 323
+     - 272
+     - 281
+     - 261
+     - 410
+     - 138
+     - 137
+   * - pipe ``node_req_valid``, ``node_req_addr``, ``node_req_tag``
+     - 366
+     - 320
+     - 241
+     - 207
+     - 460
+     - 140
+     - 141
+   * - pipe ``node_req_credit``
+     - 359
+     - 388
+     - 188
+     - 247
+     - 475
+     - 87
+     - 86
+   * - pipe ``node_rsp_*``
+     - 302
+     - 339
+     - 240
+     - 289
+     - 430
+     - 91
+     - 89
+   * - pipe ``copy_valid``, ``copy_data``
+     - 487
+     - 487
+     - 249
+     - 231
+     - 530
+     - 43
+     - 47
+   * - pipe ``copy_credit``
+     - 503
+     - 503
+     - 185
+     - 241
+     - 535
+     - 32
+     - 32
+   * - pipe ``dep_*``
+     - 579
+     - 579
+     - 228
+     - 276
+     - 530
+     - -49
+     - 2
+   * - pipe ``fwd_*``
+     - 423
+     - 423
+     - 247
+     - 166
+     - 570
+     - 74
+     - 72
+   * - pipe ``status_credit_*``
+     - 286
+     - 327
+     - 243
+     - 292
+     - 420
+     - 93
+     - 96
+   * - pipe ``status_idle``, ``status_epoch_busy``
+     - 518
+     - 477
+     - 164
+     - 152
+     - 565
+     - 88
+     - 91
+   * - pipe ``rst_n``
+     - 280
+     - 331
+     - 196
+     - 252
+     - 445
+     - 114
+     - 111
+   * - pipe ``scan_in``
+     - 383
+     - 383
+     - 201
+     - 259
+     - 475
+     - 74
+     - 74
+   * - pipe ``scan_out``
+     - 548
+     - 548
+     - 234
+     - 210
+     - 580
+     - 14
+     - 18
+   * - count ``set_valid``, ``set_handle``, ``set_count``
+     - 232
+     - 268
+     - 221
+     - 277
+     - 400
+     - 132
+     - 131
+   * - count ``set_ready``
+     - 515
+     - 478
+     - 267
+     - 275
+     - 505
+     - 27
+     - 28
+   * - count ``dec_valid``, ``dec_handle``
+     - 330
+     - 330
+     - 196
+     - 259
+     - 475
+     - 74
+     - 74
+   * - count ``free_valid``, ``free_handle``
+     - 522
+     - 522
+     - 191
+     - 199
+     - 565
+     - 43
+     - 44
+   * - count ``free_ready``
+     - 551
+     - 551
+     - 241
+     - 288
+     - 515
+     - -36
+     - 5
+   * - count ``init_done``
+     - 410
+     - 378
+     - 268
+     - 247
+     - 470
+     - 92
+     - 91
+   * - count ``status_dec_zero``, ``status_dec_overflow``
+     - 222
+     - 177
+     - 285
+     - 246
+     - 370
+     - 193
+     - 192
+   * - count ``rst_n``
+     - 233
+     - 279
+     - 161
+     - 213
+     - 435
+     - 156
+     - 160
+   * - count ``scan_in``
+     - 503
+     - 503
+     - 194
+     - 256
+     - 535
+     - 14
+     - 17
+   * - count ``scan_out``
+     - 452
+     - 452
+     - 263
+     - 249
+     - 505
+     - 53
+     - 54
 
-Both minimums are 0, so each partition fixes hold at its port registers
-against data that changes at the mean clock arrival. The top fixes anything
-beyond that against the partitions' views, which carry the inside delays.
+The top's part between two partition pins is 163 ps at SS for the forwarded
+departures (pipe 1, the farthest from the count partition), 173 ps on the scan
+path between two pipes and 293 ps from pipe 3's ``scan_out`` to the count's
+``scan_in``. The lockup latches are open while ``clk`` is low, so in
+functional mode a ``scan_out`` and the next ``scan_in`` make one path of one
+cycle, and sign-off reads 0.0 ps at the latch, whose borrowed time it carries
+into the next partition. Pipe 0's ``scan_in`` comes from the top's own chain
+piece, 303 ps.
 
-Several top ports are wired straight to a partition port, some through one
-AND gate with the ready enable. The top's wire between the two pins then gets
-what the two budgets leave:
+Hold at FF, on the same paths. A top figure below 0 means the top's data may
+change that much before the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top, routed
+     - top, new plan
+     - inside, view
+     - inside, own run
+     - minimum
+     - top keeps
+     - partition keeps
+   * - pipe ``push_valid``, ``push_data``
+     - -20
+     - 14
+     - 50
+     - 20
+     - 0
+     - 14
+     - 12
+   * - pipe ``push_credit``
+     - -1
+     - -15
+     - 95
+     - 107
+     - -55
+     - 40
+     - 44
+   * - pipe ``node_req_valid``, ``node_req_addr``, ``node_req_tag``
+     - -6
+     - -25
+     - 38
+     - 55
+     - -35
+     - 10
+     - 12
+   * - pipe ``node_req_credit``
+     - 25
+     - 55
+     - 61
+     - 30
+     - 0
+     - 55
+     - 22
+   * - pipe ``node_rsp_*``
+     - -32
+     - 2
+     - 50
+     - 20
+     - 0
+     - 2
+     - 12
+   * - pipe ``copy_valid``, ``copy_data``
+     - 10
+     - -11
+     - 40
+     - 56
+     - -30
+     - 19
+     - 18
+   * - pipe ``copy_credit``
+     - -34
+     - -34
+     - 57
+     - 27
+     - -15
+     - -19
+     - 4
+   * - pipe ``dep_*``
+     - -39
+     - -39
+     - 49
+     - 20
+     - -10
+     - -29
+     - 2
+   * - pipe ``fwd_*``
+     - 17
+     - 17
+     - 56
+     - 68
+     - 0
+     - 5
+     - 60
+   * - pipe ``status_credit_*``
+     - 3
+     - 30
+     - 55
+     - 26
+     - 0
+     - 30
+     - 18
+   * - pipe ``status_idle``, ``status_epoch_busy``
+     - 6
+     - -4
+     - 55
+     - 76
+     - -35
+     - 31
+     - 33
+   * - pipe ``rst_n``
+     - 52
+     - 70
+     - 60
+     - 30
+     - 0
+     - 70
+     - 22
+   * - pipe ``scan_in``
+     - 227
+     - 227
+     - 57
+     - 22
+     - 0
+     - 177
+     - 14
+   * - pipe ``scan_out``
+     - 186
+     - 186
+     - 51
+     - 58
+     - 0
+     - 177
+     - 50
+   * - count ``set_valid``, ``set_handle``, ``set_count``
+     - -20
+     - 12
+     - 52
+     - 19
+     - 0
+     - 12
+     - 11
+   * - count ``set_ready``
+     - 36
+     - 7
+     - 103
+     - 118
+     - 0
+     - 7
+     - 110
+   * - count ``dec_valid``, ``dec_handle``
+     - 65
+     - 65
+     - 52
+     - 20
+     - 0
+     - 5
+     - 12
+   * - count ``free_valid``, ``free_handle``
+     - 36
+     - -3
+     - 44
+     - 56
+     - -25
+     - 22
+     - 23
+   * - count ``free_ready``
+     - -32
+     - -32
+     - 49
+     - 20
+     - -10
+     - -22
+     - 2
+   * - count ``init_done``
+     - 41
+     - 15
+     - 102
+     - 109
+     - 0
+     - 15
+     - 101
+   * - count ``status_dec_zero``, ``status_dec_overflow``
+     - 12
+     - -9
+     - 93
+     - 102
+     - -50
+     - 41
+     - 44
+   * - count ``rst_n``
+     - 54
+     - 76
+     - 50
+     - 19
+     - 0
+     - 76
+     - 11
+   * - count ``scan_in``
+     - 227
+     - 227
+     - 46
+     - 17
+     - 0
+     - 177
+     - 9
+   * - count ``scan_out``
+     - 74
+     - 74
+     - 83
+     - 90
+     - 0
+     - 74
+     - 82
+
+Across the boundary the top's part of the forwarded departures is -3 ps at FF
+(pipe 2), and 169 ps on the scan paths, since the latches pass their data half
+a cycle after the edge.
+
+Four pipe placements
+~~~~~~~~~~~~~~~~~~~~
+
+The top's outside at the new plan, copy by copy, against the one pipe budget
+(ps, setup at SS and hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``u_pipe0``
+     - ``u_pipe1``
+     - ``u_pipe2``
+     - ``u_pipe3``
+     - budget
+   * - ``push_valid``, ``push_data``
+     - 333 / 14
+     - 337 / 17
+     - 370 / 52
+     - 372 / 57
+     - 445 / 0
+   * - ``push_credit``
+     - 162 / -11
+     - 153 / -15
+     - 255 / 38
+     - 272 / 49
+     - 410 / -55
+   * - ``node_req_*`` outputs
+     - 266 / -21
+     - 320 / -23
+     - 284 / -25
+     - 317 / -25
+     - 460 / -35
+   * - ``node_req_credit``
+     - 276 / 56
+     - 388 / 100
+     - 270 / 55
+     - 309 / 65
+     - 475 / 0
+   * - ``node_rsp_*``
+     - 227 / 2
+     - 295 / 2
+     - 269 / 2
+     - 339 / 2
+     - 430 / 0
+   * - ``copy_valid``, ``copy_data``
+     - 486 / -11
+     - 482 / 25
+     - 453 / 4
+     - 487 / 32
+     - 530 / -30
+   * - ``copy_credit``
+     - 432 / -34
+     - 481 / -18
+     - 503 / -14
+     - 503 / -18
+     - 535 / -15
+   * - ``dep_*``
+     - 535 / -23
+     - 556 / -39
+     - 550 / -26
+     - 579 / -27
+     - 530 / -10
+   * - ``fwd_*``, top's part
+     - 140 / 3
+     - 163 / 25
+     - 89 / -3
+     - 116 / 9
+     - 237 / -8
+   * - ``status_credit_*``
+     - 233 / 30
+     - 265 / 45
+     - 284 / 49
+     - 327 / 68
+     - 420 / 0
+   * - ``status_idle``, ``status_epoch_busy``
+     - 420 / -4
+     - 466 / 15
+     - 477 / 42
+     - 431 / 56
+     - 565 / -35
+   * - ``rst_n``
+     - 279 / 70
+     - 287 / 75
+     - 323 / 104
+     - 331 / 110
+     - 445 / 0
+   * - ``scan_out``, top's part
+     - 98 / 169
+     - 173 / 173
+     - 107 / 171
+     - 293 / 169
+     - 247, 307 to the count / -8
+
+For the forwarded departures and scan the table gives the top's part between
+the two pins, against what the budgets of the two partitions leave it. The
+budget holds at every copy except on the departure inputs (all four, in setup
+and hold) and the copy credit's hold at pipes 0, 1 and 3.
+
+The worst boundary path of each copy, in functional mode (slack in ps). Flat
+timing loads both levels' netlists and SPEF as ``scripts/own/flat_timing.tcl``
+does. That script's top port budgets count from the register nearest the mean
+of every flat register, a pipe register 36.5 ps later than sign-off's at SS and
+25.5 ps later at FF, so flat timing is given both ways. The paths into the
+lockup latches, which borrow and read 0.0 ps everywhere, are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - top's run, setup at SS
+     - top's run, hold at FF
+     - flat, setup at SS (script's reference / sign-off's)
+     - flat, hold at FF (script's reference / sign-off's)
+   * - ``u_pipe0``
+     - +79.9, ``dep0_valid``
+     - +15.7, ``copy0_credit``
+     - +40.6, ``dep0_valid`` / +73.5, ``copy_valid`` to ``copy0_valid``
+     - +14.9, ``node_rsp_data[35]`` / -2.7, ``copy0_credit``
+   * - ``u_pipe1``
+     - +77.4, ``copy_valid`` to ``copy1_valid``
+     - +14.5, ``dep1_valid``
+     - +38.7, ``dep1_handle[9]`` / +70.2, ``copy_valid`` to ``copy1_valid``
+     - +7.9, ``node_rsp_data[19]`` / -4.9, ``dep1_valid``
+   * - ``u_pipe2``
+     - +66.9, ``dep2_valid``
+     - +13.9, ``node_rsp_data[3]``
+     - +27.1 / +62.9, ``dep2_valid``
+     - -2.6 / -2.6, ``node_rsp_data[3]``
+   * - ``u_pipe3``
+     - +66.9, ``dep3_handle[0]``
+     - +24.3, ``node_rsp_data[0]``
+     - +16.6 / +52.4, ``dep3_handle[4]``
+     - +7.9, ``node_rsp_data[0]`` / +6.9, ``dep3_valid``
+   * - ``u_count``
+     - +16.9, ``free_ready[1]``
+     - +17.8, ``free_ready[0]``
+     - -25.5 / +10.4, ``free_ready[1]``
+     - +11.4, ``set_handle[6]`` / 0.0, ``free_ready[2]``
+
+Counted from sign-off's reference, flat setup closes at every copy (its
+worst, -1.7 ps on ``desc_data[44]`` inside the top, is sign-off's), and each
+pipe's worst setup path reads 4 to 15 ps below the top's run. Flat hold reads
+16 to 19 ps worse than the top's run on the pipes' inputs (``dep1_valid``,
+``copy0_credit``, ``node_rsp_data[3]``): the pipe's view reads hold at its
+inputs that much better than the flat netlist does. That leaves the copy
+credit 2.7 ps and the departures 4.9 ps short at FF, and ``free_ready`` at
+0.0 ps. The one pipe constraint set therefore holds at all four copies
+wherever the budgets close, and the copies that miss do so on the
+interfaces below.
+
+Budgets that do not close
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three inputs that the top feeds from its own ports leave no figure that both
+the top as routed and the partition's own run meet:
+
+- ``dep_*``: the top takes 579 ps at pipe 3 (375 ps of port budget, 179 ps from
+  the port to the pin through its port buffer and hold buffers, and the
+  offset), and the pipe's own run 276 ps, 47 ps over the cycle. In hold the top
+  reaches the pin 39 ps before the reference, and the own run keeps only 20 ps.
+- ``free_ready``: the top takes 551 ps and the count's own run 288 ps, 31 ps
+  over. In hold the top is at -32 ps and the own run at 20 ps.
+- ``copy_credit`` in hold: the top is at -34 ps and the pipe's own run at 27 ps.
+
+The top's run passes these paths (setup +66.9 ps and +16.9 ps, hold +14.5,
++17.8 and +15.7 ps), because its views read them 47 to 48 ps shorter in setup
+and 29 to 30 ps longer in hold than the partitions' own runs do. Flat timing
+lies between the two and misses two of them in hold (above). Both levels
+count on-chip variation on the same outside launch, the top on its port
+reference (703 ps late against 657 ps midway at SS) and the partition on its
+own reference register and port driver. The budgets there keep the
+partitions' own runs passing, by 2 to 5 ps, and the top's excess stands as an
+open item for the new tree.
+
+Several top ports are wired straight to a partition port, some through one AND
+gate with the ready enable, and each through a port buffer. The path from
+port to pin took, at SS on the clean build (hold buffers included):
 
 .. list-table::
    :header-rows: 1
 
    * - top ports
      - partition ports
-     - top wire (ps)
-   * - ``copyN_credit``, ``copyN_valid``, ``copyN_data``
-     - pipe ``copy_*``
-     - 170
+     - top, port to pin (ps)
+   * - ``copyN_credit``
+     - pipe ``copy_credit``
+     - 63 to 148
+   * - ``copyN_valid``, ``copyN_data``
+     - pipe ``copy_valid``, ``copy_data``
+     - 60 to 149
    * - ``depN_*``
      - pipe ``dep_*``
-     - 125
-   * - ``free_ready``, ``free_valid``, ``free_handle``
-     - count ``free_*``
-     - 85
+     - 60 to 179
+   * - ``free_ready``
+     - count ``free_ready``
+     - 75 to 102
+   * - ``free_valid``, ``free_handle``
+     - count ``free_valid``, ``free_handle``
+     - 65 to 94
 
 The count partition must therefore sit against the ``free_*`` pins, and each
 pipe near its ``copyN`` and ``depN`` pins.
 
-The partitions' sign-off configurations must state these budgets as their port
-limits (``input_ns`` and ``output_ns`` of ``[0.0, 0.5]`` in func and
-``[0.0, 4.0]`` in shift, with the driver and load above).
+The partitions' sign-off configurations state the budgets as their port
+limits. The ``*`` entry of the functional mode takes the smallest maximum in
+each direction (pipe 0.42 ns in and 0.41 ns out, count 0.40 ns in and 0.37 ns
+out), and a named entry gives each interface its own figures as the SDC sets
+them. The shift entries, ``[0.0, 4.0]``, stand. With them, sign-off's
+constraint and timing groups pass on the clean build's partitions (setup
++1.9 ps at SS on ``dep_valid`` in the pipe, hold +1.7 ps at FF on
+``free_ready[2]`` in the count partition).
 
 Exceptions
 ----------

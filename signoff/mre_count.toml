@@ -39,8 +39,8 @@ reason = "scan flops are swapped in and stitched after synthesis"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.37]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -51,6 +51,48 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "set_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.505]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "free_*"
+modes = ["func"]
+input_ns = [-0.01, 0.515]
+output_ns = [-0.025, 0.565]
+
+[[timing.port]]
+name = "init_done"
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "status_*"
+modes = ["func"]
+output_ns = [-0.05, 0.37]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.435]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.535]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.505]
 
 [[allow]]
 what = "unread_input"

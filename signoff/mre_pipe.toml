@@ -39,8 +39,8 @@ reason = "scan flops are swapped in and stitched after synthesis"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.41]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -51,6 +51,60 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "push_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [-0.055, 0.41]
+
+[[timing.port]]
+name = "node_req_*"
+modes = ["func"]
+input_ns = [0.0, 0.475]
+output_ns = [-0.035, 0.46]
+
+[[timing.port]]
+name = "node_rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "copy_*"
+modes = ["func"]
+input_ns = [-0.015, 0.535]
+output_ns = [-0.03, 0.53]
+
+[[timing.port]]
+name = "dep_*"
+modes = ["func"]
+input_ns = [-0.01, 0.53]
+
+[[timing.port]]
+name = "fwd_*"
+modes = ["func"]
+output_ns = [0.0, 0.57]
+
+[[timing.port]]
+name = "status_*"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [-0.035, 0.565]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.58]
 
 [[allow]]
 what = "unread_input"
