@@ -139,7 +139,9 @@ Runs
    * - ``+test=idle``
      - After 3,000 idle cycles each: one descriptor to pipe 2, one departure,
        one node write, one node read, one register read, and one copy credit
-       to pipe 3 loaded with a single credit. Also, after 400 idle cycles, the
+       to pipe 3 loaded with a single credit. Also, after 400 idle cycles, one
+       departure alone with ``free_ready`` low on every lane for the 16 cycles
+       that the note allows, which must free its handle exactly once, the
        eight departures of one handle alone on pipe 2, spaced 1 to 8 cycles
        apart, and three departures of one handle 1 to 24 cycles behind the
        last departure of another.
@@ -150,7 +152,11 @@ Runs
        buffer. The pipes must get equal shares of the bank within a
        quarter. Then lists alternating between banks 2 and 5, and lists over
        random banks with random masks, egress delays, ``free_ready`` and held
-       credits.
+       credits. Last, six-node lists in one shared bank beside six-node lists
+       in each pipe's own bank, one shared descriptor to two own ones, with
+       the own banks at 2p and the shared bank 5, then at 2p+1 and bank 2.
+       Over the first 800 cycles the pipes must again get equal shares of the
+       shared bank within a quarter, counted by replication ID.
      -
 
 Every run also prints ``FIGURE cycles``, the ``clk`` cycles it took. The
@@ -188,3 +194,177 @@ allow only what the note leaves free.
   ``apb_slverr``.
 - ``STATUS`` bit 5 (drained) is read as ``EPOCH`` bit 1: low while a pipe holds a
   descriptor of the earlier epoch, high once the drain is over.
+
+Mutants
+-------
+
+Sign-off's mutants check runs every run of this testbench against one mutant
+at a time, drawn from the RTL of each level. The numbers below are those of
+its default draw. The pipe and count partitions are tested where they stand,
+so a mutant inside ``mre_pipe`` or ``mre_count`` is judged at the top-level
+ports only. The clean build's runs left top mutants 10, 22 and 23, pipe
+mutants 6, 11, 98 and 101, and count mutants 26, 102, 103 and 105. We added
+two checks, which kill two of them.
+
+.. list-table:: Mutants killed by the added checks
+   :header-rows: 1
+   :widths: 8 8 42 42
+
+   * - level
+     - mutant
+     - change
+     - killed by
+   * - top
+     - 10
+     - In the island's allocator, pipe 3's focus bit for bank 6 is inverted in
+       the term that moves the focus after a grant at it, so pipe 3 keeps
+       offering bank 6 while it has requests there and gives up its turns at
+       other banks.
+     - ``test=contention``, shared bank beside own banks. The first pass is
+       round-robin at every bank (Halyard-MRE specification, List memory
+       island), so every pipe must get the same share of the shared bank.
+       Pipe 3 sent 129 copies from bank 5 against 216 for the others.
+   * - count
+     - 102
+     - The free queue's busy flag leaves out ``free_valid``, so the root gate
+       can close while a lane holds a handle that has not been taken.
+     - ``test=idle``, free held by ``free_ready``. The root enable holds while
+       an output valid is set (Halyard-MRE specification, Resets and clock
+       gating), and each handle is freed exactly once (Halyard-MRE interface,
+       Frees). Handle ``0x1B3`` was freed again in every cycle after its
+       transfer.
+
+The runs below were made with the added checks, from the project's root, on
+two cores (``taskset -c 12-13``).
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 10 50 12 28
+
+   * - level
+     - command
+     - date
+     - result
+   * - top
+     - ``signoff run signoff/halyard_mre.toml --only bench,mutants -j 2 --out /var/cache/halyard/build/s10/tb_halyard_mre``
+     - 2026-12-26
+     - bench and mutants pass (SIGNOFF PARTIAL), 28 of 30 and 20 of 20 caught, survivors 22 and 23
+   * - pipe
+     - ``signoff run signoff/mre_pipe.toml --only bench,mutants -j 2 --out /var/cache/halyard/build/s10/tb_mre_pipe``
+     - 2026-12-26
+     - bench and mutants pass (SIGNOFF PARTIAL), 28 of 30 and 18 of 20 caught, survivors 6, 11, 98 and 101
+   * - count
+     - ``signoff run signoff/mre_count.toml --only bench,mutants -j 2 --out /var/cache/halyard/build/s10/tb_mre_count``
+     - 2026-12-26
+     - bench and mutants pass (SIGNOFF PARTIAL), 29 of 30 and 18 of 20 caught (106 set aside by rule), survivors 26, 103 and 105
+
+The added checks lengthen ``test=contention`` from 28,307 to 41,551 cycles
+and ``test=idle`` from 31,179 to 31,660 cycles.
+
+Survivors
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 42 42
+
+   * - level
+     - mutant
+     - change
+     - why it survives
+   * - top
+     - 22
+     - Pipe 0's root enable stuck at 1.
+     - Equivalent, since the root gates only save power (below).
+   * - top
+     - 23
+     - The APB core's root enable stuck at 1.
+     - Equivalent, as 22.
+   * - pipe
+     - 6
+     - The root gate's ``scan_en`` inverted, so the gate is open while
+       ``scan_en`` is low and follows its enable in shift.
+     - Equivalent, as 22, with ``scan_en`` low or high.
+   * - pipe
+     - 98
+     - ``done_valid`` inverted in the root enable.
+     - Equivalent on every list that the interface note allows (below).
+   * - pipe
+     - 11
+     - ``fwd_handle[13]`` cleared instead of held at edges with no departure
+       to forward.
+     - Changes the pipe's own ports only, never the top's (below).
+   * - pipe
+     - 101
+     - ``fwd_valid`` left out of the pipe's reset.
+     - Changes the pipe's own ports only, never the top's (below).
+   * - count
+     - 105
+     - Bank 0 holds back the pick of its next update whenever both its freed
+       words are held, also with no update in flight.
+     - Not equivalent, but only the cycle and lane of a free can move, which
+       no check drawn from the documents can judge (below).
+   * - count
+     - 26, 103
+     - Bank 2: the fold into the update in flight is opened while a set waits
+       in the slot (26), and the count of a set update follows the set slot
+       until it is written (103).
+     - Not analysed yet.
+
+**Root gates.** Every register behind a root gate keeps its value at an edge
+at which the gate's enable is low, because the enable covers each term that
+can change one. In the pipe these are the registered reset, the always-on
+push, response, copy credit, request credit and credit load valids, the busy
+flags of queue, walker and expander, and the output registers
+``push_credit``, ``node_req_valid``, ``copy_valid`` and ``done_valid``. With
+all of them low the pipe writes and reads no queue entry, allocates, issues
+and finishes no context, loads and expands no node, and keeps its credit,
+slot and epoch counts. The walker recomputes the spare context it already
+holds. In the APB core the terms are the reset, the synchronized request,
+``busy``, ``bridge_ack``, ``credit_load``, the event registers and a pending
+counter carry. With all of them low the core copies no command, keeps its
+handshake, flags and credit values, and its counters add zero. An edge that
+the gate would have stopped therefore changes nothing, and a gate held open
+(22, 23, and 6 with ``scan_en`` low) leaves every port unchanged in every
+cycle after reset. With ``scan_en`` high, 6 lets the pipe's gate follow its
+enable, which by the same argument changes nothing either. Only clock power
+differs, and a bench could see the gates only inside the design, which
+sign-off's rules for benches do not allow.
+
+**Done in the root enable (98).** With ``done_valid`` inverted, the enable is
+high whenever ``done_valid`` is low. ``done_valid`` is set in the cycle after
+the expander finishes the last node of a descriptor. That node carries at
+least one bitmap bit (Halyard-MRE interface, List node), so the same finish
+sent a copy and ``copy_valid``, another term of the enable, is high in the
+same cycle. The enable is therefore high in every cycle, which is the case
+above. Only a list that ends in a node with an empty bitmap would close the
+gate on ``done_valid``, and the reference model rejects such a table as a
+bench fault.
+
+**Forwarded departures (11, 101).** A pipe's ``fwd_valid`` and
+``fwd_handle`` drive only the count partition's ``dec_valid`` and
+``dec_handle``, which it registers side by side. Mutant 11 changes
+``fwd_handle`` only at edges that load ``fwd_valid`` low, so the two differ
+only while ``fwd_valid`` is low, and the count partition qualifies every use
+of a lane's handle (merge compare, bank match and fold, queue and spill
+entries) with that lane's valid. Mutant 101 forwards, in the first cycle of
+the pipe's registered reset, a departure that arrived at the edge before it.
+The count partition registers the same reset at the same edge, clears
+``init_done`` at the next one and takes ``dec_valid`` only while
+``init_done`` is high, so the pulse is dropped (departures before
+initialization ends are ignored, Halyard-MRE interface, Resets). Both change
+the pipe partition's own ports, which only a bench at the pipe level would
+see.
+
+**Bank 0's deferred update (105).** The design picks the next update while
+both freed words are held and holds back only its write. The mutant holds
+back the pick, so the update writes two cycles later, after the older freed
+word has gone to the free queue, and departures for its word that arrive
+meanwhile enter the bank queue instead of joining it. Counts, frees and
+flags are unchanged. The state needs a group of four banks to free handles
+faster than the group's one take per cycle, and it occurs in ``test=frees``,
+whose checks all pass with the mutant. The specification gives the
+departure-to-free latency only for a quiet partition (9 to 10 edges) and as
+about 50 at rated load, and the interface note leaves the order of frees
+free, so a check that tells the mutant apart would have to take its cycle
+counts from the RTL.

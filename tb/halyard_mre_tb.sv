@@ -165,6 +165,9 @@ module halyard_mre_tb;
   bit reset_noise;          // random departures and credits while rst_n is low
   bit noise_mode;           // random inputs everywhere, nothing judged
   longint copy_total[PIPES];
+  longint rid_total[PIPES];      // copies with a replication ID in the counted range
+  int rid_count_low;
+  int rid_count_high;
   longint last_copy_cycle[PIPES];
   longint free_total;
   longint accept_total;
@@ -435,6 +438,9 @@ module halyard_mre_tb;
       end
       copy_total[p]++;
       last_copy_cycle[p] = cycle;
+      if ((int'(copy_data[p][32:17]) >= rid_count_low) && (int'(copy_data[p][32:17]) < rid_count_high)) begin
+        rid_total[p]++;
+      end
       if (credits_held[p] <= 0) begin
         fail($sformatf("pipe %0d sent a copy while holding no copy credit", p));
       end else begin
@@ -2567,14 +2573,14 @@ module halyard_mre_tb;
   endtask
 
   // Round-robin priority gives every waiting pipe the same share of a bank.
-  task automatic check_bank_shares(input longint first[PIPES], input string where);
+  task automatic check_bank_shares(input longint total[PIPES], input longint first[PIPES], input string where);
     longint low;
     longint high;
-    low = copy_total[0] - first[0];
+    low = total[0] - first[0];
     high = low;
     for (int p = 1; p < PIPES; p++) begin
       longint sent;
-      sent = copy_total[p] - first[p];
+      sent = total[p] - first[p];
       low = (sent < low) ? sent : low;
       high = (sent > high) ? sent : high;
     end
@@ -2650,7 +2656,7 @@ module halyard_mre_tb;
       send(shared_group, -1, 0);
     end
     wait_cycles(1200);
-    check_bank_shares(first, "contention one bank");
+    check_bank_shares(copy_total, first, "contention one bank");
     read_node_while_busy(probe_node);
     drain(8000, "contention one bank");
 
@@ -2685,6 +2691,36 @@ module halyard_mre_tb;
     auto_on = 0;
     free_mode = FREE_ALWAYS;
     credit_delay_max = 1;
+    drain(20000, "contention random banks");
+
+    // One bank shared by all pipes while each pipe also walks lists in a bank
+    // of its own, first the even banks 2p, then the odd banks 2p+1. Reads of a
+    // pipe's own bank must not cost it its round-robin turns at the shared bank.
+    for (int phase = 0; phase < 2; phase++) begin
+      int shared_bank;
+      int shared_heads[PIPES];
+      int own_heads[PIPES];
+      shared_bank = phase ? 2 : 5;
+      for (int p = 0; p < PIPES; p++) begin
+        banks = '{shared_bank, shared_bank, shared_bank, shared_bank, shared_bank, shared_bank};
+        program_bank_list(p, banks, 512 + 16 * p, shared_heads[p]);
+        banks = '{2 * p + phase, 2 * p + phase, 2 * p + phase, 2 * p + phase, 2 * p + phase, 2 * p + phase};
+        program_bank_list(p, banks, 640 + 16 * p, own_heads[p]);
+      end
+      write_group(60, make_entry(24, 4'hF, shared_heads[0], shared_heads[1], shared_heads[2], shared_heads[3], 0));
+      write_group(61, make_entry(24, 4'hF, own_heads[0], own_heads[1], own_heads[2], own_heads[3], 0));
+      rid_count_low = 512;
+      rid_count_high = 576;
+      for (int p = 0; p < PIPES; p++) begin
+        first[p] = rid_total[p];
+      end
+      for (int i = 0; i < 144; i++) begin
+        send((i % 3 == 0) ? 60 : 61, -1, 0);
+      end
+      wait_cycles(800);
+      check_bank_shares(rid_total, first, $sformatf("contention bank %0d beside own banks", shared_bank));
+      drain(8000, "contention shared and own banks");
+    end
     finish_checks("contention");
   endtask
 
@@ -2715,6 +2751,24 @@ module halyard_mre_tb;
     void'(take_held(handle));
     script_vector(4'b0100, 0, 0, handle, 0);
     wait_free(handle, "idle departure");
+
+    // One departure alone with free_ready low on every lane for 16 cycles from
+    // the departure on. The lane must keep its handle while the count partition
+    // has nothing else to do, and hand it over exactly once.
+    handle = 16'h1B3;
+    send(single_group[2], handle, 1);
+    wait_copies(handle, "idle free held");
+    wait_cycles(400);
+    void'(take_held(handle));
+    pattern_low = 16;
+    pattern_high = 16;
+    pattern_count = 1;
+    pattern_phase = 0;
+    free_mode = FREE_PATTERN;
+    script_vector(4'b0100, 0, 0, handle, 0);
+    wait_free(handle, "idle free held");
+    wait_cycles(40);
+    free_mode = FREE_ALWAYS;
 
     // departures of one handle alone on pipe 2, spaced 1 to 8 cycles apart
     begin
@@ -2854,6 +2908,7 @@ module halyard_mre_tb;
     apb_noise = 0;
     for (int p = 0; p < PIPES; p++) begin
       copy_total[p] = 0;
+      rid_total[p] = 0;
       last_copy_cycle[p] = 0;
       credit_withhold[p] = 0;
       next_credit[p] = 1'b0;
@@ -2873,6 +2928,8 @@ module halyard_mre_tb;
     preset_fall_time = 0.0;
     trace_on = 0;
     spare_node = 0;
+    rid_count_low = 0;
+    rid_count_high = 0;
 
     // inputs at rest
     rst_n = 1'b1;
