@@ -177,16 +177,112 @@ proc delay_register_branches {net stages} {
   return $added
 }
 
+# The target is on the placement estimate, against the mean of the top's
+# registers ahead of the leaf balance, with the input registers left out
+# since they run early. The estimate does not route true: on the clean build,
+# eight pad buffers put the top's registers 290 ps after the pins once routed
+# and 358 ps on the estimate. The 335 ps here gives nine, for about 315 ps
+# routed, where the paths across the boundary want the top's registers
+# (clocking section of the specification).
+set top_target_ps 335.0
+
 proc delay_top_registers {pins} {
-  global block target_insertion_ps estimate_offset_ps pad_delay_ps
+  global block estimate_offset_ps pad_delay_ps top_target_ps
+  lead_input_registers
   set pin_arrivals [clock_insertion slow [lmap pin $pins {get_pins [[$pin getInst] getName]/clk}]]
   set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals]}]
-  set insertion [expr {[port_insertion_mean] + $estimate_offset_ps}]
-  set target [expr {$pin_mean + $target_insertion_ps}]
+  set arrivals [register_arrivals]
+  set times [lmap name [dict keys $arrivals] {expr {[is_input_register $name] ? [continue] : [dict get $arrivals $name]}}]
+  set root [tcl::mathfunc::max {*}[lmap iterm [[[$block findBTerm clk] getNet] getITerms] {
+    clock_arrival_ps [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow
+  }]]
+  set insertion [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $root + $estimate_offset_ps}]
+  set target [expr {$pin_mean + $top_target_ps}]
   set stages [expr {max(0, int(round(($target - $insertion) / $pad_delay_ps)))}]
   set added [delay_register_branches [[$block findBTerm clk] getNet] $stages]
-  utl::info FLW 47 [format "partition clk pins at %.1f to %.1f ps, top port registers at %.1f ps against %.1f, %d buffers added" \
+  utl::info FLW 47 [format "partition clk pins at %.1f to %.1f ps, top registers at %.1f ps against %.1f, %d buffers added" \
     [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $insertion $target $added]
+}
+
+# INPUT REGISTERS
+# An input port's budget counts from a register at the mean arrival, and
+# sign-off's 5% OCV takes the early edge there and the late edge at the
+# capturing register, with no common path to credit. At FF that is about
+# 40 ps of a 400 ps tree, which eight BUFx2 hold buffers made up on the clean
+# build and which then cost the same path 230 ps at SS. The registers that
+# capture the traffic inputs are clocked ahead of the mean instead: each delay
+# chain that feeds mostly such registers is cut back to 75 ps (about 50 ps at
+# FF) before the mean, and the leaf balance holds them there. Their own
+# paths into the queues keep a full cycle for the hold delay that this moves
+# onto them.
+set input_lead_ps 75.0
+
+proc input_register_names {} {
+  set names [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+  set inputs [get_ports [lsearch -all -inline -not -regexp $names {^(clk|pclk|rst_n|presetn|scan_en|test_mode|scan_in.*|apb_.*)$}]]
+  set registers {}
+  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+    set name [get_full_name $cell]
+    if {$name ne "" && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      dict set registers [string map {\\ ""} $name] 1
+    }
+  }
+  return $registers
+}
+
+# Database names escape a bus index, the timer's do not.
+proc is_input_register {name} {
+  dict exists $::input_registers [string map {\\ ""} $name]
+}
+
+proc lead_input_registers {} {
+  global input_lead_ps
+  set ::input_registers [input_register_names]
+  set arrivals [register_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set target [expr {$mean - $input_lead_ps}]
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf* [[$driver getInst] getName]]} {
+      continue
+    }
+    set chain [delay_chain $inst]
+    set sinks [clock_sink_names [[[lindex $chain end] findITerm Y] getNet]]
+    set inputs [lmap name $sinks {expr {[is_input_register $name] ? $name : [continue]}}]
+    if {[llength $inputs] == 0 || 2 * [llength $inputs] < [llength $sinks]} {
+      continue
+    }
+    set times [lmap name $inputs {expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : [continue]}}]
+    if {[llength $times] == 0} {
+      continue
+    }
+    set excess [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+    set buffer_delay [expr {([slow_arrival_ps [[lindex $chain end] getName]/Y] - [slow_arrival_ps [$inst getName]/A]) / [llength $chain]}]
+    set cut [expr {max(0, min([llength $chain] - 1, int(round($excess / $buffer_delay))))}]
+    utl::info FLW 53 [format "%s: %d delay buffers feed %d of %d input registers %.1f ps from the mean, %d removed" \
+      [$inst getName] [llength $chain] [llength $inputs] [llength $sinks] [expr {$excess - $input_lead_ps}] $cut]
+    for {set index 0} {$index < $cut} {incr index} {
+      remove_clock_buffer [lindex $chain end-$index]
+    }
+    incr removed $cut
+  }
+  read_constraints $::env(SDC_FUNC)
+  estimate_parasitics -placement
+  utl::info FLW 54 "[dict size $::input_registers] input registers, $removed delay buffers removed ahead of them"
+}
+
+proc input_leaf {values names} {
+  set inputs 0
+  foreach name $names {
+    if {[is_input_register $name]} {
+      incr inputs
+    }
+  }
+  expr {2 * $inputs >= [llength $names] && $inputs > 0}
 }
 
 # LEAF BALANCE
@@ -254,12 +350,17 @@ proc balance_top_leaves {} {
   set first_buffer $::balance_buffers
   set delayed 0
   dict for {name values} $leaves {
-    set stages [expr {int(round(($target - [leaf_mean $values]) / $pad_delay_ps))}]
-    if {$stages < 1} {
-      continue
-    }
     set net [$block findNet $name]
     if {[$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set leaf_target $target
+    set names [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    if {[input_leaf $values $names]} {
+      set leaf_target [expr {$target - $::input_lead_ps}]
+    }
+    set stages [expr {int(round(($leaf_target - [leaf_mean $values]) / $pad_delay_ps))}]
+    if {$stages < 1} {
       continue
     }
     # A memory's clock pin on the leaf moves with the registers.
@@ -294,6 +395,13 @@ proc balance_top_leaves {} {
   estimate_parasitics -placement
   utl::info FLW 51 [format "registers' clock %s before; %d leaves delayed by %d buffers; %s after" \
     $before $delayed [expr {$::balance_buffers - $first_buffer}] [spread_text [register_leaves]]]
+  set arrivals [register_arrivals]
+  set all [dict values $arrivals]
+  set inputs [lmap name [dict keys $arrivals] {expr {[is_input_register $name] ? [dict get $arrivals $name] : [continue]}}]
+  if {[llength $inputs] > 0} {
+    utl::info FLW 55 [format "%d input registers at %.1f ps (%.1f to %.1f), all registers at %.1f ps" [llength $inputs] \
+      [leaf_mean $inputs] [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::max {*}$inputs] [leaf_mean $all]]
+  }
 }
 
 # LATE LEAVES

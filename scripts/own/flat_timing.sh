@@ -24,15 +24,15 @@ fail() {
 
 # INPUTS
 # Each level's final netlist and its SPEF at the corner. A sign-off run leaves
-# them under build/signoff/LEVEL (layout/final.v, parasitics/CORNER.spef);
+# them under LEVEL_ROOT/signoff/LEVEL (layout/final.v, parasitics/CORNER.spef);
 # the flow's own are build/LEVEL/final.v and final.spef.
 netlist_of() {
-  for path in "build/signoff/$1/layout/final.v" "$levels/$1/final.v"; do
+  for path in "$levels/signoff/$1/layout/final.v" "$levels/$1/final.v"; do
     [ -f "$path" ] && { echo "$path"; return; }
   done
 }
 spef_of() {
-  for path in "build/signoff/$1/parasitics/$2.spef" "$levels/$1/final.spef"; do
+  for path in "$levels/signoff/$1/parasitics/$2.spef" "$levels/$1/final.spef"; do
     [ -f "$path" ] && { echo "$path"; return; }
   done
 }
