@@ -351,11 +351,14 @@ own-check-cases:
 	  echo "$$case: rejected as expected"; \
 	done
 
-# IMAGE_STAGE=final draws the routed block.
+# IMAGE_STAGE=final draws the routed block. OpenROAD lists the die, the
+# blocks and the cells, and KLayout draws them.
 IMAGE_STAGE ?= place
 images: $(B)/$(IMAGE_STAGE).odb
-	IMAGE_INPUT=$< IMAGE_OUTPUT=runs/$(LEVEL)_$(IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	IMAGE_INPUT=$< IMAGE_SHAPES=$(B)/image_$(IMAGE_STAGE).txt \
 	  $(OPENROAD) scripts/layout_image.tcl >$(B)/logs/image.log 2>&1
+	IMAGE_SHAPES=$(B)/image_$(IMAGE_STAGE).txt IMAGE_OUTPUT=runs/$(LEVEL)_$(IMAGE_STAGE).png \
+	  taskset -c $(CPUS) klayout -zz -r scripts/layout_image.py >>$(B)/logs/image.log 2>&1
 
 # CONTINUOUS INTEGRATION
 # The sign-off groups that need only the sources run at every level in the

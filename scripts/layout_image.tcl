@@ -1,12 +1,25 @@
 read_db $::env(IMAGE_INPUT)
 
-# About 4 pixels a micron, the least at which the cells are drawn, and at
-# most 1700 pixels across. The supply grid and the wires are left out.
+# The picture is drawn by scripts/layout_image.py from this list of the
+# die, the partitions, the memories and the placed standard cells, in
+# database units. Fill, tap and other physical cells are left out.
 set block [ord::get_db_block]
-set die_width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -width [expr {min(1700, round(4.5 * $die_width))}] \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Layers/* false} \
-  -display_option {Misc/Instances/Names false} \
-  $::env(IMAGE_OUTPUT)
+set die [$block getDieArea]
+set out [open $::env(IMAGE_SHAPES) w]
+set stage [file rootname [file tail $::env(IMAGE_INPUT)]]
+puts $out "die [$block getName] $stage [$block getDbUnitsPerMicron] [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+
+set partition_masters {mre_pipe mre_count}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set corners "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  if {[$master isBlock]} {
+    set kind [expr {[$master getName] in $partition_masters ? "partition" : "memory"}]
+    puts $out "$kind [$inst getName] [$master getName] $corners"
+  } elseif {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    puts $out "cell $corners"
+  }
+}
+
+close $out
