@@ -111,7 +111,11 @@ Runs
        descriptors of 4 and 1 copies beside, in pairs to one bank, so that sets
        reach banks that hold their updates. Then one low run of 17
        cycles, beyond the stated limit. The rate must be at least 3,000 per
-       1,000 cycles.
+       1,000 cycles. Last, in each bank in turn, lanes 1 to 3 held and a
+       zero-total descriptor every cycle on lane 0, so that every bank pauses
+       with both its freed words waiting. The paused bank takes the set of a
+       four-copy handle, then the set of a one-copy handle in the same count
+       word, and the one-copy handle departs before the bank runs again.
      - ``free_rate_permille``
    * - ``+test=apb``
      - Both tables written and read under full traffic, including other lanes
@@ -194,6 +198,9 @@ allow only what the note leaves free.
   ``apb_slverr``.
 - ``STATUS`` bit 5 (drained) is read as ``EPOCH`` bit 1: low while a pipe holds a
   descriptor of the earlier epoch, high once the drain is over.
+- The limit of 16 cycles on ``free_ready`` applies to runs in which every lane
+  is low. Lanes are independent, so one ready lane may carry every free for
+  any length of time.
 
 Mutants
 -------
@@ -204,7 +211,8 @@ its default draw. The pipe and count partitions are tested where they stand,
 so a mutant inside ``mre_pipe`` or ``mre_count`` is judged at the top-level
 ports only. The clean build's runs left top mutants 10, 22 and 23, pipe
 mutants 6, 11, 98 and 101, and count mutants 26, 102, 103 and 105. We added
-two checks, which kill two of them.
+checks to the contention and idle runs and a case of sets at a paused bank to
+the frees run, which kill four of them.
 
 .. list-table:: Mutants killed by the added checks
    :header-rows: 1
@@ -233,9 +241,28 @@ two checks, which kill two of them.
        gating), and each handle is freed exactly once (Halyard-MRE interface,
        Frees). Handle ``0x1B3`` was freed again in every cycle after its
        transfer.
+   * - count
+     - 26
+     - In bank 2 the fold into the update in flight is open while a set
+       waits in the slot and shut in the cycle that picks it, so a departure
+       can join an update of its word ahead of its own set.
+     - ``test=frees``, sets at a paused bank. A set is applied before any
+       later departure of its handle, and a departure that follows the
+       handle's first copy counts against the new count (Halyard-MRE
+       specification, Sets). The departure of handle ``0x3342`` joined the
+       paused update of its word, and the handle was never freed.
+   * - count
+     - 103
+     - In bank 2 the count of a set update follows the set slot until it is
+       written, so a set that enters the slot while the update waits gives
+       it its own count.
+     - ``test=frees``, sets at a paused bank. Each handle counts from its own
+       set (Halyard-MRE specification, Sets). The four-copy handle
+       ``0x3352`` took the one-copy handle's count and was freed with three
+       of its four departures given.
 
 The runs below were made with the added checks, from the project's root, on
-two cores (``taskset -c 12-13``).
+two cores (``taskset -c 13-14``).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -245,21 +272,45 @@ two cores (``taskset -c 12-13``).
      - command
      - date
      - result
+   * - count
+     - ``signoff run signoff/mre_count.toml --only bench,mutants -j 2 --out /var/cache/halyard/build/s10/tb2_mre_count``
+     - 2026-12-26
+     - bench and mutants pass (SIGNOFF PARTIAL), 30 of 30 and 19 of 20 caught (106 set aside by rule), survivor 105
    * - top
-     - ``signoff run signoff/halyard_mre.toml --only bench,mutants -j 2 --out /var/cache/halyard/build/s10/tb_halyard_mre``
+     - ``signoff run signoff/halyard_mre.toml --only bench,mutants -j 2 --out /var/cache/halyard/build/s10/tb2_halyard_mre``
      - 2026-12-26
      - bench and mutants pass (SIGNOFF PARTIAL), 28 of 30 and 20 of 20 caught, survivors 22 and 23
    * - pipe
-     - ``signoff run signoff/mre_pipe.toml --only bench,mutants -j 2 --out /var/cache/halyard/build/s10/tb_mre_pipe``
+     - ``signoff run signoff/mre_pipe.toml --only bench,mutants -j 2 --out /var/cache/halyard/build/s10/tb2_mre_pipe``
      - 2026-12-26
      - bench and mutants pass (SIGNOFF PARTIAL), 28 of 30 and 18 of 20 caught, survivors 6, 11, 98 and 101
-   * - count
-     - ``signoff run signoff/mre_count.toml --only bench,mutants -j 2 --out /var/cache/halyard/build/s10/tb_mre_count``
+   * - top
+     - ``signoff run signoff/halyard_mre.toml --only coverage -j 2 --out /var/cache/halyard/build/s10/tb2_coverage_halyard_mre``
      - 2026-12-26
-     - bench and mutants pass (SIGNOFF PARTIAL), 29 of 30 and 18 of 20 caught (106 set aside by rule), survivors 26, 103 and 105
+     - coverage passes (SIGNOFF PARTIAL), lines 1,185 of 1,185, branches 452 of 453 (one branch of the reset synchronizer, as before)
 
-The added checks lengthen ``test=contention`` from 28,307 to 41,551 cycles
-and ``test=idle`` from 31,179 to 31,660 cycles.
+The added checks lengthen ``test=contention`` from 28,307 to 41,551 cycles,
+``test=idle`` from 31,179 to 31,660 cycles and ``test=frees`` from 4,764 to
+10,965 cycles (0.14 s instead of 0.07 s). The other runs are unchanged.
+
+**Sets at a paused bank (26, 103).** Both mutants need a set that waits in its
+bank's slot behind a paused update of the same count word. Mutant 26 shows
+when a departure of the waiting set's handle arrives then, and 103 when the
+paused update is itself a set. We ran both with the testbench of commit
+5ab4a31 on the present RTL. Only ``test=counts`` caught them, with stray
+departures that came ahead of the handle's first copy, and that run fails
+there without a mutant as well, because such a departure is outside the
+stray-departure contract (Halyard-MRE specification, Sets).
+
+A departure that follows its copy reaches the count partition about 20 cycles
+after the set, and a bank stays paused that long only while its freed words
+cannot leave. The new case therefore holds lanes 1 to 3 and keeps lane 0 busy
+with the frees of zero-total descriptors, which leaves no room for the banks'
+handles. The paused bank holds two words of four freed handles each, so it
+stays paused even if the two gaps that the sets leave in the zero-total stream
+let one or two of its handles out. A probe inside the design, used for this
+check and not kept, showed the departure arriving with its set in the slot
+behind the paused set update in all 16 banks.
 
 Survivors
 ~~~~~~~~~
@@ -304,12 +355,6 @@ Survivors
        words are held, also with no update in flight.
      - Not equivalent, but only the cycle and lane of a free can move, which
        no check drawn from the documents can judge (below).
-   * - count
-     - 26, 103
-     - Bank 2: the fold into the update in flight is opened while a set waits
-       in the slot (26), and the count of a set update follows the set slot
-       until it is written (103).
-     - Not analysed yet.
 
 **Root gates.** Every register behind a root gate keeps its value at an edge
 at which the gate's enable is low, because the enable covers each term that

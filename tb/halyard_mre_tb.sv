@@ -31,6 +31,7 @@ module halyard_mre_tb;
   localparam int FREE_ALWAYS = 0;
   localparam int FREE_RANDOM = 1;
   localparam int FREE_PATTERN = 2;
+  localparam int FREE_ONE_LANE = 3;
 
   // PLACEMENTS
   localparam int PLACE_RATED = 0;
@@ -665,6 +666,9 @@ module halyard_mre_tb;
         end else begin
           lanes = 4'hF;
         end
+      end
+      FREE_ONE_LANE: begin
+        lanes = 4'b0001;
       end
       default: begin
         lanes = 4'hF;
@@ -1953,6 +1957,105 @@ module halyard_mre_tb;
     drain(2000, "frees beyond the limit");
     free_mode = FREE_ALWAYS;
     $display("frees 17 low cycles: desc_ready low for %0d cycles, every handle freed once", ready_low_cycles - low_before);
+
+    // Sets that reach a paused bank. Lanes 1 to 3 are held and a zero-total
+    // descriptor every cycle takes lane 0, so that every bank keeps its freed
+    // words and pauses. A bank paused with nothing in flight then takes the set
+    // of a four-copy handle and the set of a one-copy handle in the same count
+    // word, and the second handle departs while the bank is still paused. Each
+    // handle must count from its own set, in every bank.
+    for (int bank = 0; bank < 16; bank++) begin
+      int fill[$];
+      int own[8];
+      int quad;
+      int single;
+      for (int r = 0; r < 3; r++) begin
+        for (int b = 0; b < 16; b++) begin
+          if (b != bank) begin
+            fill.push_back((800 + 4 * r) * 16 + b);
+          end
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        own[k] = (812 + k) * 16 + bank;
+      end
+      quad = 821 * 16 + bank;
+      single = 820 * 16 + bank;
+      foreach (fill[i]) begin
+        send(single_group[i % 4], fill[i], 1);
+      end
+      foreach (own[i]) begin
+        send(single_group[i % 4], own[i], 1);
+      end
+      foreach (fill[i]) begin
+        wait_copies(fill[i], "frees paused bank");
+        void'(take_held(fill[i]));
+      end
+      foreach (own[i]) begin
+        wait_copies(own[i], "frees paused bank");
+        void'(take_held(own[i]));
+      end
+
+      // lanes 1 to 3 full of zero-count frees
+      free_mode = FREE_ONE_LANE;
+      auto_groups = '{4};
+      auto_percent = 100;
+      auto_on = 1;
+      wait_cycles(120);
+
+      // Freed words held in every other bank, then two in this one. Three
+      // departures of a word follow the first by three cycles and join its
+      // update, so that each of the two words frees four handles and a take
+      // of a handle or two does not let the bank run again.
+      for (int j = 0; j < fill.size(); j += 4) begin
+        logic [3:0] valid;
+        int h[4];
+        for (int k = 0; k < 4; k++) begin
+          valid[k] = (j + k) < fill.size();
+          h[k] = valid[k] ? fill[j + k] : 0;
+        end
+        script_vector(valid, h[0], h[1], h[2], h[3]);
+      end
+      wait_script();
+      wait_cycles(30);
+      for (int w = 0; w < 2; w++) begin
+        script_vector(4'b0001, own[4 * w], 0, 0, 0);
+        script_vector(4'b0000, 0, 0, 0, 0);
+        script_vector(4'b0000, 0, 0, 0, 0);
+        script_vector(4'b1110, 0, own[4 * w + 1], own[4 * w + 2], own[4 * w + 3]);
+        script_vector(4'b0000, 0, 0, 0, 0);
+        script_vector(4'b0000, 0, 0, 0, 0);
+      end
+      wait_script();
+      wait_cycles(20);
+
+      // the two sets, then the one-copy handle's departure
+      send(5, quad, 1);
+      send(single_group[1], single, 1);
+      wait_copies(single, "frees paused bank");
+      void'(take_held(single));
+      script_vector(4'b0010, 0, single, 0, 0);
+      wait_script();
+      wait_cycles(20);
+
+      // the four departures one at a time once the bank runs again
+      auto_on = 0;
+      free_mode = FREE_ALWAYS;
+      wait_free(single, $sformatf("frees paused bank %0d, one-copy handle", bank));
+      wait_copies(quad, "frees paused bank");
+      for (int p = 0; p < PIPES; p++) begin
+        void'(take_held(quad));
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        script_vector(4'b0001 << p, quad, quad, quad, quad);
+        for (int k = 0; k < 3; k++) begin
+          script_vector(4'b0000, 0, 0, 0, 0);
+        end
+      end
+      wait_script();
+      wait_free(quad, $sformatf("frees paused bank %0d, four-copy handle", bank));
+      drain(2000, "frees paused bank");
+    end
     finish_checks("frees");
   endtask
 
