@@ -1,5 +1,6 @@
 set root [file normalize [file dirname [info script]]/../..]
 set target 350.0                     ;# ps, from a partition's clk pin, both partition types
+set top_target 320.0                 ;# ps, the top's facing registers after a partition's clk pin
 set tolerance 25.0                   ;# ps either way
 set input $::env(INSERTION_INPUT)
 set level $::env(LEVEL)
@@ -58,13 +59,22 @@ proc latency {pin} {
   expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
 }
 
+# Flip-flops only. The scan lockup latches ahead of each partition's scan_in
+# pin are clocked from the trunk at that pin, as planned, and are no
+# register of the tree.
+set flop_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set flop_clock_pins [get_full_name $pin] 1
+}
+
 proc clock_pins_of {pins} {
   set result {}
   foreach pin $pins {
     set cell [get_cells -of_objects $pin]
     foreach clock_pin [get_pins -of_objects $cell] {
-      if {[get_property $clock_pin is_register_clock]} {
-        lappend result [get_full_name $clock_pin]
+      set name [get_full_name $clock_pin]
+      if {[get_property $clock_pin is_register_clock] && [dict exists $::flop_clock_pins $name]} {
+        lappend result $name
       }
     }
   }
@@ -122,9 +132,9 @@ if {$is_partition} {
       set sum [expr {$sum + [latency [get_pins $pin]] - [latency $clock_pin]}]
     }
     set mean [expr {$sum / [llength $registers]}]
-    set verdict [expr {abs($mean - $target) <= $tolerance ? "PASS" : "FAIL"}]
+    set verdict [expr {abs($mean - $top_target) <= $tolerance ? "PASS" : "FAIL"}]
     puts [format "INSERTION %s %s: mean %.1f ps after its clk pin at %d top registers (target %.0f +- %.0f)" \
-      $verdict $name $mean [llength $registers] $target $tolerance]
+      $verdict $name $mean [llength $registers] $top_target $tolerance]
     if {$verdict eq "FAIL"} {
       incr failed
     }
