@@ -1,11 +1,17 @@
 Integration notes
 =================
 
-Halyard-MRE is delivered as one hardened top level, ``halyard_mre``, that
-contains four copies of the pipe partition and one count partition. The chip
+Halyard-MRE is delivered as one hardened top level, ``halyard_mre``, of
+358.884 x 239.22 um, which contains four copies of the pipe partition
+(``u_pipe0`` to ``u_pipe3``) and one count partition (``u_count``). The chip
 places one copy for all four egress pipelines. These notes give what the chip
-team must provide and respect around it. Ports, fields and registers are in
-the interface note.
+must provide and respect around it. Ports, fields and registers are in the
+interface note, and the port budgets in the constraints note.
+
+Unless a figure says otherwise, it comes from the clean build, ``make
+signoff`` in a clean clone at commit 70ea052, and its sign-off runs (SIGNOFF
+PASS for both partitions, SIGNOFF FAIL for the top). Figures marked "our
+session" we measured on that build's databases, as listed at the end.
 
 Neighbours
 ----------
@@ -16,8 +22,8 @@ Neighbours
 - Each egress queue returns one ``copyN_credit`` pulse per freed entry. It
   must hold at least as many entries as the pipe's ``COPY_CREDITn`` (16 after
   reset, at most 63).
-- Each egress pipe reports one departure per copy on ``depN_*``, at most one per
-  cycle, and never for a copy that was not sent.
+- Each egress pipe reports one departure per copy on ``depN_*``, at most one
+  per cycle, and never for a copy that was not sent.
 - The buffer manager samples ``free_*`` lane by lane. It may hold
   ``free_ready`` low on all lanes for at most 16 cycles in a row, and must then
   keep every lane ready for at least 16 cycles.
@@ -25,34 +31,465 @@ Neighbours
   row, over all pipes together, name handles of one count bank (``h[3:0]``).
   Handing out consecutive handles in turn meets this for any traffic.
 
-Resets
-------
-
-``rst_n`` must be asserted together with the resets of the traffic manager,
-the egress queues and the buffer manager. No credit or departure of a copy sent
-before the reset may arrive after its release, because the credit counters
-restart from ``COPY_CREDITn`` and the counts restart from zero. ``presetn`` may
-be asserted alone at any time. Minimum lengths are in the interface note.
+The other port budgets are in the constraints note (top-level ports). All of
+them count from the block's reference register, described under clocks.
 
 Clocks
 ------
 
-``clk`` and ``pclk`` are asynchronous, and each enters on the west edge. In
-scan shift both run at 100 MHz and ``scan_en`` opens every clock gate.
-``test_mode`` makes both reset synchronizers transparent so that the tester
-controls reset directly.
+``clk`` (833 ps) and ``pclk`` (10 ns) are asynchronous, and each enters on the
+west edge. In scan shift both run at 100 MHz. Sign-off drove each clock port
+from a BUFx2, so the chip's driver must be at least that strong.
+
+The block's port budgets count from the register that sign-off's
+``at_mean_arrival`` picks, the one nearest the mean clock arrival of the top's
+own registers. The chip's registers that face the block must be clocked at
+that register's arrival, so the chip's tree must deliver ``clk`` to the block's
+pin earlier than to those registers by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - ``u_intake.queue_fields[3][23]`` (SS), ``u_intake.row[108]`` (FF)
+     - 657.1
+     - 484.7
+     - 385.5
+   * - ``pclk``
+     - ``u_apb_slave.staged_low[2]``
+     - 203.6
+     - 144.2
+     - 112.0
+
+Each figure lies midway between the early and late arrival. Sign-off's 5%
+on-chip variation spreads the ``clk`` reference from 610.9 to 703.4 ps at SS
+(our session), and the input ports' setup counts from the late end. The
+top's registers spread from 335.2 to 686.5 ps (mean 631.4 ps), and the port
+registers from 617.7 to 653.9 ps, at SS in the flow's own timing of the
+finish stage.
+
+Inside the top, each partition's ``clk`` pin is fed by a trunk of its own from
+the ``clk`` port. Our session read these arrivals (early to late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - SS (ps)
+     - FF (ps)
+   * - ``u_pipe0/clk``
+     - 338.3 to 383.6
+     - 204.7 to 231.8
+   * - ``u_pipe1/clk``
+     - 346.1 to 392.2
+     - 210.6 to 238.2
+   * - ``u_pipe2/clk``
+     - 352.6 to 399.8
+     - 217.1 to 245.9
+   * - ``u_pipe3/clk``
+     - 352.0 to 399.0
+     - 220.8 to 249.9
+   * - ``u_count/clk``
+     - 344.0 to 390.0
+     - 204.6 to 231.3
+
+Each partition's port registers sit 335.7 ps (pipe) and 343.1 ps (count)
+behind its pin at SS, against the plan's 350 +- 25 ps
+(``scripts/own/insertion.sh``). On the clean build the top's registers that
+face the partitions sat 259.9 to 280.6 ps behind the pins (lockup latches
+counted). The tree of commit ab263b4 puts them 312.1 to 317.2 ps behind at
+SS, in the window that the paths across the boundary allow (specification,
+Clocks between levels), and the registers that capture ``desc_data`` 75 ps
+ahead of the top's mean (44 ps at FF). The figures in the tables above are
+those of the clean build; the later tree moves the top's registers about 28
+ps later at SS, so the reference register moves with them (trial B in the run records).
+
+The block gates its own clock at idle. Each partition and each unit of the top
+has a root clock gate after its clock input, and a small always-on stage
+captures every input that cannot be held off (departures, credits, node
+responses, the credit load) and holds the partition's reset register. At idle
+only the top's trunk, the root gates and the always-on stages toggle. Idle
+standard-cell power of the block as a whole is 8.0% of full load against the
+15% limit: 15.2% for the top's own cells, which carry the trunk to every
+partition, 6.0% in each pipe and 4.2% in the count partition
+(``scripts/own/power_idle.sh block``, all four pipes measured). ``scan_en`` opens every gate. We have not
+verified stopping ``clk`` from outside. The always-on stages must see every
+departure, credit and descriptor, so ``clk`` must run whenever a neighbour may
+send one.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously inside the
+block, ``rst_n`` through ``mre_reset_sync`` on ``clk`` and ``presetn`` through
+its own synchronizer on ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - after release
+   * - ``rst_n``
+     - 64 ``clk`` cycles and 4 ``pclk`` cycles
+     - counts cleared 256 cycles after release (``init_done`` at edge 257),
+       ``desc_ready`` within 300 ``clk`` cycles
+   * - ``presetn``
+     - 4 ``pclk`` cycles and 8 ``clk`` cycles
+     - APB served from the first ``pclk`` cycle after release
+
+``desc_ready``, ``free_valid`` and ``copyN_valid`` are low from the second
+``clk`` edge after ``rst_n`` falls until after its release. ``rst_n`` must be
+asserted together with the resets of the traffic manager, the egress queues and
+the buffer manager. No credit or departure of a copy sent before the reset may
+arrive after its release, because the credit counters restart from
+``COPY_CREDITn`` and the counts restart from zero. ``presetn`` may be asserted
+alone at any time. ``test_mode`` makes both reset synchronizers transparent,
+so that a tester controls reset directly.
 
 Power
 -----
 
-The top's grid is on M8 and M9. The chip feeds VDD and VSS from its bump array,
-each on a 50 um pitch. The block's IR drop budget is 2% for the top and 1% in
-each partition, 3% per rail in all.
+The block runs at 0.7 V. The chip feeds VDD and VSS from its bump array, each
+net on a 50 um pitch in a checkerboard, and each bump over its own net's
+column of M9 straps. Sign-off takes the bumps as ideal sources at 315 points
+on VDD and 264 on VSS (three points 6 um apart on each strap under a 16 um
+pad), listed in the top's sign-off configuration and written by
+``flow/pdn.tcl``.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
 
-``make views`` writes, for each level, the GDS, the LEF abstract, Liberty for
-the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode. Each
-Liberty view is written in a session with its corner alone, timed on the
-routed SPEF.
+   * - layer
+     - straps
+   * - M1, M2
+     - cell rails, 0.018 um on the 0.54 um row pitch
+   * - M5
+     - 0.12 um on a 2.976 um pitch at every level, which are also the
+       partitions' supply pins (pipe 30 a net, count 49)
+   * - M8 (top)
+     - 2 um, VSS and VDD in pairs 1.1 um apart on an 8.805 um pitch, one pair
+       across the count partition's middle row
+   * - M9 (top)
+     - 4 um, three a bump column 7 um apart, one column per net every 50 um
+
+The top drops onto every partition's M5 straps where an M8 strap crosses them,
+through two via arrays of eight rows at the ends of each crossing.
+
+Each level's current on the workload (``test=workload`` at TT, from each
+level's own sign-off run) and static drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - current (mA)
+     - drop VDD
+     - drop VSS
+     - limit
+   * - ``mre_pipe``, each copy
+     - 12.59
+     - 18.0
+     - 0.16%
+     - 0.13%
+     - 1%
+   * - ``mre_count``
+     - 56.54
+     - 80.8
+     - 0.16%
+     - 0.29%
+     - 1%
+   * - ``halyard_mre``, own cells and memories
+     - 74.5
+     - 106
+     - 1.75% (12.2 mV)
+     - 1.88% (13.2 mV)
+     - 2%
+   * - whole block
+     - 181.4
+     - 259
+     -
+     -
+     -
+
+Most of it is in the memories, 60.7 mW at the top, 10.5 mW in each pipe and
+51.8 mW in the count partition. The top's worst node on both nets is at the
+count partition, where sign-off draws the count's current in at the
+middle row of its M5 straps. The levels' drops add, so the block's 3% per rail
+is shared as 2% for the top (bumps to partition straps) and 1% in each
+partition. The worst sums are 1.91% on VDD and 2.17% on VSS. The top's VSS
+figure stands 0.8 mV under its 2%. These are static figures with ideal
+supplies at the bumps, so the chip's own drop up to the bumps comes on top of
+them. No dynamic drop has been run.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+     - layer
+   * - west, 196.8 to 237.2 um
+     - ``desc_*``
+     - M4
+   * - west, 175.5 to 186.7 um
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - M4
+   * - west, 154.2 to 175.4 um
+     - ``apb_*``
+     - M4
+   * - west, 72.6 to 78.6 um
+     - ``free_*``
+     - M4
+   * - north, x from 213.9 to 220.8 um and 308.7 to 315.7 um
+     - ``copy0_*``, ``dep0_*`` and ``copy1_*``, ``dep1_*``
+     - M5
+   * - south, the same x
+     - ``copy2_*``, ``dep2_*`` and ``copy3_*``, ``dep3_*``
+     - M5
+
+Each copy, departure and free port sits on the die edge straight across from
+its partition pin, with its port buffer in the band between. The egress
+queues and egress pipes served by pipes 0 and 1 should therefore sit to the
+north, those of pipes 2 and 3 to the south, and the buffer manager to the west
+beside the ``free_*`` ports.
+
+Scan
+----
+
+Nine chains, each from ``scan_in[k]`` to ``scan_out[k]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+     - order
+   * - 0 to 7
+     - ``clk``
+     - 2,552 (top 433 to 438, each pipe 368 or 369, count 642 or 643)
+     - top piece, ``u_pipe0``, ``u_pipe1``, ``u_pipe2``, ``u_pipe3``,
+       ``u_count``
+   * - 8
+     - ``pclk``
+     - 136
+     - top only
+
+A DLLx1 lockup latch stands ahead of each partition's ``scan_in`` on chains 0
+to 7 (five a chain), clocked from the partition's trunk at its ``clk`` pin and
+open while ``clk`` is low. Shift mode holds ``scan_en`` and ``test_mode`` at 1
+and runs both clocks at 10 ns. ``scan_en`` opens every clock gate and
+``test_mode`` makes the reset synchronizers follow their pins. The four
+synchronizer first stages are off the chains. Every chain flushed from zeros,
+ones and random starts on the final netlists of all three levels
+(``scripts/scan_flush.py``).
+
+Known limits and open items
+---------------------------
+
+Open rows of the sign-off pending list, on the clean build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - top DRC
+     - 38 M6.W.2 and 34 V7.M7.EN.1 markers in the M5 to M8 via stacks under the
+       paired 2 um M8 straps (173 of 864 windows drawn)
+   * - top setup
+     - -1.7 ps at SS on 4 of 8,815 endpoints (3.0 ps in all), from
+       ``desc_data[44]`` through eight hold buffers into
+       ``u_intake.input_fields[34]``
+   * - idle power
+     - 15.18% of full load at the top against 15%
+   * - top insertion
+     - the top's registers facing each partition 259.9 to 280.6 ps after its
+       pin against 350 +- 25 ps
+   * - flat timing
+     - setup -37.6 ps at SS (``desc_data[44]``), hold -2.6 ps at FF in both
+       modes
+
+Our session added these on the same build:
+
+- Flat timing counts the top's port budgets from the register nearest the
+  mean of every flat register, a pipe register at 693.7 ps midway at SS
+  (411.0 ps at FF), where sign-off counts from the top's own 657.1 ps (385.5
+  ps). Its -37.6 ps at ``desc_data[44]`` is sign-off's -1.7 ps path counted
+  from that later register. Counted from sign-off's register, flat timing
+  reads setup -1.7 ps at SS and hold -4.9 ps at FF in functional mode
+  (``dep1_valid`` into ``u_pipe1``; ``copy0_credit`` -2.7 ps), 19 ps worse
+  in hold than the top read against the pipe's view.
+- The partitions' new port budgets do not close on three inputs fed from the
+  top's ports (``dep_*``, ``free_ready`` and the hold of ``copy_credit``).
+  The top passes them against the views, and the partitions' own runs pass
+  them at their new budgets, but the top's routed paths take 36 to 49 ps
+  more in setup and 19 to 29 ps more in hold than the budgets give (the
+  constraints note, partition budgets).
+- On ``node_rsp_data`` of ``u_pipe2`` at FF, flat timing reads hold 16.5 ps
+  worse than the top read against the pipe's view (-2.6 ps against +13.9 ps),
+  the same on either reference.
+
+Limits of the block as built:
+
+- The memory models have a typical Liberty view only. Their cell delays are
+  derated by 0.90 and 1.10 in every SDC, so slack next to a memory is an
+  estimate.
+- A departure is lost less than once in a hundred years only for handles
+  spread evenly over the 16 count banks. A sustained skew of more than one
+  departure per two cycles to one bank for about 100 cycles overflows and sets
+  ``DEC_OVERFLOW``.
+- At the top, the stock tree builder read the partitions' clock tree path arcs
+  as nanoseconds and padded the top's registers with hundreds of delay
+  buffers, so the partitions' ``clk`` pins are kept off its tree. The block's
+  own timing view carries such arcs too. We have not tried it in a parent's
+  tree.
+- LVS traced the GDS's metal to the cells' pins, since the kit has no device
+  deck.
+
+Views
+-----
+
+``make handoff`` gathers what the chip team receives for each level into
+``build/handoff/LEVEL/`` and lists every file with its size, SHA-256, stage and
+commit in ``build/handoff/manifest.txt``. It reads the finish, GDS and views
+stages of an existing build and runs no layout stage. ``BUILD_ROOT`` names the
+build, which is only read, and ``HANDOFF_ROOT`` the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - stage
+     - commit
+     - how it is made
+   * - layout
+     - ``LEVEL.gds``
+     - gds
+     - 70ea052
+     - KLayout stream of the final DEF. The top's stream already holds the
+       partitions' own GDS, with ``mre_pipe`` placed four times and
+       ``mre_count`` once. The memories are empty cells, because the kit
+       ships no layout for them.
+   * - abstract
+     - ``LEVEL.lef``
+     - views
+     - 70ea052
+     - ``write_abstract_lef -bloat_occupied_layers``: every signal pin, one
+       obstruction over each layer in use, and ``VDD`` and ``VSS`` on M5 for
+       the partitions and on M9 for the top
+   * - timing at SS, TT and FF
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - views
+     - 70ea052
+     - ``write_timing_model`` on the finish stage's SPEF, in functional mode
+       with the propagated clock tree, one OpenROAD session per corner
+   * - netlist
+     - ``LEVEL.v``
+     - finish
+     - 70ea052
+     - written without fill and tap cells. The top instantiates the two
+       partitions as black boxes.
+   * - parasitics
+     - ``LEVEL.spef``
+     - finish
+     - 70ea052
+     - OpenRCX with the kit's extraction rules
+   * - constraints
+     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc`` and
+       the files that they source
+     - constraints
+     - 9b713b6
+     - as committed
+   * - resolved constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - handoff
+     - uncommitted
+     - each mode read on the final database in a session of its own and
+       written back with ``write_sdc``
+
+The ASAP7 platform has one set of extraction rules (``rcx_patterns.rules``,
+a single process corner), so each level has one SPEF and it is read at all
+three corners. The SS, TT and FF views differ only in their cell libraries.
+
+Each Liberty view is written in a session that loads its own corner alone.
+With several corners loaded, ``write_timing_model`` gives every view the slow
+corner's clock-to-output delays, and the top would read hold at the partition
+pins as better than it is. The SPEF is read back from the file rather than
+extracted in the session, for the reason given in Halyard-MRE timing
+constraints, section Environment. The clock tree's own latency stays in the
+arcs. A partition's clock port is left undriven for its views. The top's
+functional SDC drives ``clk`` and ``pclk`` in every session, so the top's
+views include that driver's delay. Every view models the functional mode
+(``scan_en`` and ``test_mode`` at 0). No shift-mode view is written, so scan
+paths inside a partition are timed only in that partition's own sign-off.
+
+The constraint sources read the sign-off tool's ``sdc.tcl`` for
+``at_mean_arrival``, which is not part of the hand-off. The resolved files
+need no script: each port budget refers to the clock pin of one register
+(``-reference_pin``). The functional file differs from the SDC that the
+views stage writes only in what that stage sets for the timing views (a
+source latency of zero, and for a partition no driving cell on ``clk``).
+
+A file's commit is the last commit that changed a script or constraint named
+in the stamps of its stage and of every stage before it (for the top, the
+partitions' stages too). The partitions' finish, GDS and views stages last
+ran before 70ea052. At that commit their ECO ran again and wrote the same
+databases, so make kept the later stages, and their inputs are unchanged
+since. The resolved constraints were written by hand-off scripts that were
+not yet committed, and the manifest marks them uncommitted.
+
+The hand-off stops, before it copies anything, when:
+
+- a final database, DEF, GDS, netlist, SPEF, abstract or timing view, or a
+  stage's stamp, is missing or empty
+- a stamp names a build or kit file whose hash has changed, or a script or
+  constraint that is not as commit ``HEAD`` holds it
+- the views stamp does not come from the routed database and its SPEF
+- an abstract lacks a supply pin or obstructions, or its size or pins differ
+  from the die and the netlist's ports
+- a timing view has the wrong library or cell name, pins other than the
+  abstract's, or a clock-to-output arc that is not faster at FF than at TT
+  and at TT than at SS
+- the top's GDS does not hold each partition's layout as that partition's
+  own GDS has it, placed as often as the netlist instantiates it
+
+Before the manifest is written the stamps are checked again, and every copy
+is compared with its source. Each of the ``tests/cases/handoff_*.sh`` cases
+breaks a linked copy of the build tree, and ``make handoff-cases`` passes
+only when the hand-off rejects each one with the expected line.
+
+The table comes from ``make handoff`` on the clean build (``make signoff`` at
+commit 70ea052), run at commit 7802f0d. It gave 37 files of 493 MB. The
+abstracts have 230, 173 and 533 pins (pipe, count, top, with ``VDD`` and
+``VSS``). The timing views have 101, 72 and 332 clock-to-output arcs, and
+every one was ordered from FF to SS.
+
+Sources
+-------
+
+We ran, on the clean build's databases:
+
+- an OpenROAD session that loads the top as sign-off's timing check does, at
+  SS and FF in functional mode, for the partition pin arrivals, the reference
+  registers and the worst path through each partition pin
+- an OpenROAD session on each partition at SS and FF, in the views' setting and
+  in sign-off's, for the partitions' reference registers and port figures
+- a flat session of both levels as ``scripts/own/flat_timing.tcl`` loads them,
+  at SS and FF in both modes, and in functional mode once more with
+  sign-off's port reference
+
+Everything else we read from the clean build's sign-off reports (timing, ir,
+power and the report of each level), its scan chain report, its final DEF and
+its own checks, and from the project's run records.

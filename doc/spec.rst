@@ -190,12 +190,99 @@ cycle after the partition is idle.
 The idle state
 ~~~~~~~~~~~~~~
 
-The idle limit is 15% of full-load standard-cell power, with the 1.2 GHz tree
-spanning every partition. Gating only the leaves would leave the whole tree
-toggling, so we gate at the root of each partition and of each top unit. At
-idle only the top's trunk, the root gates and the always-on stages toggle.
-Leaf gates, inferred by synthesis for registers with an enable, cover the
-rest of the time. Every gate opens in shift (``scan_en`` on its test pin).
+The 1.2 GHz tree spans every partition, and gating only the leaves would leave
+the whole tree toggling, so we gate at the root of each partition and of each
+top unit. Leaf gates, inferred by synthesis for registers with an enable,
+cover the rest of the time. Every gate opens in shift (``scan_en`` on its test
+pin).
+
+The block is idle when no descriptor is offered, every copy has been sent and
+its credit returned, and every departure has been counted and freed. No
+register write or handshake is needed, because each root gate closes on its
+own terms:
+
+- A pipe's gate closes once its always-on stage holds no push, node response,
+  credit or credit load, its queue, walker and expander are done, and its push
+  credit, node request, copy and done outputs are low.
+- The count partition's gate closes one cycle after its busy terms clear,
+  because their OR is registered on the ungated clock.
+- The intake, the node island and the APB core close in the same way on their
+  own valids, pending accesses and event registers.
+
+The first descriptor, departure, credit or node response reopens the gates.
+The always-on register that captures it opens its unit's root gate for the
+next edge, at which the gated logic takes it. ``clk`` must therefore keep
+running at idle.
+
+At idle no data net toggles. What still toggles is the ungated part of each
+clock tree and the registers on it. ``pclk`` also runs on, and the APB slave's
+registers have no gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - toggling at idle
+   * - top
+     - the trunk from the clk port to each partition's clk pin and to the
+       units' root gates, with its balancing buffers and delay padding; the
+       reset synchronizer, the intake's input and ready registers, the node
+       island's arrival registers, the APB core's event registers and
+       synchronizers, and the 40 scan lockup latches on the trunk
+   * - each pipe
+     - the branches from the clk pin to the root gate, to the always-on stage
+       (input valids, reset register, status outputs) and to its five leaf
+       gates, padded to the insertion target by 24 BUFx12 delay buffers
+   * - count partition
+     - the branches from the clk pin to the root gate and to the 83 arrival
+       registers, the reset register and the two held terms, with 8 delay
+       buffers ahead of the registers
+
+The limit of 15% of full-load standard-cell power holds for the block as a
+whole, that is the top's own cells, the four pipes and the count partition,
+with the SRAMs left out. Each level is measured on its final netlist with its
+SPEF at TT, inside the top-level testbench, over the load and idle windows of
+the workload run (Halyard-MRE testbench, Runs). Each pipe instance is measured
+on its own.
+
+The clean build of ``make signoff`` at commit 70ea052, measured again with all
+four pipes, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - full load (mW)
+     - idle (mW)
+     - idle/load
+     - share of idle
+   * - top's own cells
+     - 13.309
+     - 2.020
+     - 15.2%
+     - 50.9%
+   * - four pipes
+     - 23.217
+     - 1.393
+     - 6.0%
+     - 35.1%
+   * - count partition
+     - 13.088
+     - 0.555
+     - 4.2%
+     - 14.0%
+   * - block
+     - 49.614
+     - 3.968
+     - 8.0%
+     -
+
+The top's own ratio is the highest because the trunk that clocks every
+partition is counted with the top's cells, while the partitions' activity
+under load is counted with theirs. Clock buffers take 1.31 mW of the top's
+2.02 mW at idle, the trunk alone 0.56 mW. In each pipe the delay buffers
+take 0.20 mW of 0.35 mW.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -230,23 +317,104 @@ builder reads the clock tree path arcs of their timing views as nanoseconds
 and pads the top's registers with chains of several hundred delay buffers. A
 trunk of its own starts at the clk port and runs a buffer every 50 um or less
 to each partition's pin, and the chains that arrive early get buffers at their
-head. The top's registers are then delayed to the pins' mean arrival plus 350
-ps, on every branch of the tree that reaches no partition. Leaves that
-arrive early against the registers' mean get buffers between their driver
-and their registers, so that behind a clock gate the padding stops with the
-gate. Padding runs on BUFx4, which toggles about a third of a BUFx12's
-internal power, and a chain that drives registers ends on a BUFx12.
+head. The top's registers hang on the stock tree below a pad of BUFx4 at the
+root of every branch that reaches no partition. Leaves that arrive early
+against the registers' mean get buffers between their driver and their
+registers, so that behind a clock gate the padding stops with the gate.
+Padding runs on BUFx4, which toggles about a third of a BUFx12's internal
+power, and a chain that drives registers ends on a BUFx12.
 
-The top's registers do not all arrive together. Those at the top's ports sit
-behind a root gate and a leaf gate and arrive about 80 ps after those that
-face the partitions. The port budgets count from the port registers, so a
-port that feeds a partition pin directly (``free_ready`` into the count
-partition) needs the port registers at the partitions' own 350 ps, while the
-facing registers then come out near 290 ps after the partition pins. A tree
-that delayed every top register until the facing ones reached 350 ps missed
-setup on ``free_ready`` by 70 ps (runs/halyard_mre_route.rst). The facing
-registers stay early, and the gate levels above the port registers are the
-cause to remove.
+Latency plan at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk and the top's tree share only the clk port, so a path between a
+partition and the top gets no credit for common clock path, and the 5% OCV of
+sign-off applies to both whole insertion delays. The same holds for every
+port path, whose budget counts from one register near the mean of the level's
+registers. We place three classes of top register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - arrival (nominal, SS)
+     - reason
+   * - interior and facing registers
+     - 320 ps after the partitions' clk pins, within 15 ps
+     - window of the paths across the boundary, below
+   * - output registers
+     - with the interior registers
+     - output hold is covered by clock to output
+   * - input registers (traffic inputs)
+     - 60 to 75 ps ahead of the mean (about 40 ps at FF)
+     - input hold without a chain of hold buffers, below
+
+The partitions' own port registers sit 336 ps (pipe) and 343 ps (count) after
+their clk pins at SS, and 195 and 200 ps at FF (clean build of commit 70ea052,
+routed SPEF). The top's interior registers therefore run about 20 ps ahead of
+them. The window for that offset comes from three paths on the clean build,
+where it was 290 ps at SS:
+
+- The count's ``set_ready`` output into the intake's credit registers had 26.7
+  ps of setup at SS. It gains what the offset grows, so the offset must stay
+  above 263 ps.
+- The ``free_ready`` inputs run straight into the count partition through an
+  input buffer and an AND gate. Their budget counts from the top's mean, so
+  the path loses what the offset grows. It had 16.9 ps at SS with one hold
+  buffer (30 ps at SS) that a later top register no longer needs, so the
+  offset must stay below 337 ps. Its budget is 833 ps less the 415 ps input
+  delay, less the count's own setup arc at that pin (-85.5 ps) and the setup
+  uncertainty: 119 ps for the top's buffer, gate and wire at an offset of 290
+  ps, and 89 ps at 320 ps.
+- Flat timing read hold at FF from the island's response repeaters into the
+  pipes' response registers at -2.6 ps, which the top's own run read at +13.9
+  ps on the pipe's view. The views read hold at the pipes' inputs 16 to 19 ps
+  better than flat timing does on every copy; we have not broken that down.
+  With 6 ps of margin in flat timing, and 0.54 ps at FF for each ps at SS,
+  the offset must reach 306 ps.
+
+The window is 306 to 337 ps, and the flow aims at its middle. The tree is
+built on the placement estimate, which does not route true: the trunk reads
+about 45 ps slower once routed and the register tree about 25 ps faster. The
+flow's target is therefore set on the estimate (``top_target_ps`` in the tree
+step), and the routed figure is what the project's insertion check holds to
+320 ps within 25 ps.
+
+An input's hold at FF sees the early edge at the reference register and the
+late edge at the capturing one, 10% of a 400 ps tree, plus 8 ps of
+uncertainty and the hold time. With both registers at the mean that took
+eight BUFx2 hold buffers on each ``desc_data`` bit of the clean build, about
+90 ps at FF and 230 ps at SS, and the worst input missed setup by 1.7 ps. The
+registers that capture the traffic inputs are therefore clocked ahead of the
+mean: the tree step cuts the delay chain above their clock gate by the number
+of buffers that brings them 75 ps early on the estimate. The hold delay then
+falls on their paths into the intake queue, which have the whole cycle for
+it. An input register on a chain shared with other registers is not moved.
+
+Sign-off holds the port registers within 5% of the period of their mean
+(port skew). The input registers are clocked apart from the others on
+purpose, so the top's sign-off configuration lists them as registers clocked
+apart for pin timing, with this reason.
+
+On the routed top of trial B (run records, stacks and latency plan) the
+interior registers came out 323.6 ps after the pins at SS, those facing the
+pipes 316.3 to 317.7 ps and those facing the count partition 327.4 ps, and
+the input registers 75.3 ps ahead of the mean at SS and 44.3 ps at FF. No
+input path carries a chain of hold buffers, and the top's sign-off reads
+setup and hold met in both modes.
+
+Flat timing counts the port budgets from the mean of every register in the
+block, which the partitions' registers dominate, and the top's own run counts
+them from the top's registers alone. On the clean build the two references
+were 36 ps apart at SS, which is why flat timing read the ``desc_data`` path at
+-37.6 ps where the top's run read -1.7 ps. On trial B, with the top's
+registers nearer the partitions' and the hold chains gone, that path passes
+in flat timing too. Flat timing still misses on three paths that the top's
+run, timed on the partitions' views, passes: pipe 3's ``scan_out`` through
+the lockup latch ahead of the count in functional mode (setup -4.7 ps at SS),
+hold at FF from the ``dep3_handle`` inputs into pipe 3 (-2.5 ps), and in shift mode the
+``copy3_credit`` input into pipe 3 (hold -19.3 ps at FF), whose flat
+reference register sits 86 ps ahead of the pipe's capturing register.
 
 Where a partition's tree comes out long, the buffers that the builder puts
 between the clk port and the root gate are removed, since the gate sits beside

@@ -1,0 +1,284 @@
+Top level: stacks under the M8 straps and the latency plan
+==========================================================
+
+Two changes to the top after the clean build of ``make signoff`` at commit
+70ea052, built side by side from the grid step in trial roots with the
+partitions' views and GDS of that build: run A with the grid change alone,
+run B with the grid change and the new tree. Both on the committed scripts
+of their commit, 7 and 6 threads.
+
+Stacks from M5 to M8
+--------------------
+
+The clean build's sign-off drew 38 M6.W.2 and 34 V7.M7.EN.1 markers in the
+stacks under the 2 um M8 straps. The grid step split each tall V5, V6 and V7
+array into two arrays of eight rows at its own ends, but pdngen sizes each
+array to its own overlap (23 rows of V5 and V6 and 24 of V7 under one strap),
+so the split V7 arrays sat a row off the M7 that V6 leaves, and the M6 patch
+took the V5 array's whole box, 690 nm where the V5 via had a wide M5
+enclosure:
+
+.. code-block:: text
+
+   VDD 213.177 49.959 213.231 50.649 wire M6
+   VDD 213.144 49.959 213.264 50.649 via VIA56_23_1_80_80_rows8 cut V5 rows 8 enc bot 48,49 top 11,11
+   VDD 213.177 49.997 213.231 50.611 via via6_7_120_1890_23_1_80_80_rows8 cut V6 rows 8
+   VDD 213.177 49.959 213.231 50.569 via via7_8_120_1890_24_1_80_80_rows8 cut V7 rows 8
+
+The grid step now draws each stack again on the span that all its arrays
+share, the two new stacks at its ends with every layer's cuts on the same
+rows, and an M6 patch over the M6 of the V5 and V6 arrays only (614 nm). Short
+stacks whose arrays differ (two V7 rows over one V6 row under the thin VSS
+strap at the core's top edge, 63 of them) are drawn on their shared rows. The
+ECO no longer edits stacks. On the grid step's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - narrow M6 shapes over 640 nm
+     - stacks whose arrays differ in rows
+   * - clean build
+     - 240
+     - 366
+   * - commit e5515d1
+     - 0
+     - 0 (63 stacks have no parametric V5 and were compared on V6 and V7)
+
+Sign-off's DRC of run A's routed layout (``signoff run signoff/halyard_mre.toml
+--only drc``, the default draw of 173 of 864 windows, the same as the clean
+build's) found no marker outside the rules that stock blocks break, and its
+only failure was the pending row that no longer failed:
+
+.. code-block:: text
+
+   FAIL  drc  3 of 4 items passed, 2049 s
+           fail pending/*: nothing fails under the pending row halyard_mre:drc: remove the row
+           note: the deck ran on 173 of the die's 864 windows; --seed draws others
+
+The other 691 windows were not drawn.
+
+Latency plan
+------------
+
+Measured on the clean build's routed top (``scripts/clock_classes.tcl``,
+nominal arrival of the rising edge, midway between early and late, with the
+finish stage's SPEF), the top's registers came out 283 to 292 ps after the
+partitions' clk pins at SS, and the partitions' port registers sit 336 ps
+(pipe) and 343 ps (count) after theirs. The input registers ran 8 ps after
+the mean. The three paths that bound the offset are derived in the
+specification's clocking section (window 306 to 337 ps). The ``desc_data``
+inputs carried eight BUFx2 hold buffers each, because the input budget
+counts from a register at the mean and OCV takes 10% of the tree between the
+reference and the capturing register with no common path to credit.
+
+Run B changes the tree step at the top only:
+
+- The input registers' delay chain is cut back so that they run 75 ps ahead
+  of the mean on the estimate (FLW-0053: ``delaybuf_50_clk``, 10 buffers, 4
+  removed ahead of 46 input registers).
+- The root pad of the top's registers is counted from the mean of all the
+  top's registers, input registers left out, against the pins' mean plus
+  335 ps on the estimate. That gave nine pad buffers where the clean build
+  had eight.
+- The pins are timed on parasitics estimated again after their trunk's head
+  buffers went in (they read 18 ps early before).
+
+Global route, SS and FF, on the global routes' parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS
+     - TNS
+     - hold FF
+     - cells
+     - facing registers after the pins, SS / FF
+     - input registers against the mean, SS / FF
+   * - A (tree of the clean build)
+     - -20.1 ps (``desc_data`` into the intake through hold buffers)
+     - -102 ps
+     - +9.0 ps
+     - 28,817
+     - 312 to 317 / 180 to 181 ps
+     - +9.3 / +7.7 ps
+   * - B (latency plan)
+     - -34.8 ps (``u_apb_core.free_event[2]`` into the free counter)
+     - -100 ps
+     - +8.2 ps
+     - 28,687
+     - 337 to 341 / 194 to 195 ps
+     - -72.3 / -41.3 ps
+
+The flow's own setup figure at global route is -16.9 ps in A, on its
+multi-corner estimate. The input paths left B's list of worst paths. B's
+worst path is the free event register that the tree hangs on the count's
+trunk (FLW-0052), launched 106 ps after the free counter that it feeds,
+which the ECO must mend. The routed trunk and tree read about 29 ps nearer
+each other than their global routes (clean build: 284 routed against 313),
+so B's facing registers should route to about 309 ps.
+
+Routed
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - detailed route
+     - ECO
+     - flow's final timing (SS setup, FF hold)
+     - cells
+   * - A
+     - 5,000 s on 7 threads, 20 markers
+     - 1,355 s, 144 cells and 301 nets in round 1, setup -0.8 ps after it
+     - 0.0 ps, +6.0 ps
+     - 22,470
+   * - B
+     - 5,248 s on 6 threads, 11 markers
+     - 2,320 s with one rerun after a pin without access point
+       (``u_island.u_access.rdata[62]/SE``, FLW-0071); round 1 took the
+       extracted setup from -45.7 ps to -3.9 ps with 106 cells and 218
+       nets, round 2 and the flavour swaps to 0.0 ps
+     - 0.0 ps, +6.1 ps
+     - 22,301
+
+Register classes of run B's routed top, against the plan (nominal, finish
+stage's SPEF, ``scripts/clock_classes.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - SS, after the pins
+     - SS, against the mean
+     - FF, after the pins
+     - FF, against the mean
+   * - interior (2,574)
+     - 323.6 ps
+     - +2.1 ps
+     - 182.3 ps
+     - +0.6 ps
+   * - facing the pipes (120 each)
+     - 316.3 to 317.7 ps
+     - -5.3 to -3.8 ps
+     - 181.4 to 182.7 ps
+     - -0.2 to +1.1 ps
+   * - facing the count (84)
+     - 327.4 ps
+     - +5.8 ps
+     - 186.1 ps
+     - +4.5 ps
+   * - output (10)
+     - 310.1 ps
+     - -11.4 ps
+     - 178.6 ps
+     - -3.0 ps
+   * - input (47)
+     - 246.2 ps
+     - -75.3 ps
+     - 137.4 ps
+     - -44.3 ps
+
+The clean build had the facing registers 283 to 291 ps after the pins at SS
+and the input registers 8 ps after the mean. The facing registers now sit in
+the middle of the window, and 19 to 27 ps at SS (14 to 18 ps at FF) ahead of
+the partitions' own port registers.
+
+Sign-off of trial B
+-------------------
+
+``signoff run signoff/halyard_mre.toml -j 8`` on trial B, with the
+partitions' own runs of the clean build under build/signoff and the pending
+rows of the clean build less the DRC row. It took 35 minutes (DRC 2,004 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2004 s
+           note: the deck ran on 173 of the die's 864 windows; --seed draws others
+   PASS  ir           2 of 2 items passed
+   FAIL  slack        42 of 43 items passed
+           fail pending/*: nothing fails under the pending row halyard_mre:slack: remove the row
+   FAIL  clocks       11 of 16 items passed
+           fail port_skew/func/SS/clk: 0.073726 ns (at most 0.04165), u_intake.input_fields[15]$_DFFE_PP_/CLK at 0.6105, mean 0.6842; 46 of 64 port registers over
+           fail slew/func/TT: 60.469 ps (at most 60), u_apb_core.free_event[2]$_SDFF_PP0_/CLK; 1 of 3663 pins over
+   SIGNOFF FAIL halyard_mre (not signed off): 28 passed; failed: slack, clocks
+
+A second run of the slack and clocks groups, with the slack row removed and
+the input registers listed (``--only clocks,slack``):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 190 s
+   FAIL  clocks       14 of 16 items passed, 367 s
+           fail slew/func/TT: 60.469 ps (at most 60), u_apb_core.free_event[2]$_SDFF_PP0_/CLK; 1 of 3663 pins over
+           note: 46 listed registers are not held to the mean arrival
+
+Setup and hold now pass in both modes at every corner. The port skew item
+counts the input registers, which the plan clocks early on purpose: the
+configuration now lists them under ``[[timing.offset]]`` with that reason.
+The clock slew at TT is on the free event leaf that the tree hangs on the
+count's trunk (FLW-0052); the ECO mends slew at SS and FF only, and this pin
+is not over there. The static drop is unchanged by the stack change (VDD
+1.75%, VSS 1.88%, 0.8 mV inside the limit on VSS). The bench, coverage and
+mutants items of this run used the testbench of its commit (7802f0d), before
+the tests added on the same day.
+
+Own checks of trial B
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - trial B
+     - clean build
+   * - insertion, the top's facing registers after each pin (flip-flops)
+     - PASS, 312.1 to 317.2 ps
+     - FAIL, 259.9 to 280.6 ps (latches counted)
+   * - idle power, block
+     - PASS, 7.97% (top 15.2%, pipes 6.0%, count 4.2%)
+     - 8.00%, judged per level then (top FAIL 15.18%)
+   * - flat timing, functional
+     - FAIL, setup -4.7 ps at SS, hold -2.5 ps at FF
+     - FAIL, setup -37.6 ps, hold -2.6 ps
+   * - flat timing, shift
+     - FAIL, hold -19.3 ps at FF
+     - FAIL, hold -2.6 ps
+   * - channels
+     - PASS, 3.94, 3.94, 4.01 um
+     - PASS, same
+   * - SLVT
+     - PASS, top 11.0%, 13.0% overall
+     - PASS, 10.7%, 13.0%
+   * - scan flush, nine chains
+     - PASS, 8 x 2,552 and 136, from zeros, ones and random
+     - PASS
+   * - four-state reset
+     - PASS
+     - PASS
+
+Flat timing no longer misses on the ``desc_data`` inputs. What it reads now:
+
+- Functional, SS: ``u_pipe3/u_walker.address[0][26]`` through pipe 3's
+  ``scan_out`` into ``scan_lockup_1_5``, the lockup latch ahead of the count,
+  which the count's trunk clocks; -4.7 ps after 333.9 ps of borrowing.
+- Functional, FF: ``dep3_handle[6]`` into ``u_pipe3/dep_handle_q[6]``, -2.5 ps.
+- Shift, FF: ``copy3_credit`` into ``u_pipe3/copy_credit_q``, -19.3 ps. The
+  flat reference register, ``u_apb_core.free_event[3]``, arrives at 366 ps
+  early and the capturing register at 453 ps late, and the path carries
+  three hold buffers inside the pipe.
+
+The top's own run passes all three on the partitions' views. Not analysed
+yet: why the shift mode's flat reference sits at the free event register,
+and how much of the view-to-flat difference at the pipes' inputs (16 to 19
+ps, partition budgets in the constraints note) is clock variation inside
+the pipe.
+
+A flavour swap of that pin's driver in the ECO's last round was tried on a
+copy of trial B's ECO database, with TT added to the round as a third scene
+and a 55 ps limit on the clock path. The check flagged nothing: that
+session's TT extraction read the pin between 56.6 and 66.1 ps over its
+scenes, and the clock-path limit did not reach the register clock pins in
+``report_check_types``. The change was not kept; the slew stands open.

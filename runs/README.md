@@ -110,3 +110,6 @@ every level; the top's clock tree and routing; flat timing.
 | make-signoff (clean, aa167db) | mre_pipe, mre_count | `make signoff` from a clean clone at commit aa167db, stages redone when their inputs changed (count from its ECO, pipe from its ECO): pipe ECO routes clean on its second attempt after a DRT-1231 stop; both partitions SIGNOFF PASS (28 checks) and pass their own checks (scan flush, idle power 6.0% and 4.2%, SLVT 8.5% and 19.1%, port insertion 335.7 and 343.1 ps) | pipe +12.3 flow | 0 | pipe +7.3 FF flow | | 0 | pipe 11,948, count 43,434 | | mre_pipe_route.rst |
 | eco-14 (clean) | halyard_mre | the clean build's top: route 18 passes (22 markers), ECO stops on GRT-0703 and then on 5 markers at VSS stubs under the south pipes, both mended (0b8d172, 70ea052); rounds 582 to 0 markers, flavour round | 0.0 flow | | +6.1 FF flow | 0 | 0 | 28,958 | | halyard_mre_route.rst |
 | make-signoff (clean, 70ea052) | all | `make signoff` from a clean clone through every level: pipe and count SIGNOFF PASS; top SIGNOFF FAIL (drc: 38 M6.W.2, 34 V7.M7.EN.1; slack -1.7 ps open; ir 1.88% passes); own checks: idle 15.18%, insertion 260 to 281 ps, flat -37.6 ps and -2.6 ps fail | -1.7 (top) | -3.0 | +6.1 FF flow | | top 72 deck markers | | | halyard_mre_signoff.rst |
+| trial A | halyard_mre | grid of commit e5515d1 (every M5 to M8 stack on its shared rows) with the clean build's tree, from synthesis to GDS in a trial root on the clean build's partitions: route 5,000 s on 7 threads, 20 markers; ECO 144 cells; sign-off DRC only | 0.0 flow | 0 | +6.0 FF flow | 0 | DRC passes (173 of 864 windows) | 22,470 | | halyard_mre_clock_plan.rst |
+| trial B | halyard_mre | grid of e5515d1 and the latency plan of ab263b4 (input registers 75 ps early, facing registers at about 315 ps): global route -34.8 ps (free event leaf), route 5,248 s on 6 threads, 11 markers; ECO -45.7 to 0.0 ps with one rerun after DRT-1231 | 0.0 flow | 0 | +6.1 FF flow | 0 | DRC passes (173 of 864 windows) | 22,301 | | halyard_mre_clock_plan.rst |
+| signoff-B | halyard_mre | full sign-off on trial B: SIGNOFF FAIL, 28 passed, DRC, LVS, IR (1.75% and 1.88%), routing and electrical among them; failed: slack only on its obsolete pending row, clocks on the input registers' port skew (then listed under [[timing.offset]]) and on 60.5 ps of clock slew at TT on one pin; a second run of slack and clocks with the listing: slack passes, clocks fails on the slew alone | passes | | passes | | DRC passes (173 of 864 windows) | | | halyard_mre_clock_plan.rst |
