@@ -95,7 +95,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at every
 level, takes the pipe partition from RTL to placement with the floorplan
 check and a scan flush of every chain, shows that each own check rejects its
 bad case in tests/cases, and runs `signoff run --early` on every level. It
-took 13 minutes in a clean clone (commit f20a61f), beside a build on most cores.
+took 12 minutes in a clean clone (commit ae31d88).
 
 Stages of one level: `make synth|floorplan|pdn|gpl|place|cts|grt|route|eco|finish|gds|views
 LEVEL=NAME`. Each stage writes a database under build/NAME/ and is redone
