@@ -94,6 +94,35 @@ foreach scene {slow fast} {
   }
 }
 
+# CLOCK SLEW
+# Sign-off holds every register clock pin to 60 ps at TT, a corner that this
+# session does not time. At SS the same pin reads about 9% more (66.1 ps
+# where sign-off read 60.5 ps at TT on trial B), so the driver of each
+# register clock pin over 63 ps at SS takes its fastest flavour. The limit is
+# set for this check alone.
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+set_max_transition 63 [current_design]
+foreach pin_name [slew_violators slow $reports/eco_swap_clock_slew_slow.rpt] {
+  if {![dict exists $register_clock_pins $pin_name]} {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set inst [$driver instance]
+    set cell [get_name [$inst liberty_cell]]
+    set fastest [footprint $cell]_ASAP7_75t_SL
+    if {$cell ne $fastest} {
+      replace_cell [get_full_name $inst] $fastest
+      incr swapped
+      utl::info FLW 78 "[get_full_name $inst]: $cell to $fastest for the clock slew at $pin_name"
+    }
+  }
+}
+set_max_transition 1000 [current_design]
+
 # CHECK
 set remaining 0
 foreach scene {slow fast} {
