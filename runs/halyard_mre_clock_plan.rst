@@ -276,9 +276,46 @@ and how much of the view-to-flat difference at the pipes' inputs (16 to 19
 ps, partition budgets in the constraints note) is clock variation inside
 the pipe.
 
-A flavour swap of that pin's driver in the ECO's last round was tried on a
-copy of trial B's ECO database, with TT added to the round as a third scene
-and a 55 ps limit on the clock path. The check flagged nothing: that
-session's TT extraction read the pin between 56.6 and 66.1 ps over its
-scenes, and the clock-path limit did not reach the register clock pins in
-``report_check_types``. The change was not kept; the slew stands open.
+Trial C: clock slew at TT
+-------------------------
+
+The ECO's flavour round times SS and FF only. A first try added TT to that
+round as a third scene with a 55 ps limit on the clock path; the clock-path
+limit did not reach the register clock pins in ``report_check_types``, so
+nothing was flagged, and that change was dropped. At SS the pin reads 66.1
+ps, 9% over sign-off's 60.5 ps at TT, and only three clock pins read over 63
+ps at SS (two clock gate inputs and this register). The round now gives the
+driver of every register clock pin over 63 ps at SS its fastest flavour
+(commit 71e70dc). Run on a copy of trial B's ECO database, then finish and
+GDS (trial C):
+
+.. code-block:: text
+
+   [INFO FLW-0078] clkbuf_balance_53: BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_SL for the clock slew at u_apb_core.free_event[2]$_SDFF_PP0_/CLK
+   [INFO FLW-0079] setup 0.0 to 0.0 ps, hold 6.1 to 6.1 ps, 1 slew swaps, 0 slew violations left
+
+Trial C's round ran on an ECO database that had been through the flavour
+round once already; a full ``make`` runs the round once, with this check in
+it, on the same ECO database (the rounds before it are unchanged).
+
+Sign-off of trial C, ``signoff run signoff/halyard_mre.toml -j 7`` with the
+input registers listed and the pending rows of this commit (the bench,
+coverage and mutants items again on the testbench of commit 7802f0d):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 426 s
+   PASS  slack        42 of 42 items passed, 550 s
+   PASS  clocks       16 of 16 items passed, 746 s
+   PASS  ir           2 of 2 items passed, 1002 s
+   PASS  lvs          7 of 7 items passed, 1023 s
+   PASS  drc          3 of 3 items passed, 2417 s
+   SIGNOFF PASS halyard_mre: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 40 minutes on 7 cores (DRC 2,417 s on the same 173 of 864
+windows). The static drop, LVS and the rest passed as on trial B.
+
+Own checks of trial C: insertion 312.1 to 317.2 ps (PASS), channels and SLVT
+(11.0% top, 13.0% overall) PASS; flat timing: functional setup -4.7 ps at SS
+and hold -3.9 ps at FF (``dep3_handle[6]`` into pipe 3), shift hold -19.3 ps
+at FF, the same paths as trial B.

@@ -16,23 +16,24 @@ off (SIGNOFF PASS) on the clean build of `make signoff` at commit 70ea052,
 with one 500 ps budget on every port; their budgets per interface (commit
 6d55fac) pass sign-off's timing and constraint groups on those same
 databases. The top level has not yet been through one clean `make signoff`
-with its current scripts. Its latest layout (trial B, built from synthesis
-with the grid of commit e5515d1 and the clock tree of commit ab263b4 on the
-partitions of the clean build) passes 28 sign-off checks, DRC, LVS, IR and
-setup and hold among them. Clock slew at TT stays open at 60.5 ps against
-60 on one register of the APB core's free event leaf, and flat timing across
-both levels misses by 4.7 ps of setup and 19.3 ps of hold. Every open item
-stands in signoff/pending with its figure and cause.
+with its current scripts. Its latest layout, trial C (built from synthesis
+with the grid of commit e5515d1, the clock tree of commit ab263b4 and the
+ECO flavour round of commit 71e70dc, on the partitions of the clean build),
+signs off: SIGNOFF PASS with 30 checks, DRC, LVS, IR, setup and hold
+and clocks among them. Flat timing across both levels still misses by 4.7 ps of setup
+and 19.3 ps of hold, and stands in signoff/pending with its figures and
+cause.
 
 ## Targets and results
 
 Partition figures come from the clean build of `make signoff` at commit
-70ea052 and its sign-off runs. Top-level figures come from trial B, unless
-a row says otherwise (runs/halyard_mre_clock_plan.rst).
+70ea052 and its sign-off runs. Top-level figures come from trials B and C
+(runs/halyard_mre_clock_plan.rst); C is B with one clock buffer swapped to
+its fastest flavour in the ECO's last round.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS | pipe and count pass setup and hold at SS, TT and FF in both modes; top passes setup at SS and hold at FF in both modes (sign-off slack) | runs/halyard_mre_clock_plan.rst |
+| core clock | 833 ps at SS | pipe and count pass setup and hold at SS, TT and FF in both modes; top passes setup at SS and hold at FF in both modes (sign-off slack, trial C) | runs/halyard_mre_clock_plan.rst |
 | copy rate, rated node placement | at least 992 per 1,000 cycles | 1000 (spread placement 1000) | `test=workload`, bench check, CI |
 | walk contexts | 12 to 24 | 24 (lower bound 9 at the 6-cycle node latency) | pipe unit testbench, doc/spec.rst |
 | node read latency | at most 9 cycles, equal from every bank | 6 | island unit testbench (128,020 checks) |
@@ -48,7 +49,7 @@ a row says otherwise (runs/halyard_mre_clock_plan.rst).
 | idle power | at most 15% of full load, for the block | 7.97% for the block (top's own cells 15.2%, each pipe 6.0%, count 4.2%) | `scripts/own/power_idle.sh block` |
 | four-state reset | no control output unknown after reset | passes (462 `clk` and 34 `pclk` samples) | `scripts/own/xcheck.sh` |
 | static IR drop | 1% per partition, 2% top | pipe and count pass (clean build); top VDD 1.75% (12.2 mV), VSS 1.88% (13.2 mV) with every partition's current from its own run, 0.8 mV inside the limit on VSS | sign-off ir |
-| flat timing across levels | closes at SS and FF | functional: setup -4.7 ps at SS (pipe 3's scan_out through the lockup latch ahead of the count), hold -2.5 ps at FF (dep3_handle into pipe 3); shift: hold -19.3 ps at FF (copy3_credit into pipe 3) | `scripts/own/flat_timing.sh`, runs/halyard_mre_clock_plan.rst |
+| flat timing across levels | closes at SS and FF | functional: setup -4.7 ps at SS (pipe 3's scan_out through the lockup latch ahead of the count), hold -3.9 ps at FF (dep3_handle into pipe 3); shift: hold -19.3 ps at FF (copy3_credit into pipe 3), trial C | `scripts/own/flat_timing.sh`, runs/halyard_mre_clock_plan.rst |
 | setup and hold, both modes, extracted | no violation | pipe, count and top pass at SS, TT and FF (sign-off slack) | runs/halyard_mre_clock_plan.rst |
 | DRC, LVS | clean | pipe and count pass (clean build); top passes DRC on the 173 of 864 windows that sign-off draws (the clean build failed with 38 M6.W.2 and 34 V7.M7.EN.1 in the M5 to M8 stacks); LVS passes at every level (metal traced to pins, no device deck) | runs/halyard_mre_clock_plan.rst |
 
@@ -70,10 +71,9 @@ eco-13). The history of earlier layouts is in runs/.
   measure.
 - Open: one clean `make signoff` of every level at one commit (the
   partitions' budgets changed after the clean build, so they are rebuilt
-  then); the top's clock slew at TT (60.5 ps on one pin); flat timing (the
-  lockup latch ahead of the count in functional mode, hold at FF on the
-  feedthrough inputs into the partitions, and in shift mode on
-  `copy3_credit`); release 1.0.
+  then); flat timing (the lockup latch ahead of the count in functional
+  mode, hold at FF on the feedthrough inputs into the partitions, and in
+  shift mode on `copy3_credit`); release 1.0.
 
 ## RTL freeze
 

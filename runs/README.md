@@ -113,3 +113,5 @@ every level; the top's clock tree and routing; flat timing.
 | trial A | halyard_mre | grid of commit e5515d1 (every M5 to M8 stack on its shared rows) with the clean build's tree, from synthesis to GDS in a trial root on the clean build's partitions: route 5,000 s on 7 threads, 20 markers; ECO 144 cells; sign-off DRC only | 0.0 flow | 0 | +6.0 FF flow | 0 | DRC passes (173 of 864 windows) | 22,470 | | halyard_mre_clock_plan.rst |
 | trial B | halyard_mre | grid of e5515d1 and the latency plan of ab263b4 (input registers 75 ps early, facing registers at about 315 ps): global route -34.8 ps (free event leaf), route 5,248 s on 6 threads, 11 markers; ECO -45.7 to 0.0 ps with one rerun after DRT-1231 | 0.0 flow | 0 | +6.1 FF flow | 0 | DRC passes (173 of 864 windows) | 22,301 | | halyard_mre_clock_plan.rst |
 | signoff-B | halyard_mre | full sign-off on trial B: SIGNOFF FAIL, 28 passed, DRC, LVS, IR (1.75% and 1.88%), routing and electrical among them; failed: slack only on its obsolete pending row, clocks on the input registers' port skew (then listed under [[timing.offset]]) and on 60.5 ps of clock slew at TT on one pin; a second run of slack and clocks with the listing: slack passes, clocks fails on the slew alone | passes | | passes | | DRC passes (173 of 864 windows) | | | halyard_mre_clock_plan.rst |
+| trial C | halyard_mre | trial B's ECO database through the flavour round of commit 71e70dc (register clock pins over 63 ps at SS): one clock buffer to SLVT, finish, GDS | 0.0 flow | 0 | +6.1 FF flow | 0 | DRC passes (173 of 864 windows) | 22,301 | | halyard_mre_clock_plan.rst |
+| signoff-C | halyard_mre | full sign-off on trial C with the input registers listed: SIGNOFF PASS, 30 checks passed (DRC on 173 of 864 windows, LVS, IR, slack, clocks among them); the bench, coverage and mutants items on the testbench of commit 7802f0d | passes | | passes | | | | | halyard_mre_clock_plan.rst |
