@@ -236,9 +236,11 @@ include handoff.mk
 # reading the partitions' stamps while the top's make reads them could race.
 # Every check runs even when one fails.
 SIGNOFF_LOGS := $(BUILD_ROOT)/signoff_logs
+# RECORD=1 writes each level's figures to runs/signoff.csv.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RECORD)),--record)
 
 define level_signoff
-signoff run signoff/$(1).toml -j $(2) --out build/signoff/$(1) || echo signoff:$(1) >>$(SIGNOFF_LOGS)/failed; \
+signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) --out build/signoff/$(1) || echo signoff:$(1) >>$(SIGNOFF_LOGS)/failed; \
 python3 scripts/scan_flush.py --level $(1) --build build/$(1) --partition-root build --stage final --cpus $(3) \
   || echo scan-flush:$(1) >>$(SIGNOFF_LOGS)/failed; \
 $(MAKE) --no-print-directory own-checks LEVEL=$(1) CPUS=$(3) || echo own-checks:$(1) >>$(SIGNOFF_LOGS)/failed

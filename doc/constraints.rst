@@ -46,10 +46,15 @@ The same settings apply at every level:
   every output
 
 A partition's timing view is written with ``WRITE_VIEWS=1`` in the
-environment. Its clock port then has no driving cell, because
-``write_timing_model`` would otherwise add the driver's delay (about 25 ps) to
-every arc of the view, and the top would read hold at the partition pins as
-better than it is. The view's arcs are timed on the finish stage's SPEF,
+environment. Its ports then have no driving cell, because
+``write_timing_model`` would otherwise add the driver's delay to the arcs of
+the view: about 25 ps on every arc for the clock port, so that the top would
+read hold at the partition pins as better than it is, and a few ps on the
+setup and hold arcs of each data input (the pipe's ``dep_handle[6]`` at FF,
+on its synthesized netlist with ideal clocks: setup 7.1 ps with the driver
+and -2.8 ps without, hold -2.6 and -1.5 ps). The parent times its own driver
+up to the pin. The clock port is then read with no input transition; the
+slew that the top's tree gives at the pin is not in the view. The view's arcs are timed on the finish stage's SPEF,
 read back from the file. Extracted in the same session, the parasitics
 reached STA with a fifth to a half of the SPEF's capacitance, and the views
 were up to 265 ps short on the count's outputs.

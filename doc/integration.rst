@@ -440,7 +440,7 @@ The constraint sources read the sign-off tool's ``sdc.tcl`` for
 need no script: each port budget refers to the clock pin of one register
 (``-reference_pin``). The functional file differs from the SDC that the
 views stage writes only in what that stage sets for the timing views (a
-source latency of zero, and for a partition no driving cell on ``clk``).
+source latency of zero, and no driving cell on any input).
 
 A file's commit is the last commit that changed a script or constraint named
 in the stamps of its stage and of every stage before it (for the top, the
