@@ -29,7 +29,7 @@ export MRE_PIPE_VIEWS := $(PARTITION_ROOT)/mre_pipe/views
 export MRE_COUNT_VIEWS := $(PARTITION_ROOT)/mre_count/views
 
 .PHONY: synth floorplan pdn gpl place cts grt route eco finish gds views handoff signoff check check-cases scan-flush \
-  scan-flush-cases own-checks own-check-cases images ci clean FORCE
+  scan-flush-cases own-checks own-check-cases built-check-cases images ci clean FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 pdn: $(B)/pdn.odb
@@ -315,6 +315,25 @@ scan-flush-cases:
 # run, idle power, SLVT share, channels, insertion delay and flat timing.
 own-checks:
 	LEVEL_ROOT=$(BUILD_ROOT) CHECK_ROOT=$(BUILD_ROOT)/checks CHECK_CPUS=$(CPUS) scripts/own_checks.sh $(LEVEL)
+
+# The bad cases that need a built level: the pipe's routed clock tree behind
+# six extra buffers at its clk port (insertion), and its final netlist with
+# the root gates held open (idle power). Each must be rejected.
+built-check-cases:
+	@mkdir -p $(BUILD_ROOT)/checks/built_cases
+	@test -f $(BUILD_ROOT)/mre_pipe/final.odb && test -f $(BUILD_ROOT)/mre_pipe/final.v \
+	  || { echo "built-check-cases needs $(BUILD_ROOT)/mre_pipe/final.odb and final.v"; exit 1; }
+	@if LEVEL_ROOT=$(BUILD_ROOT) CHECK_ROOT=$(BUILD_ROOT)/checks/built_cases CHECK_CPUS=$(CPUS) \
+	    scripts/own/insertion.sh mre_pipe --edit tests/cases/insertion_long_root.tcl; then \
+	  echo "tests/cases/insertion_long_root.tcl: the insertion check passed a long root"; exit 1; fi
+	@echo "tests/cases/insertion_long_root.tcl: rejected as expected"
+	@netlist=$(BUILD_ROOT)/checks/built_cases/mre_pipe_open_root_gates.v; \
+	sed -f tests/cases/power_open_root_gates.sed $(BUILD_ROOT)/mre_pipe/final.v >$$netlist; \
+	! cmp -s $$netlist $(BUILD_ROOT)/mre_pipe/final.v || { echo "power_open_root_gates.sed changed nothing"; exit 1; }; \
+	if LEVEL_ROOT=$(BUILD_ROOT) CHECK_ROOT=$(BUILD_ROOT)/checks/built_cases CHECK_CPUS=$(CPUS) \
+	    scripts/own/power_idle.sh mre_pipe --netlist $$netlist; then \
+	  echo "tests/cases/power_open_root_gates.sed: the idle power check passed open root gates"; exit 1; fi
+	@echo "tests/cases/power_open_root_gates.sed: rejected as expected"
 
 # Each own check must reject its bad case in tests/cases.
 # The flat timing case pairs each level's synthesized netlist with a

@@ -7,8 +7,8 @@ input=
 lefs=
 while [ $# -gt 0 ]; do
   case $1 in
-    --input) input=${2:-}; shift 2 ;;
-    --lef) lefs="$lefs ${2:-}"; shift 2 ;;
+    --input) [ $# -ge 2 ] || { echo "FAIL channels: $1 needs a value"; exit 1; }; input=${2:-}; shift 2 ;;
+    --lef) [ $# -ge 2 ] || { echo "FAIL channels: $1 needs a value"; exit 1; }; lefs="$lefs ${2:-}"; shift 2 ;;
     *) echo "FAIL channels: unknown argument $1"; exit 1 ;;
   esac
 done

@@ -8,7 +8,7 @@ sdc_override=
 while [ $# -gt 0 ]; do
   case $1 in
     --dry-run) dry=1; shift ;;
-    --sdc) sdc_override=${2:-}; shift 2 ;;
+    --sdc) [ $# -ge 2 ] || { echo "FAIL flat: $1 needs a value"; exit 1; }; sdc_override=${2:-}; shift 2 ;;
     *) echo "FAIL flat: unknown argument $1"; exit 1 ;;
   esac
 done

@@ -10,9 +10,9 @@ spef=
 edit=
 while [ $# -gt 0 ]; do
   case $1 in
-    --input) input=${2:-}; shift 2 ;;
-    --spef) spef=${2:-}; shift 2 ;;
-    --edit) edit=${2:-}; shift 2 ;;
+    --input) [ $# -ge 2 ] || { echo "FAIL insertion: $1 needs a value"; exit 1; }; input=${2:-}; shift 2 ;;
+    --spef) [ $# -ge 2 ] || { echo "FAIL insertion: $1 needs a value"; exit 1; }; spef=${2:-}; shift 2 ;;
+    --edit) [ $# -ge 2 ] || { echo "FAIL insertion: $1 needs a value"; exit 1; }; edit=${2:-}; shift 2 ;;
     *) echo "FAIL insertion $level: unknown argument $1"; exit 1 ;;
   esac
 done

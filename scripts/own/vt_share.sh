@@ -9,8 +9,8 @@ limit=35
 input=
 while [ $# -gt 0 ]; do
   case $1 in
-    --input) input=${2:-}; shift 2 ;;
-    --limit) limit=${2:-}; shift 2 ;;
+    --input) [ $# -ge 2 ] || { echo "FAIL slvt: $1 needs a value"; exit 1; }; input=${2:-}; shift 2 ;;
+    --limit) [ $# -ge 2 ] || { echo "FAIL slvt: $1 needs a value"; exit 1; }; limit=${2:-}; shift 2 ;;
     *) echo "FAIL slvt: unknown argument $1"; exit 1 ;;
   esac
 done

@@ -105,6 +105,11 @@ when the content of its inputs changes. `make scan-flush` and
 checks on each. It builds the two partitions side by side (cores 0 to 6 and
 7 to 13), signs them off while the top is built, and signs off the top last,
 since the top's run counts the partitions' power from their own runs.
+`make signoff RECORD=1` also writes each level's figures to
+runs/signoff.csv. Two own checks need a built level for their bad cases:
+`make built-check-cases`, after a build, shows the insertion check failing
+on the pipe's tree behind six extra buffers and the idle power check failing
+on the pipe's netlist with its root gates held open.
 
 ## Layout of the repository
 
