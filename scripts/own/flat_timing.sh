@@ -86,7 +86,7 @@ for mode in func shift; do
       done
     fi
     log=$out/$mode.$corner.log
-    FLAT_CORNER=$corner FLAT_SDC=$sdc FLAT_SPEFS=$spefs FLAT_PROPAGATED=$((1 - dry)) \
+    FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_SDC=$sdc FLAT_SPEFS=$spefs FLAT_PROPAGATED=$((1 - dry)) \
       FLAT_NETLISTS="${netlist[mre_pipe]} ${netlist[mre_count]} ${netlist[halyard_mre]}" \
       timeout 1800 taskset -c "$cores" sta -no_init -no_splash -exit scripts/own/flat_timing.tcl >"$log" 2>&1
     status=$?

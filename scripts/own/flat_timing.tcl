@@ -34,6 +34,34 @@ foreach cell [get_cells -filter "ref_name =~ mre_*"] {
 if {$::env(FLAT_PROPAGATED)} {
   set ::clock_tree_built 1
 }
+
+# SHIFT CASE ANALYSIS
+# OpenSTA passes no rising edge through an ICG whose test pin is held at 1, so
+# with the case analysis on scan_en every register behind a clock gate would
+# go untimed in shift (2,949 of the pipe's 2,950 scan inputs at placement).
+# The constant goes on the scan flops' SE pins instead, which selects the same
+# paths and leaves the gates' test pins free.
+if {$::env(FLAT_MODE) eq "shift"} {
+  rename set_case_analysis sta_set_case_analysis
+  proc set_case_analysis {value objects} {
+    if {$value eq "1" && [llength $objects] == 1 && [get_name $objects] eq "scan_en"} {
+      set flops {}
+      foreach pin [get_pins -hierarchical -filter "lib_pin_name == SE"] {
+        if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          lappend flops $pin
+        }
+      }
+      if {[llength $flops] == 0} {
+        puts "FLAT FAIL no scan flop found for the shift case analysis"
+        exit 1
+      }
+      puts "shift case analysis on [llength $flops] scan flop SE pins"
+      sta_set_case_analysis 1 $flops
+    } else {
+      sta_set_case_analysis $value $objects
+    }
+  }
+}
 read_sdc $sdc
 if {$::env(FLAT_PROPAGATED)} {
   set_propagated_clock [all_clocks]
