@@ -7,7 +7,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source [file dirname [info script]]/mre_environment.sdc
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+# Timing views are written with WRITE_VIEWS=1, which leaves the clock ports
+# undriven, because write_timing_model counts their driver into every arc.
+if {![info exists ::env(WRITE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+}
 
 # The group table and the node banks have a typical view only.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]

@@ -294,6 +294,13 @@ synchronizer first stages are off the chains. Every chain flushed from zeros,
 ones and random starts on the final netlists of all three levels
 (``scripts/scan_flush.py``).
 
+Note that OpenSTA passes no rising edge through an ICG whose test pin is held
+at 1. Read as written, the shift SDC therefore leaves every register behind a
+clock gate untimed in OpenSTA (2,949 of the pipe's 2,950 scan inputs at
+placement). Our flat timing check puts the shift case analysis on the scan
+flops' SE pins instead, which times the same paths with the gates' test pins
+free. Sign-off times the gated registers in shift as written.
+
 Known limits and open items
 ---------------------------
 
@@ -429,9 +436,8 @@ corner's clock-to-output delays, and the top would read hold at the partition
 pins as better than it is. The SPEF is read back from the file rather than
 extracted in the session, for the reason given in Halyard-MRE timing
 constraints, section Environment. The clock tree's own latency stays in the
-arcs. A partition's clock port is left undriven for its views. The top's
-functional SDC drives ``clk`` and ``pclk`` in every session, so the top's
-views include that driver's delay. Every view models the functional mode
+arcs. Every level's ports are left undriven for its views, the top's ``clk`` and
+``pclk`` included. Every view models the functional mode
 (``scan_en`` and ``test_mode`` at 0). No shift-mode view is written, so scan
 paths inside a partition are timed only in that partition's own sign-off.
 
