@@ -54,7 +54,17 @@ setup and hold arcs of each data input (the pipe's ``dep_handle[6]`` at FF,
 on its synthesized netlist with ideal clocks: setup 7.1 ps with the driver
 and -2.8 ps without, hold -2.6 and -1.5 ps). The parent times its own driver
 up to the pin. The clock port is then read with no input transition; the
-slew that the top's tree gives at the pin is not in the view. The view's arcs are timed on the finish stage's SPEF,
+slew that the top's tree gives at the pin is not in the view.
+
+``write_timing_model`` times every arc without the derates. The parent
+derates a view's delay arcs as it derates a cell, but not its setup and hold
+values, so a view would read the 5% on the partition's own clock and data
+paths as zero at its inputs. The views stage therefore times the worst path
+from each input on each edge with and without the derates, and adds the
+difference to the view's setup or hold value. On the pipe after global route
+this moved the 496 values of the FF view by 8.9 to 14.7 ps. The hold at
+``dep_handle[6]`` went from 134.9 to 149.6 ps (falling edge), which is what
+the pipe's own timing reads with the derates. The view's arcs are timed on the finish stage's SPEF,
 read back from the file. Extracted in the same session, the parasitics
 reached STA with a fifth to a half of the SPEF's capacitance, and the views
 were up to 265 ps short on the count's outputs.
