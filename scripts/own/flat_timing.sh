@@ -69,6 +69,7 @@ echo "netlists: ${netlist[halyard_mre]} ${netlist[mre_pipe]} ${netlist[mre_count
 # One corner a session, as sign-off times it, so that no view mixes corners.
 # A dry run has no clock tree, so its clocks stay ideal.
 failed=0
+rm -f "$out/boundary.txt"
 worst_setup=
 worst_hold=
 for mode in func shift; do
@@ -90,6 +91,7 @@ for mode in func shift; do
       FLAT_NETLISTS="${netlist[mre_pipe]} ${netlist[mre_count]} ${netlist[halyard_mre]}" \
       timeout 1800 taskset -c "$cores" sta -no_init -no_splash -exit scripts/own/flat_timing.tcl >"$log" 2>&1
     status=$?
+    grep '^BOUNDARY ' "$log" | sed "s/^BOUNDARY /$mode $corner /" >>"$out/boundary.txt"
     line=$(grep -E '^FLAT ' "$log" | tail -1)
     if [ $status -ne 0 ] || [[ ! $line =~ ^FLAT\ setup\ (-?[0-9.]+)\ hold\ (-?[0-9.]+)$ ]]; then
       echo "FAIL flat $mode $corner: ${line:-no slack} (exit $status, log $log)"
@@ -110,6 +112,7 @@ if [ $dry -eq 1 ]; then
   echo "FAIL flat: dry run on synthesized netlists without parasitics, not a sign-off result"
   exit 1
 fi
+echo "boundary paths of each partition copy: $out/boundary.txt"
 if [ $failed -eq 0 ]; then
   echo "PASS flat: setup and hold met in func and shift at SS and FF"
 else

@@ -81,6 +81,23 @@ if {$::env(FLAT_PROPAGATED)} {
 # SLACK
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
+
+# BOUNDARY PATHS
+# The worst path across each partition copy's pins, for the budget tables.
+foreach cell [get_cells -filter "ref_name =~ mre_*"] {
+  set name [get_full_name $cell]
+  foreach type {max min} {
+    set paths [find_timing_paths -through [get_pins $name/*] -path_delay $type]
+    if {[llength $paths] == 0} {
+      puts "BOUNDARY $name $type none"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts [format "BOUNDARY %s %s %.1f from %s to %s" $name $type [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "FLAT setup %.1f hold %.1f" $setup $hold]
