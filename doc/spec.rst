@@ -558,7 +558,10 @@ Copies and departures
 
 Copies leave one per cycle at most, while the pipe holds a copy credit.
 Departures are registered on the ungated clock and forwarded two cycles later
-on ``fwd_*``. ``status_credit_load`` and ``status_credit_value`` also land in
+on ``fwd_*``. Between departures ``fwd_handle`` holds the last handle
+forwarded, so the port does not toggle while the pipe is idle. During reset
+only a departure that arrives as ``rst_n`` falls can change it, with
+``fwd_valid`` low. ``status_credit_load`` and ``status_credit_value`` also land in
 the always-on stage, since they cannot be held off. ``status_epoch_busy`` bit
 ``e`` covers a descriptor of epoch ``e`` from one cycle after it lands in the
 push register until two cycles after its last node is finished.

@@ -212,7 +212,8 @@ so a mutant inside ``mre_pipe`` or ``mre_count`` is judged at the top-level
 ports only. The clean build's runs left top mutants 10, 22 and 23, pipe
 mutants 6, 11, 98 and 101, and count mutants 26, 102, 103 and 105. We added
 checks to the contention and idle runs and a case of sets at a paused bank to
-the frees run, which kill four of them.
+the frees run, which kill four of them. A testbench of the pipe partition
+alone kills pipe mutants 11 and 101 (Pipe testbench, below).
 
 .. list-table:: Mutants killed by the added checks
    :header-rows: 1
@@ -312,6 +313,92 @@ let one or two of its handles out. A probe inside the design, used for this
 check and not kept, showed the departure arriving with its set in the slot
 behind the paused set update in all 16 banks.
 
+Pipe testbench
+~~~~~~~~~~~~~~
+
+The pipe partition is tested in place, so a change that shows only at its own
+ports never reaches a check of the top-level testbench. The pipe testbench
+(``mre_pipe_tb``) places ``mre_pipe`` alone, and sign-off runs it as an extra
+bench of the pipe in the coverage and mutants checks, with one run
+(``+seed=1``). It offers departures at random, pushes descriptors while the
+queue has room, and applies ``rst_n`` for 64 cycles at power-up and then 24
+times for 64 to 80 cycles at random points in traffic. A departure is offered
+in each of the three cycles before and after every fall of ``rst_n``. The node
+memory answers no request and returns no request credit, so walks and queued
+descriptors are in progress at every reset. The run takes 5,935 ``clk`` cycles
+(0.01 s).
+
+It checks:
+
+- Each departure appears on ``fwd_valid`` and ``fwd_handle`` two cycles after
+  it is offered (Halyard-MRE specification, Copies and departures), and
+  ``fwd_valid`` is low in every other cycle.
+- The partition registers ``rst_n`` at its input (Halyard-MRE specification,
+  Partition ports and Reset lengths), so its flops are cleared from the edge
+  after ``rst_n`` is first seen low through the edge at which it is first seen
+  high again. ``rst_n`` clears every core register (Halyard-MRE interface,
+  Resets), so ``fwd_valid``, ``push_credit``, ``node_req_valid`` and
+  ``copy_valid`` are low in those cycles, and from the second of them
+  ``status_idle`` is high and ``status_epoch_busy`` is 0.
+- Departures offered while ``rst_n`` is low are never forwarded (Halyard-MRE
+  interface, Resets). None is offered at the edge at which ``rst_n`` is first
+  seen high, because the partition is still in reset there.
+- Between departures ``fwd_handle`` holds the last handle forwarded
+  (Halyard-MRE specification, Copies and departures). Only in the cycles in
+  which the partition is in reset may it change, since a departure that
+  arrives as ``rst_n`` falls still loads it.
+- ``push_credit`` pulses only while a pushed descriptor is queued, at most 12
+  node requests are sent without a request credit, and no copy is sent without
+  a node response.
+
+Outputs are judged only after the reset has acted once, so the bench can also
+start from a random state. It has not been run at gate level yet, because no
+pipe netlist was built in this checkout.
+
+Mutant 101 leaves ``fwd_valid`` out of the pipe's reset, so in the first cycle
+of the registered reset the pipe forwards the departure offered at the edge at
+which ``rst_n`` was first seen low. The testbench reports ``fwd_valid set while
+the pipe is in reset`` at the first reset in traffic (cycle 783) and at every
+later one. Mutant 11 clears ``fwd_handle[13]`` at every edge with no departure
+to forward, and the testbench reports ``fwd_handle moved ... with no departure
+forwarded`` after the first forwarded handle with that bit set.
+
+We ran sign-off from the project's root on one core (``taskset -c 14``) on
+2026-12-26 with ``signoff run signoff/mre_pipe.toml --only
+design,bench,coverage,mutants -j 1``. The bench check runs the top-level
+testbench only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - check
+     - result
+     - time
+   * - design
+     - pass, 14 of 14
+     - 9 s
+   * - bench
+     - pass, 14 of 14
+     - 485 s
+   * - coverage
+     - pass, lines 237 of 237, branches 87 of 88 (one branch of the reset
+       synchronizer, as before)
+     - 486 s
+   * - mutants
+     - pass, 28 of 30 and 19 of 20 caught, survivors 6, 11 and 98. Mutant 101
+       is caught by the pipe testbench's run ``seed=1``, and no mutant that
+       was caught before survives.
+     - 652 s
+   * - mutants, with the check of ``fwd_handle`` between departures
+     - pass, 29 of 30 and 19 of 20 caught, survivors 6 and 98. Mutants 11
+       and 101 are caught by the pipe testbench's run ``seed=1``.
+     - 340 s
+
+The verdict of the first run was SIGNOFF PARTIAL, and it took 10 minutes 55
+seconds. The second ran ``--only bench,mutants`` on the same core. Sign-off counts an extra bench only outside a release. By the
+top-level testbench alone the pipe's draws stay at 28 of 30 and 18 of 20.
+
 Survivors
 ~~~~~~~~~
 
@@ -340,15 +427,6 @@ Survivors
      - 98
      - ``done_valid`` inverted in the root enable.
      - Equivalent on every list that the interface note allows (below).
-   * - pipe
-     - 11
-     - ``fwd_handle[13]`` cleared instead of held at edges with no departure
-       to forward.
-     - Changes the pipe's own ports only, never the top's (below).
-   * - pipe
-     - 101
-     - ``fwd_valid`` left out of the pipe's reset.
-     - Changes the pipe's own ports only, never the top's (below).
    * - count
      - 105
      - Bank 0 holds back the pick of its next update whenever both its freed
@@ -386,7 +464,7 @@ above. Only a list that ends in a node with an empty bitmap would close the
 gate on ``done_valid``, and the reference model rejects such a table as a
 bench fault.
 
-**Forwarded departures (11, 101).** A pipe's ``fwd_valid`` and
+**Forwarded departures (11, 101), at the top.** A pipe's ``fwd_valid`` and
 ``fwd_handle`` drive only the count partition's ``dec_valid`` and
 ``dec_handle``, which it registers side by side. Mutant 11 changes
 ``fwd_handle`` only at edges that load ``fwd_valid`` low, so the two differ
@@ -399,7 +477,7 @@ The count partition registers the same reset at the same edge, clears
 ``init_done`` is high, so the pulse is dropped (departures before
 initialization ends are ignored, Halyard-MRE interface, Resets). Both change
 the pipe partition's own ports, which only a bench at the pipe level would
-see.
+see. The pipe testbench catches both there.
 
 **Bank 0's deferred update (105).** The design picks the next update while
 both freed words are held and holds back only its write. The mutant holds

@@ -30,6 +30,11 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
 
+[[extra_bench]]
+top = "mre_pipe_tb"
+files = ["tb/mre_model.sv", "tb/mre_pipe_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
