@@ -18,10 +18,13 @@ SDC_FUNC := constraints/$(LEVEL).func.sdc
 SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 SDC := $(SDC_FUNC) $(filter-out %.func.sdc %.shift.sdc,$(wildcard constraints/$(LEVEL).*.sdc constraints/mre_environment.sdc))
 
-# Each OpenROAD run is pinned to eight cores. A second run at once takes
-# CPUS=7-14.
+# Each OpenROAD run is pinned to its cores, eight by default. A second run at
+# once takes CPUS=7-14. The router's result depends on the thread count, so
+# a level is always built with the count that make signoff gives it.
 CPUS ?= 0-7
-OPENROAD := taskset -c $(CPUS) openroad -no_splash -exit -threads 8
+THREADS ?= 8
+export THREADS
+OPENROAD := taskset -c $(CPUS) openroad -no_splash -exit -threads $(THREADS)
 
 export LEVEL FLOW_HOME SDC_FUNC SDC_SHIFT
 export BUILD_DIR := $(B)
@@ -256,15 +259,16 @@ signoff:
 	wait $$pipe || { cat $(SIGNOFF_LOGS)/mre_pipe.build.log; wait $$count; exit 1; }; \
 	wait $$count || { cat $(SIGNOFF_LOGS)/mre_count.build.log; exit 1; }; \
 	cat $(SIGNOFF_LOGS)/mre_pipe.build.log $(SIGNOFF_LOGS)/mre_count.build.log
-	@{ $(call level_signoff,mre_pipe,3,8-10); } >$(SIGNOFF_LOGS)/mre_pipe.log 2>&1 & pipe=$$!; \
-	{ $(call level_signoff,mre_count,3,11-13); } >$(SIGNOFF_LOGS)/mre_count.log 2>&1 & count=$$!; \
-	$(MAKE) --no-print-directory gds views LEVEL=halyard_mre NETLIST= SDC_FUNC=constraints/halyard_mre.func.sdc CPUS=0-7 \
+	@{ $(call level_signoff,mre_pipe,2,11-12); } >$(SIGNOFF_LOGS)/mre_pipe.log 2>&1 & pipe=$$!; \
+	{ $(call level_signoff,mre_count,2,13-14); } >$(SIGNOFF_LOGS)/mre_count.log 2>&1 & count=$$!; \
+	$(MAKE) --no-print-directory gds views LEVEL=halyard_mre NETLIST= SDC_FUNC=constraints/halyard_mre.func.sdc \
+	  CPUS=0-10 THREADS=11 \
 	  || echo build:halyard_mre >>$(SIGNOFF_LOGS)/failed; \
 	wait $$pipe $$count; cat $(SIGNOFF_LOGS)/mre_pipe.log $(SIGNOFF_LOGS)/mre_count.log
 	@test ! -f $(SIGNOFF_LOGS)/failed || ! grep -q '^build:' $(SIGNOFF_LOGS)/failed || { cat $(SIGNOFF_LOGS)/failed; exit 1; }
 	@grep '^sources\.' signoff/halyard_mre.toml | cmp -s - build/halyard_mre/bumps.toml \
 	  || { echo "signoff/halyard_mre.toml: power sources differ from build/halyard_mre/bumps.toml"; exit 1; }
-	@{ $(call level_signoff,halyard_mre,8,0-7); } 2>&1 | tee $(SIGNOFF_LOGS)/halyard_mre.log
+	@{ $(call level_signoff,halyard_mre,12,0-11); } 2>&1 | tee $(SIGNOFF_LOGS)/halyard_mre.log
 	@if [ -f $(SIGNOFF_LOGS)/failed ]; then echo "failed: $$(tr '\n' ' ' <$(SIGNOFF_LOGS)/failed)"; exit 1; fi
 
 # CHECKS

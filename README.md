@@ -103,8 +103,11 @@ when the content of its inputs changes. `make scan-flush` and
 `make own-checks` run the project's own checks on a level, and
 `make signoff` builds every level to GDS and runs `signoff` with those
 checks on each. It builds the two partitions side by side (cores 0 to 6 and
-7 to 13), signs them off while the top is built, and signs off the top last,
-since the top's run counts the partitions' power from their own runs.
+7 to 13, eight threads each), signs them off on cores 11 to 14 while the top
+is built on cores 0 to 10 with eleven threads, and signs off the top last,
+since the top's run counts the partitions' power from their own runs. The
+router's result depends on the thread count, so a level built by hand must
+be given the same count (`THREADS=11` for the top).
 `make signoff RECORD=1` also writes each level's figures to
 runs/signoff.csv. Two own checks need a built level for their bad cases:
 `make built-check-cases`, after a build, shows the insertion check failing
