@@ -59,6 +59,14 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 330 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
+# A lockup latch passes scan data alone. Its output reaches only the scan
+# inputs of the next partition's chain, which scan_en low deselects, so its
+# input is timed in shift mode only. The latches come with the scan stitch.
+set lockup_inputs [get_pins -quiet scan_lockup_*/D]
+if {[llength $lockup_inputs] > 0} {
+  set_false_path -to $lockup_inputs
+}
+
 set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[8]}]

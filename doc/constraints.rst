@@ -854,7 +854,8 @@ constraint and timing groups pass on the clean build's partitions (setup
 Exceptions
 ----------
 
-There is no multicycle path, no clock group and no false path inside one clock.
+There is no multicycle path and no clock group. The one false path inside a
+clock is the input of each lockup latch at the top in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -884,15 +885,24 @@ There is no multicycle path, no clock group and no false path inside one clock.
        synchronizers and the read data and error registers, which are loaded
        only after the synchronized acknowledge.
 
+   * - ``set_false_path`` to the ``D`` pin of every ``scan_lockup_*`` latch
+     - functional
+     - A lockup latch passes scan data alone. Its ``Q`` reaches only the scan
+       input of the first flop of the next partition's chain segment, and
+       ``scan_en`` low makes every scan flop take ``D``, so the latch's value
+       is never captured in this mode. Flat timing checks the fanout of every
+       latch in functional mode and fails if it reaches anything but a scan
+       flop's ``SI`` pin. Shift mode times the latches in full.
+
 Any other path between ``clk`` and ``pclk`` is timed as synchronous, so a
 crossing that is added without a synchronizer shows up as a failing path.
 
 Caveats
 -------
 
-- The 5% derate applies to a partition instance at the top as well, and the
-  view already holds derated delays, so partition arcs are timed about 5%
-  pessimistic at the top.
+- ``write_timing_model`` times a view without the derates. The top derates
+  a partition's delay arcs as it derates a cell, and the views stage adds the
+  derates' effect to each setup and hold value (Environment, above).
 - The crossing exceptions name register pins. The scan swap makes every flop
   anew under its old name, so the constraints must be read after it.
 - OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1, so

@@ -78,6 +78,34 @@ if {$::env(FLAT_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
 
+# LOCKUP LATCHES
+# The functional SDC declares each lockup latch's input false, because the
+# latch's output reaches only scan flops' SI pins, which scan_en low
+# deselects. The fanout is checked here on the flat netlist.
+if {$::env(FLAT_MODE) eq "func" && $::env(FLAT_PROPAGATED)} {
+  set latches [get_cells -quiet scan_lockup_*]
+  if {[llength $latches] == 0} {
+    puts "FLAT FAIL no lockup latch in the top netlist"
+    exit 1
+  }
+  foreach latch $latches {
+    set output [get_pins -of_objects $latch -filter "direction == output"]
+    set ends [get_fanout -from $output -endpoints_only -flat]
+    if {[llength $ends] == 0} {
+      puts "FLAT FAIL [get_full_name $latch] drives no endpoint"
+      exit 1
+    }
+    foreach end $ends {
+      set cell [get_property [get_cells -of_objects $end] ref_name]
+      if {[get_property $end lib_pin_name] ne "SI" || ![string match SDF* $cell]} {
+        puts "FLAT FAIL [get_full_name $latch] reaches [get_full_name $end] ($cell), not only scan inputs"
+        exit 1
+      }
+    }
+  }
+  puts "lockup latches: [llength $latches], each reaching scan inputs only"
+}
+
 # SLACK
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
