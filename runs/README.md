@@ -115,3 +115,4 @@ every level; the top's clock tree and routing; flat timing.
 | signoff-B | halyard_mre | full sign-off on trial B: SIGNOFF FAIL, 28 passed, DRC, LVS, IR (1.75% and 1.88%), routing and electrical among them; failed: slack only on its obsolete pending row, clocks on the input registers' port skew (then listed under [[timing.offset]]) and on 60.5 ps of clock slew at TT on one pin; a second run of slack and clocks with the listing: slack passes, clocks fails on the slew alone | passes | | passes | | DRC passes (173 of 864 windows) | | | halyard_mre_clock_plan.rst |
 | trial C | halyard_mre | trial B's ECO database through the flavour round of commit 71e70dc (register clock pins over 63 ps at SS): one clock buffer to SLVT, finish, GDS | 0.0 flow | 0 | +6.1 FF flow | 0 | DRC passes (173 of 864 windows) | 22,301 | | halyard_mre_clock_plan.rst |
 | signoff-C | halyard_mre | full sign-off on trial C with the input registers listed: SIGNOFF PASS, 30 checks passed (DRC on 173 of 864 windows, LVS, IR, slack, clocks among them); the bench, coverage and mutants items on the testbench of commit 7802f0d | passes | | passes | | | | | halyard_mre_clock_plan.rst |
+| views-1 | mre_pipe, mre_count | views of the clean build in progress checked against the partitions' own timing: write_timing_model drops the 5% derates (dep_handle[6] hold 134.9 ps in the view, 149.6 ps derated), counts the data inputs' driving cell, and flat shift timing left 2,949 of 2,950 pipe scan inputs untimed; all fixed in the flow and the flat check | | | | | | | | views_flat.rst |
