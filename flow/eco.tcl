@@ -468,14 +468,13 @@ if {$clean} {
   # and the nets rerouted around a change move the slack of their paths.
   # The second round mends hold and slew only. Its setup repair swapped pins
   # on a net routed in the first round, and the incremental global route then
-  # stopped (GRT-0703). On the top, the first round's setup repair stopped
-  # the same way at its first move, a buffer removal; without that move it
-  # ran through (trial on the clean build's routed top). The partitions'
-  # rounds keep it: the count's first round removes one buffer and routes.
+  # stopped (GRT-0703). The first round's setup repair stopped the same way at
+  # its first move, a buffer removal, on the top (clean build of commit
+  # 70ea052) and on the count (clean build of commit f8d5684, at -17.4 ps), so
+  # it neither removes buffers nor swaps pins.
   repair_design -slew_margin 10 -cap_margin 10
   if {$source_stage eq "route"} {
-    set setup_flags [expr {$level eq "halyard_mre" ? "-skip_buffer_removal" : ""}]
-    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 {*}$setup_flags
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal -skip_pin_swap
   }
   repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
