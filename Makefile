@@ -320,24 +320,18 @@ scan-flush-cases:
 own-checks:
 	LEVEL_ROOT=$(BUILD_ROOT) CHECK_ROOT=$(BUILD_ROOT)/checks CHECK_CPUS=$(CPUS) scripts/own_checks.sh $(LEVEL)
 
-# The bad cases that need a built level: the pipe's routed clock tree behind
-# six extra buffers at its clk port (insertion), and its final netlist with
-# the root gates held open (idle power). Each must be rejected.
+# The insertion check's bad case needs a built level: the pipe's routed clock
+# tree behind six extra buffers at its clk port must be rejected. The idle
+# power judgement's cases are under own-check-cases; the open root gates of
+# tests/cases/power_open_root_gates.sed gave the pipe figures of
+# power_block_over_limit.sh.
 built-check-cases:
 	@mkdir -p $(BUILD_ROOT)/checks/built_cases
-	@test -f $(BUILD_ROOT)/mre_pipe/final.odb && test -f $(BUILD_ROOT)/mre_pipe/final.v \
-	  || { echo "built-check-cases needs $(BUILD_ROOT)/mre_pipe/final.odb and final.v"; exit 1; }
+	@test -f $(BUILD_ROOT)/mre_pipe/final.odb || { echo "built-check-cases needs $(BUILD_ROOT)/mre_pipe/final.odb"; exit 1; }
 	@if LEVEL_ROOT=$(BUILD_ROOT) CHECK_ROOT=$(BUILD_ROOT)/checks/built_cases CHECK_CPUS=$(CPUS) \
 	    scripts/own/insertion.sh mre_pipe --edit tests/cases/insertion_long_root.tcl; then \
 	  echo "tests/cases/insertion_long_root.tcl: the insertion check passed a long root"; exit 1; fi
 	@echo "tests/cases/insertion_long_root.tcl: rejected as expected"
-	@netlist=$(BUILD_ROOT)/checks/built_cases/mre_pipe_open_root_gates.v; \
-	sed -f tests/cases/power_open_root_gates.sed $(BUILD_ROOT)/mre_pipe/final.v >$$netlist; \
-	! cmp -s $$netlist $(BUILD_ROOT)/mre_pipe/final.v || { echo "power_open_root_gates.sed changed nothing"; exit 1; }; \
-	if LEVEL_ROOT=$(BUILD_ROOT) CHECK_ROOT=$(BUILD_ROOT)/checks/built_cases CHECK_CPUS=$(CPUS) \
-	    scripts/own/power_idle.sh mre_pipe --netlist $$netlist; then \
-	  echo "tests/cases/power_open_root_gates.sed: the idle power check passed open root gates"; exit 1; fi
-	@echo "tests/cases/power_open_root_gates.sed: rejected as expected"
 
 # Each own check must reject its bad case in tests/cases.
 # The flat timing case pairs each level's synthesized netlist with a

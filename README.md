@@ -109,10 +109,9 @@ since the top's run counts the partitions' power from their own runs. The
 router's result depends on the thread count, so a level built by hand must
 be given the same count (`THREADS=11` for the top).
 `make signoff RECORD=1` also writes each level's figures to
-runs/signoff.csv. Two own checks need a built level for their bad cases:
-`make built-check-cases`, after a build, shows the insertion check failing
-on the pipe's tree behind six extra buffers and the idle power check failing
-on the pipe's netlist with its root gates held open.
+runs/signoff.csv. The insertion check's bad case needs a built level:
+`make built-check-cases`, after a build, shows the check failing on the
+pipe's tree behind six extra buffers.
 
 ## Layout of the repository
 
