@@ -181,10 +181,13 @@ proc delay_register_branches {net stages} {
 # registers ahead of the leaf balance, with the input registers left out
 # since they run early. The estimate does not route true: on the clean build,
 # eight pad buffers put the top's registers 290 ps after the pins once routed
-# and 358 ps on the estimate. The 335 ps here gives nine, for about 315 ps
-# routed, where the paths across the boundary want the top's registers
-# (clocking section of the specification).
-set top_target_ps 335.0
+# and 358 ps on the estimate. With the partitions of commit cb3b4dc the trunks
+# to their pins read 59 ps later on global routes than on the estimate, and
+# nine pads (335 ps) left the facing registers 295 ps after the pins there,
+# 42 ps short of the same nine on the earlier partitions. The 380 ps here
+# gives eleven, for about 315 ps routed, where the paths across the boundary
+# want the top's registers (clocking section of the specification).
+set top_target_ps 380.0
 
 proc delay_top_registers {pins} {
   global block estimate_offset_ps pad_delay_ps top_target_ps
@@ -504,13 +507,16 @@ proc rehang_late_leaves {} {
   read_constraints $::env(SDC_FUNC)
   estimate_parasitics -placement
 
-  # Pad each chain at its end to the mean.
+  # Pad each chain at its end to the mean, two pads short: on global routes
+  # a chain of ten pads and its last wire came out 53 ps after the mean
+  # (u_apb_core.free_event[2], commit cb3b4dc), late against the free counter
+  # that it feeds.
   dict for {name entry} $moved {
     lassign $entry tail registers centre source hops
     set arrival [leaf_mean [lmap iterm $registers {
       clock_arrival_ps [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow
     }]]
-    set stages [expr {max(0, int(round(($target - $arrival) / $pad_delay_ps)))}]
+    set stages [expr {max(0, int(round(($target - $arrival) / $pad_delay_ps)) - 2)}]
     set padded [clock_chain $tail $stages $centre 1]
     if {$padded ne $tail} {
       foreach iterm $registers {
