@@ -319,3 +319,44 @@ Own checks of trial C: insertion 312.1 to 317.2 ps (PASS), channels and SLVT
 (11.0% top, 13.0% overall) PASS; flat timing: functional setup -4.7 ps at SS
 and hold -3.9 ps at FF (``dep3_handle[6]`` into pipe 3), shift hold -19.3 ps
 at FF, the same paths as trial B.
+
+Clean build of commit cb3b4dc: global route
+-------------------------------------------
+
+The partitions of the clean build of commit cb3b4dc (views with the derates
+in their setup and hold values, runs/views_flat.rst) took the top through the
+same tree steps, with nine root pads as before. At global route the flow's
+timing read -65.4 ps of setup at SS (TNS -444.6 ps) and +8.8 ps of hold at
+FF, with 2,759 hold buffers from the tree's repair:
+
+.. code-block:: text
+
+   u_apb_core.free_event[2] -> u_apb_core.u_free_count.low[15]   -65.4 ps  (launch clock 792.6 ps, slew 92.2 ps; capture 659.1 ps)
+   u_count/set_ready -> u_intake.credit[3][8]                    -41.2 ps  (u_count/clk at 435.4 ps)
+
+``scripts/clock_classes.tcl`` on the global routes, SS, nominal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - after the pins
+     - against the mean
+   * - facing the pipes and the count
+     - 294.7 to 297.4 ps
+     - -2.7 to -0.1 ps
+   * - interior (2,574)
+     - 299.3 ps
+     - +1.9 ps
+   * - input (47)
+     - 212.7 ps
+     - -84.7 ps
+
+The partition pins came out at 399.4 to 410.6 ps, against 341.0 to 351.9 ps
+on the placement estimate that sized the root pad: the trunk buffers read 33
+to 47 ps a stage on global routes. The same nine pads gave trial B 337 to
+341 ps. The free event register's chain (ten pads behind the count's trunk,
+then a clock buffer with a long last wire) put it 53 ps after the mean. The
+route was stopped after three minutes, and commit 1961c5f raised the root
+pad's target to 380 ps (eleven pads) and pads a rehung leaf two stages short
+of the mean.
