@@ -360,3 +360,16 @@ then a clock buffer with a long last wire) put it 53 ps after the mean. The
 route was stopped after three minutes, and commit 1961c5f raised the root
 pad's target to 380 ps (eleven pads) and pads a rehung leaf two stages short
 of the mean.
+
+With eleven pads (commit 1961c5f) the global routes read -26.7 ps of setup at
+SS (TNS -154.2 ps) and +6.0 ps of hold at FF. The top's registers moved 95 ps
+later, twice the 49 ps that the two pads give on the estimate, and now sit
+391 to 397 ps after the pins (interior 395.9 ps, inputs 313.4 ps, the
+reference register 793.4 ps at SS). The worst paths are the ``free_ready``
+feedthroughs into the count, counted from the later reference (-26.7 ps on
+``free_ready[1]``, against a setup value of 87.1 ps at the count's pin), and
+the free event register into the free counter (-25.4 ps). ``set_ready`` left
+the list. The route went on from this global route, since the routed tree
+has read about 29 ps nearer the pins than its global routes on every build so
+far.
+
