@@ -352,8 +352,10 @@ It checks:
   a node response.
 
 Outputs are judged only after the reset has acted once, so the bench can also
-start from a random state. It has not been run at gate level yet, because no
-pipe netlist was built in this checkout.
+start from a random state. Sign-off's gate-level check ran it with the other
+runs on the pipe's synthesized and final netlists of the clean build of
+commit 1961c5f, from three random starts and from all ones (gatesim, 22 of
+22 items).
 
 Mutant 101 leaves ``fwd_valid`` out of the pipe's reset, so in the first cycle
 of the registered reset the pipe forwards the departure offered at the edge at
