@@ -36,18 +36,18 @@ mre_count,bench_idle_end_ns,13101
 mre_count,bench_idle_start_ns,12101
 mre_count,bench_load_end_ns,9978
 mre_count,bench_load_start_ns,7978
-mre_count,cell_area_um2,6045.96
+mre_count,cell_area_um2,6060.13
 mre_count,core_area_um2,21478.6
 mre_count,die_area_um2,22116.3
 mre_count,excepted_endpoints,0
 mre_count,exceptions,4
-mre_count,hold_slack_ns,0.002605
+mre_count,hold_slack_ns,0.004857
 mre_count,period_ns,0.833
-mre_count,power_mw,56.5484
-mre_count,setup_slack_ns,0.000216
+mre_count,power_mw,56.551
+mre_count,setup_slack_ns,0.000211
 mre_count,synth_cells,38361
 mre_count,timed_endpoints,22428
-mre_count,wire_length_um,305222
+mre_count,wire_length_um,304247
 mre_pipe,bench_apb_table_cycles_idle,5
 mre_pipe,bench_apb_table_cycles_loaded,7
 mre_pipe,bench_copy_rate_permille,1000
@@ -60,15 +60,15 @@ mre_pipe,bench_idle_end_ns,13101
 mre_pipe,bench_idle_start_ns,12101
 mre_pipe,bench_load_end_ns,9978
 mre_pipe,bench_load_start_ns,7978
-mre_pipe,cell_area_um2,2029.93
+mre_pipe,cell_area_um2,2036.87
 mre_pipe,core_area_um2,4079.78
 mre_pipe,die_area_um2,4375.57
 mre_pipe,excepted_endpoints,0
 mre_pipe,exceptions,4
-mre_pipe,hold_slack_ns,0.007748
+mre_pipe,hold_slack_ns,0.00577
 mre_pipe,period_ns,0.833
-mre_pipe,power_mw,12.5953
-mre_pipe,setup_slack_ns,0.008451
+mre_pipe,power_mw,12.6274
+mre_pipe,setup_slack_ns,0.007534
 mre_pipe,synth_cells,7848
 mre_pipe,timed_endpoints,12410
-mre_pipe,wire_length_um,78690
+mre_pipe,wire_length_um,78333

@@ -116,3 +116,4 @@ every level; the top's clock tree and routing; flat timing.
 | trial C | halyard_mre | trial B's ECO database through the flavour round of commit 71e70dc (register clock pins over 63 ps at SS): one clock buffer to SLVT, finish, GDS | 0.0 flow | 0 | +6.1 FF flow | 0 | DRC passes (173 of 864 windows) | 22,301 | | halyard_mre_clock_plan.rst |
 | signoff-C | halyard_mre | full sign-off on trial C with the input registers listed: SIGNOFF PASS, 30 checks passed (DRC on 173 of 864 windows, LVS, IR, slack, clocks among them); the bench, coverage and mutants items on the testbench of commit 7802f0d | passes | | passes | | | | | halyard_mre_clock_plan.rst |
 | views-1 | mre_pipe, mre_count | views of the clean build in progress checked against the partitions' own timing: write_timing_model drops the 5% derates (dep_handle[6] hold 134.9 ps in the view, 149.6 ps derated), counts the data inputs' driving cell, and flat shift timing left 2,949 of 2,950 pipe scan inputs untimed; all fixed in the flow and the flat check | | | | | | | | views_flat.rst |
+| make-signoff (clean, 1961c5f) | mre_pipe, mre_count | `make signoff RECORD=1` from clean clones, the last at commit 1961c5f; each stage redone when its inputs changed (commits f8d5684, cb3b4dc and 1961c5f share every partition input but the ECO's first round, whose change of cb3b4dc left the pipe's ECO database unchanged): pipe route 3,915 s (0 markers after 7 stubborn-tile passes), count ECO stopped once on GRT-0703 at a buffer removal (fixed in cb3b4dc); both SIGNOFF PASS with 28 checks, the pipe testbench among the gate-level runs; own checks pass (scan flush of 8 chains each, SLVT 8.7% and 19.1%, insertion 336.6 and 340.1 ps, idle 6.0% each pipe, 4.2% count) | pipe +7.5, count +0.2 | 0 | pipe +5.8, count +4.9 FF | 0 | 0 | pipe 12,044, count 43,638 | | signoff.csv |
