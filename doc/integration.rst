@@ -11,7 +11,10 @@ interface note, and the port budgets in the constraints note.
 Unless a figure says otherwise, it comes from the clean build, ``make
 signoff`` in a clean clone at commit 70ea052, and its sign-off runs (SIGNOFF
 PASS for both partitions, SIGNOFF FAIL for the top). Figures marked "our
-session" we measured on that build's databases, as listed at the end.
+session" we measured on that build's databases, as listed at the end. The
+partitions have since been rebuilt and signed off at commit 1961c5f with
+views that carry the derates in their setup and hold values; the top's
+figures below have not yet been measured on that build.
 
 Neighbours
 ----------
@@ -304,48 +307,26 @@ free. Sign-off times the gated registers in shift as written.
 Known limits and open items
 ---------------------------
 
-Open rows of the sign-off pending list, on the clean build:
+Open items:
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-   * - top DRC
-     - 38 M6.W.2 and 34 V7.M7.EN.1 markers in the M5 to M8 via stacks under the
-       paired 2 um M8 straps (173 of 864 windows drawn)
-   * - top setup
-     - -1.7 ps at SS on 4 of 8,815 endpoints (3.0 ps in all), from
-       ``desc_data[44]`` through eight hold buffers into
-       ``u_intake.input_fields[34]``
-   * - idle power
-     - 15.18% of full load at the top against 15%
-   * - top insertion
-     - the top's registers facing each partition 259.9 to 280.6 ps after its
-       pin against 350 +- 25 ps
-   * - flat timing
-     - setup -37.6 ps at SS (``desc_data[44]``), hold -2.6 ps at FF in both
-       modes
-
-Our session added these on the same build:
-
-- Flat timing counts the top's port budgets from the register nearest the
-  mean of every flat register, a pipe register at 693.7 ps midway at SS
-  (411.0 ps at FF), where sign-off counts from the top's own 657.1 ps (385.5
-  ps). Its -37.6 ps at ``desc_data[44]`` is sign-off's -1.7 ps path counted
-  from that later register. Counted from sign-off's register, flat timing
-  reads setup -1.7 ps at SS and hold -4.9 ps at FF in functional mode
-  (``dep1_valid`` into ``u_pipe1``; ``copy0_credit`` -2.7 ps), 19 ps worse
-  in hold than the top read against the pipe's view.
-- The partitions' new port budgets do not close on three inputs fed from the
-  top's ports (``dep_*``, ``free_ready`` and the hold of ``copy_credit``).
-  The top passes them against the views, and the partitions' own runs pass
-  them at their new budgets, but the top's routed paths take 36 to 49 ps
-  more in setup and 19 to 29 ps more in hold than the budgets give (the
-  constraints note, partition budgets).
-- On ``node_rsp_data`` of ``u_pipe2`` at FF, flat timing reads hold 16.5 ps
-  worse than the top read against the pipe's view (-2.6 ps against +13.9 ps),
-  the same on either reference.
+- The top of the clean build at commit 1961c5f has not been signed off, and
+  flat timing has not run on it. Its global route read -26.7 ps of setup at
+  SS, on the ``free_ready`` feedthroughs into the count and the free event
+  register into the free counter (runs, clock plan record).
+- With the derates in the views, the ``free_ready`` paths into the count
+  and the ``set_ready`` path out of it leave the top's registers a window of
+  about 30 ps at global route (estimated from the routes with nine and eleven
+  root pads). The window of the specification (306 to 337 ps after the
+  pins) was derived on views without the derates.
+- The partitions' port budgets for ``dep_*``, ``free_ready`` and the hold of
+  ``copy_credit`` did not close on the top as routed in the clean build of
+  commit 70ea052 (the constraints note, partition budgets). They were not
+  measured again on the new views.
+- Earlier findings on the clean build of commit 70ea052, now mended in the
+  flow: the top's DRC in the M5 to M8 stacks (commit e5515d1), its input
+  setup through hold buffers (latency plan, commit ab263b4), the top's
+  insertion (same), and the view-to-flat hold gap at the pipes' inputs
+  (views with the derates, commit 56a1291).
 
 Limits of the block as built:
 
@@ -401,7 +382,10 @@ build, which is only read, and ``HANDOFF_ROOT`` the output.
      - views
      - 70ea052
      - ``write_timing_model`` on the finish stage's SPEF, in functional mode
-       with the propagated clock tree, one OpenROAD session per corner
+       with the propagated clock tree, one OpenROAD session per corner, no
+       driving cell on any input, and the difference that the 5% derates
+       make to the worst path from each input added to its setup and hold
+       values
    * - netlist
      - ``LEVEL.v``
      - finish
