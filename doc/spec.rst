@@ -373,7 +373,12 @@ where it was 290 ps at SS:
   With 6 ps of margin in flat timing, and 0.54 ps at FF for each ps at SS,
   the offset must reach 306 ps.
 
-The window is 306 to 337 ps, and the flow aims at its middle. The tree is
+The window is 306 to 337 ps, and the flow aims at its middle. It was derived
+on views that left out the 5% derates inside the partitions. With the
+derates in the views' setup and hold values (commit 56a1291), the global
+routes of the clean build of commit 1961c5f left the ``set_ready`` and
+``free_ready`` paths a window of about 30 ps, which the routed top has still
+to confirm. The tree is
 built on the placement estimate, which does not route true: the trunk reads
 about 45 ps slower once routed and the register tree about 25 ps faster. The
 flow's target is therefore set on the estimate (``top_target_ps`` in the tree
