@@ -641,6 +641,12 @@ a cycle after the edge.
 Four pipe placements
 ~~~~~~~~~~~~~~~~~~~~
 
+The tables of this section were measured on the clean build of commit
+70ea052, before the views carried the derates (Environment, above), and have
+not been measured again. ``scripts/own/flat_timing.sh`` now writes the worst
+path across each copy's pins for every mode and corner to ``boundary.txt``,
+and ``scripts/boundary_top.tcl`` the same for the top's own run.
+
 The top's outside at the new plan, copy by copy, against the one pipe budget
 (ps, setup at SS and hold at FF):
 
