@@ -373,3 +373,30 @@ the list. The route went on from this global route, since the routed tree
 has read about 29 ps nearer the pins than its global routes on every build so
 far.
 
+
+``scripts/boundary_top.tcl`` on the same global routes (functional mode, SS
+setup and FF hold, the partitions as their views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - setup into
+     - setup out of
+     - hold into
+     - hold out of
+   * - ``u_count``
+     - -26.7 ps (``free_ready[1]``)
+     - +36.3 ps (``set_ready``)
+     - +39.4 ps
+     - +55.0 ps
+   * - ``u_pipe0`` to ``u_pipe3``
+     - +42.8 to +52.9 ps (``dep*_handle[12]``)
+     - +104.9 to +211.6 ps
+     - +23.1 to +36.6 ps (``dep*_valid``)
+     - +10.1 to +10.7 ps (``node_req_addr``)
+
+With nine pads ``set_ready`` read -41.2 ps, and with eleven +36.3 ps, so it
+gains about 38 ps a pad, and ``free_ready`` loses about as much. Ten pads
+would put both near zero at global route, which a routed top has so far
+improved on.
