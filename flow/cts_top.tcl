@@ -182,12 +182,12 @@ proc delay_register_branches {net stages} {
 # since they run early. The estimate does not route true: on the clean build,
 # eight pad buffers put the top's registers 290 ps after the pins once routed
 # and 358 ps on the estimate. With the partitions of commit cb3b4dc the trunks
-# to their pins read 59 ps later on global routes than on the estimate, and
-# nine pads (335 ps) left the facing registers 295 ps after the pins there,
-# 42 ps short of the same nine on the earlier partitions. The 380 ps here
-# gives eleven, for about 315 ps routed, where the paths across the boundary
-# want the top's registers (clocking section of the specification).
-set top_target_ps 380.0
+# to their pins read 59 ps later on global routes than on the estimate. Nine
+# pads left the facing registers 295 ps after the pins there (set_ready
+# -41.2 ps), eleven 391 to 397 ps (free_ready -26.7 ps), and ten 313 to 316
+# ps, with set_ready at +6.0 ps and free_ready at +12.9 ps. The 357 ps here
+# gives ten (clocking section of the specification).
+set top_target_ps 357.0
 
 proc delay_top_registers {pins} {
   global block estimate_offset_ps pad_delay_ps top_target_ps

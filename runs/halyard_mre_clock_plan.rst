@@ -400,3 +400,26 @@ With nine pads ``set_ready`` read -41.2 ps, and with eleven +36.3 ps, so it
 gains about 38 ps a pad, and ``free_ready`` loses about as much. Ten pads
 would put both near zero at global route, which a routed top has so far
 improved on.
+
+Ten root pads (trial on the same placement, 4 threads, not routed): global
+route -68.9 ps of setup at SS (TNS -688.1 ps), +4.5 ps of hold at FF. The
+facing registers sit 312.9 to 315.9 ps after the pins and the interior ones
+317.4 ps, which puts both paths across the count's boundary in the clear:
+``free_ready[1]`` into the count +12.9 ps, ``set_ready`` out of it +6.0 ps.
+What fails is inside the top:
+
+.. code-block:: text
+
+   u_apb_core.free_event[2] -> u_apb_core.u_free_count.low[15]      -68.9 ps  (launch clock 821.1 ps, capture 678.9 ps)
+   u_island.arrival_hit[9] -> u_island.g_pipe[3].u_buffer.entry_rank[41]   -28.1 ps
+   u_apb_core.free_event[1] -> u_apb_core.u_clock_gate.u_icg         -26.6 ps
+   free_ready[0] -> u_apb_core.free_event[0]                         -2.0 ps   (setup; free_ready[2] +52.2 ps)
+
+The free event registers sit between two paths that pull their clock both
+ways. Their input is the ``free_ready`` port, whose budget counts from the
+reference register, and wants them late. Their output runs through the free
+counter's 14-level increment and wants them early. The rehung leaf puts them
+142 ps after the counter, and no single clock for them closes both at this
+placement. The next layout must shorten the counter's path (a register
+between the events and the increment would be an RTL change, with this
+report as its reason) or move the counter's registers later.
