@@ -66,12 +66,14 @@ of commit cfefbbc (eco-13). The history of earlier layouts is in runs/.
   views of all three levels, `make handoff`, mutants and coverage in CI, the
   project's own checks for the targets that `signoff` does not measure, and
   both partitions signed off on one clean build.
-- Open: the clean build's top level through its ECO and sign-off, its own
-  checks and flat timing across both levels on the same databases; the
-  top's clock plan on the new partitions' views (the `free_ready` and
-  `set_ready` paths across the count's boundary leave a window of about 30
-  ps for the top's registers, as estimated from two global routes with nine
-  and eleven root pads); release 1.0.
+- Open: the clean build's top level through its route, ECO and sign-off,
+  its own checks and flat timing across both levels on the same databases.
+  On the new partitions' views the top's tree was tried at global route with
+  nine, ten and eleven root pads. Ten (the committed setting) put both paths
+  across the count's boundary in the clear, but the free event registers
+  then launch 142 ps after the free counter that they feed (-68.9 ps), and
+  their `free_ready` inputs allow no earlier clock (runs, clock plan
+  record). Release 1.0 waits for all of this.
 
 ## RTL freeze
 

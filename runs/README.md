@@ -117,3 +117,6 @@ every level; the top's clock tree and routing; flat timing.
 | signoff-C | halyard_mre | full sign-off on trial C with the input registers listed: SIGNOFF PASS, 30 checks passed (DRC on 173 of 864 windows, LVS, IR, slack, clocks among them); the bench, coverage and mutants items on the testbench of commit 7802f0d | passes | | passes | | | | | halyard_mre_clock_plan.rst |
 | views-1 | mre_pipe, mre_count | views of the clean build in progress checked against the partitions' own timing: write_timing_model drops the 5% derates (dep_handle[6] hold 134.9 ps in the view, 149.6 ps derated), counts the data inputs' driving cell, and flat shift timing left 2,949 of 2,950 pipe scan inputs untimed; all fixed in the flow and the flat check | | | | | | | | views_flat.rst |
 | make-signoff (clean, 1961c5f) | mre_pipe, mre_count | `make signoff RECORD=1` from clean clones, the last at commit 1961c5f; each stage redone when its inputs changed (commits f8d5684, cb3b4dc and 1961c5f share every partition input but the ECO's first round, whose change of cb3b4dc left the pipe's ECO database unchanged): pipe route 3,915 s (0 markers after 7 stubborn-tile passes), count ECO stopped once on GRT-0703 at a buffer removal (fixed in cb3b4dc); both SIGNOFF PASS with 28 checks, the pipe testbench among the gate-level runs; own checks pass (scan flush of 8 chains each, SLVT 8.7% and 19.1%, insertion 336.6 and 340.1 ps, idle 6.0% each pipe, 4.2% count) | pipe +7.5, count +0.2 | 0 | pipe +5.8, count +4.9 FF | 0 | 0 | pipe 12,044, count 43,638 | | signoff.csv |
+| grt-9pads (clean, cb3b4dc) | halyard_mre | the clean build's top to global route on the new partitions' views, nine root pads: facing registers 295 ps after the pins (trunks 59 ps later than estimated), free event chain 53 ps after the mean; route stopped after 3 minutes | -65.4 | -444.6 | +8.8 FF | 0 | | 28,812 | | halyard_mre_clock_plan.rst |
+| grt-11pads (clean, 1961c5f) | halyard_mre | eleven root pads: facing registers 391 to 397 ps after the pins; free_ready into the count and the free counter fail; detailed route on 11 threads went on (18 passes) | -26.7 | -154.2 | +6.0 FF | 0 | | 28,895 | | halyard_mre_clock_plan.rst |
+| grt-10pads (trial) | halyard_mre | ten root pads on the same placement, 4 threads: facing registers 313 to 316 ps after the pins, both count boundary paths positive; the free event registers into the free counter fail (launch 142 ps after capture) | -68.9 | -688.1 | +4.5 FF | 0 | | 28,898 | | halyard_mre_clock_plan.rst |
