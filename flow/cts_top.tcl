@@ -184,10 +184,12 @@ proc delay_register_branches {net stages} {
 # and 358 ps on the estimate. With the partitions of commit cb3b4dc the trunks
 # to their pins read 59 ps later on global routes than on the estimate. Nine
 # pads left the facing registers 295 ps after the pins there (set_ready
-# -41.2 ps), eleven 391 to 397 ps (free_ready -26.7 ps), and ten 313 to 316
-# ps, with set_ready at +6.0 ps and free_ready at +12.9 ps. The 357 ps here
-# gives ten (clocking section of the specification).
-set top_target_ps 357.0
+# -41.2 ps), ten 313 to 316 ps (the free counter -68.9 ps) and eleven 391 to
+# 397 ps (free_ready -26.7 ps, and -9.8 ps once routed and extracted). The
+# 380 ps here gives eleven. The free counter's path from the free event
+# registers, which the later top registers help, is the one that sizing
+# cannot mend; free_ready is a short path.
+set top_target_ps 380.0
 
 proc delay_top_registers {pins} {
   global block estimate_offset_ps pad_delay_ps top_target_ps

@@ -423,3 +423,13 @@ counter's 14-level increment and wants them early. The rehung leaf puts them
 placement. The next layout must shorten the counter's path (a register
 between the events and the increment would be an RTL change, with this
 report as its reason) or move the counter's registers later.
+
+The eleven-pad top of the clean build was routed in 7,063 s on 11 threads
+(18 passes, 15 markers). On the routed extraction, ahead of the ECO, setup
+read -9.8 ps at SS on 23 endpoints, the worst ``free_ready[1]`` into the
+count; the free counter's paths had left the worst list. The ECO's first
+round took that endpoint to -15.1 ps with 11 buffers and 3 resized cells
+and left 4 endpoints failing, then rerouted 338 nets (503 markers after the
+router's first pass). Eleven pads are therefore kept (commit after 71dac47):
+the free counter, which no sizing mends, needs the later top registers, and
+``free_ready`` is a short path of an input buffer and one gate.

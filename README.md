@@ -69,11 +69,12 @@ of commit cfefbbc (eco-13). The history of earlier layouts is in runs/.
 - Open: the clean build's top level through its route, ECO and sign-off,
   its own checks and flat timing across both levels on the same databases.
   On the new partitions' views the top's tree was tried at global route with
-  nine, ten and eleven root pads. Ten (the committed setting) put both paths
-  across the count's boundary in the clear, but the free event registers
-  then launch 142 ps after the free counter that they feed (-68.9 ps), and
-  their `free_ready` inputs allow no earlier clock (runs, clock plan
-  record). Release 1.0 waits for all of this.
+  nine, ten and eleven root pads. Ten put both paths across the count's
+  boundary in the clear, but the free event registers then launch 142 ps
+  after the free counter that they feed (-68.9 ps), and their `free_ready`
+  inputs allow no earlier clock. Eleven (the committed setting) was routed:
+  -9.8 ps of setup on its extraction before the ECO, on `free_ready[1]` into
+  the count (runs, clock plan record). Release 1.0 waits for all of this.
 
 ## RTL freeze
 
