@@ -509,10 +509,9 @@ proc rehang_late_leaves {} {
   read_constraints $::env(SDC_FUNC)
   estimate_parasitics -placement
 
-  # Pad each chain at its end to the mean, two pads short: on global routes
-  # a chain of ten pads and its last wire came out 53 ps after the mean
-  # (u_apb_core.free_event[2], commit cb3b4dc), late against the free counter
-  # that it feeds.
+  # Pad each chain at its end to the mean, two pads short, since a pad reads
+  # 26 ps on global routes against 24.6 ps on the estimate and a chain's last
+  # wire comes on top. The leaf balance below may pad a rehung leaf again.
   dict for {name entry} $moved {
     lassign $entry tail registers centre source hops
     set arrival [leaf_mean [lmap iterm $registers {

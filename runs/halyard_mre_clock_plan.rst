@@ -433,3 +433,11 @@ and left 4 endpoints failing, then rerouted 338 nets (503 markers after the
 router's first pass). Eleven pads are therefore kept (commit after 71dac47):
 the free counter, which no sizing mends, needs the later top registers, and
 ``free_ready`` is a short path of an input buffer and one gate.
+
+A second ten-pad trial padded each rehung leaf five stages short instead of
+two. Its global route read the same free counter path (-68.2 ps against
+-68.9 ps, launch still 142 ps late), so the lateness of
+``u_apb_core.free_event[2]`` does not come from the rehang's own padding: the
+leaf balance that follows pads that leaf again. The two-short rule was kept
+as it stands in the routed build, and its comment no longer names that
+register.
