@@ -182,13 +182,11 @@ proc delay_register_branches {net stages} {
 # since they run early. The estimate does not route true: on the clean build,
 # eight pad buffers put the top's registers 290 ps after the pins once routed
 # and 358 ps on the estimate. With the partitions of commit cb3b4dc the trunks
-# to their pins read 59 ps later on global routes than on the estimate. Nine
-# pads left the facing registers 295 ps after the pins there (set_ready
-# -41.2 ps), ten 313 to 316 ps (the free counter -68.9 ps) and eleven 391 to
-# 397 ps (free_ready -26.7 ps, and -9.8 ps once routed and extracted). The
-# 380 ps here gives eleven. The free counter's path from the free event
-# registers, which the later top registers help, is the one that sizing
-# cannot mend; free_ready is a short path.
+# to their pins read 59 ps later on global routes than on the estimate, and
+# nine pads (335 ps) left the facing registers 295 ps after the pins there,
+# 42 ps short of the same nine on the earlier partitions. The 380 ps here
+# gives eleven, for about 315 ps routed, where the paths across the boundary
+# want the top's registers (clocking section of the specification).
 set top_target_ps 380.0
 
 proc delay_top_registers {pins} {
@@ -509,9 +507,10 @@ proc rehang_late_leaves {} {
   read_constraints $::env(SDC_FUNC)
   estimate_parasitics -placement
 
-  # Pad each chain at its end to the mean, two pads short, since a pad reads
-  # 26 ps on global routes against 24.6 ps on the estimate and a chain's last
-  # wire comes on top. The leaf balance below may pad a rehung leaf again.
+  # Pad each chain at its end to the mean, two pads short: on global routes
+  # a chain of ten pads and its last wire came out 53 ps after the mean
+  # (u_apb_core.free_event[2], commit cb3b4dc), late against the free counter
+  # that it feeds.
   dict for {name entry} $moved {
     lassign $entry tail registers centre source hops
     set arrival [leaf_mean [lmap iterm $registers {

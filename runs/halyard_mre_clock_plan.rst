@@ -441,3 +441,10 @@ two. Its global route read the same free counter path (-68.2 ps against
 leaf balance that follows pads that leaf again. The two-short rule was kept
 as it stands in the routed build, and its comment no longer names that
 register.
+
+The tree step's script stands as in commit 1961c5f, so that the routed
+eleven-pad top of the clean build stays valid for its stamps. Two of its
+comments are overtaken by these runs: the eleven pads gave 391 to 397 ps
+after the pins at global route, not the 315 ps routed that it expects, and
+padding a rehung leaf two short did not move ``u_apb_core.free_event[2]``,
+which the leaf balance pads afterwards.
