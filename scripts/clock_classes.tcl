@@ -100,3 +100,17 @@ dict for {class pins} $classes {
   puts [format "CLOCK %-16s %5d registers  mean %6.1f  min %6.1f  max %6.1f  against the mean %+6.1f  after the pins %6.1f" \
     $class [llength $times] $mean [lindex $times 0] [lindex $times end] [expr {$mean - $all_mean}] [expr {$mean - $pin_mean}]]
 }
+
+# REFERENCE REGISTERS
+# The register that the port budgets count from, as the SDC picks it.
+foreach clock {clk pclk} {
+  set words [at_mean_arrival $clock]
+  set index [lsearch -exact $words -reference_pin]
+  if {$index < 0} {
+    puts "CLOCK reference $clock none"
+    continue
+  }
+  set pin [lindex $words [expr {$index + 1}]]
+  puts [format "CLOCK reference %s %s at %.1f ps (early %.1f, late %.1f)" $clock [get_full_name $pin] [arrival $pin] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
