@@ -448,3 +448,20 @@ comments are overtaken by these runs: the eleven pads gave 391 to 397 ps
 after the pins at global route, not the 315 ps routed that it expects, and
 padding a rehung leaf two short did not move ``u_apb_core.free_event[2]``,
 which the leaf balance pads afterwards.
+
+The ECO's first round ended after 2,077 s with no router marker. On its
+extraction the flow read setup -10.8 ps at SS (TNS -33.5 ps) and hold +1.7
+ps at FF, and the four failing endpoints are the four ``free_ready`` inputs
+into the count:
+
+.. code-block:: text
+
+   free_ready[1] -> u_count   -10.8 ps
+   free_ready[3] -> u_count    -9.9 ps
+   free_ready[0] -> u_count    -9.0 ps
+   free_ready[2] -> u_count    -3.9 ps
+
+The second round (hold and slew) was running when these records were
+written. No sizing is left on these paths, which hold an input buffer and one
+AND gate of the top: the next step is on the budget's reference (the top's
+registers, eleven pads) or on the count's side of ``free_ready``.

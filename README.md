@@ -73,8 +73,9 @@ of commit cfefbbc (eco-13). The history of earlier layouts is in runs/.
   boundary in the clear, but the free event registers then launch 142 ps
   after the free counter that they feed (-68.9 ps), and their `free_ready`
   inputs allow no earlier clock. Eleven (the committed setting) was routed:
-  -9.8 ps of setup on its extraction before the ECO, on `free_ready[1]` into
-  the count (runs, clock plan record). Release 1.0 waits for all of this.
+  after the ECO's first round its extraction reads -10.8 ps of setup at SS,
+  on the four `free_ready` inputs into the count only (runs, clock plan
+  record). Release 1.0 waits for all of this.
 
 ## RTL freeze
 
