@@ -158,7 +158,11 @@ $(B)/route.odb: $(STAMPS)/route
 # The ECO stage mends on extracted parasitics what the repair on global
 # routes left and routes the change incrementally; a last round mends what
 # the reroute moved by threshold flavour alone, which changes no wire.
-$(STAMPS)/eco: $(B)/route.odb $(REPAIR) flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl $(TOP_GRID) $(SDC) FORCE
+# The top's edits of its own clock tree are in a file that the partitions'
+# stamps leave out.
+TOP_ECO := $(if $(filter halyard_mre,$(LEVEL)),flow/eco_top.tcl)
+
+$(STAMPS)/eco: $(B)/route.odb $(REPAIR) flow/eco.tcl flow/eco_swap.tcl flow/eco_apply.tcl $(TOP_GRID) $(TOP_ECO) $(SDC) FORCE
 	$(call stamp,)
 # A round that stops on a pin without access point (FLW-0071) has recorded
 # the pin and is run again, four attempts at most; its first attempt starts

@@ -462,64 +462,10 @@ if {$clean} {
   }
   set hold_before [hold_endpoints $eco_hold_margin_ps]
 
-  # PARTITION CLOCK PADS
-  # A partition whose inputs miss setup while its outputs have room is
-  # clocked later by one more pad in its trunk, ahead of the trunk's last
-  # buffer, so that the lockup latches on that net move with it. The clean
-  # build of commit 1961c5f left only the free_ready inputs of the count
-  # partition short (-10.8 ps at SS): their budget counts from the top's
-  # reference register, and one input buffer and one gate of the top stand
-  # between the port and the pin, so repair has nothing to take out. One pad
-  # there read +15.0 ps on those inputs and +21.9 ps on set_ready, the
-  # tightest output. A pad that would take an output under the margin is
-  # taken out again, and hold at the inputs is left to the repair below.
-  proc boundary_slack {inst direction type scene} {
-    set pins [get_pins -of_objects [get_cells $inst] -filter "direction == $direction"]
-    set side [expr {$direction eq "input" ? "-to" : "-from"}]
-    set paths [find_timing_paths $side $pins -path_delay $type -scenes $scene]
-    if {[llength $paths] == 0} {
-      return 1e9
-    }
-    return [get_property [lindex $paths 0] slack]
+  # The top's own edits of its clock tree.
+  if {!$is_partition && $source_stage eq "route"} {
+    source $root/flow/eco_top.tcl
   }
-  set pad_cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
-  set pads_added {}
-  foreach inst [expr {$source_stage eq "route" ? [macros] : {}}] {
-    if {[[$inst getMaster] getName] ni $partitions} {
-      continue
-    }
-    set name [$inst getName]
-    set clock_net [[$inst findITerm clk] getNet]
-    set last [[$clock_net getFirstOutput] getInst]
-    if {![string match clkbuf_trunk_* [$last getName]]} {
-      utl::error FLW 113 "the clock pin of $name is driven by [$last getName], not by its trunk"
-    }
-    for {set pad 0} {$pad < 2} {incr pad} {
-      set input_setup [boundary_slack $name input max slow]
-      set output_setup [boundary_slack $name output max slow]
-      if {$input_setup >= $eco_setup_margin_ps || $output_setup < $eco_setup_margin_ps - $input_setup} {
-        break
-      }
-      lassign [$last getLocation] x y
-      set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $pad_cell -net [get_nets [[[$last findITerm A] getNet] getName]] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clkbuf_trunk_${name}_eco_$pad -net_name clknet_trunk_${name}_eco_$pad
-      set added [[[[$last findITerm A] getNet] getFirstOutput] getInst]
-      [[$added findITerm A] getNet] setSigType CLOCK
-      set after_input [boundary_slack $name input max slow]
-      set after_output [boundary_slack $name output max slow]
-      if {$after_output < $eco_setup_margin_ps} {
-        utl::info FLW 114 [format "pad on the clock of %s taken out: outputs %.1f ps, inputs %.1f ps" $name $after_output $after_input]
-        remove_buffers [list [$added getName]]
-        break
-      }
-      lappend pads_added [$added getName]
-      utl::info FLW 115 [format "pad %s on the clock of %s: inputs %.1f to %.1f ps, outputs %.1f to %.1f ps at SS" \
-        [$added getName] $name $input_setup $after_input $output_setup $after_output]
-    }
-  }
-  utl::info FLW 116 "[llength $pads_added] clock pads added to partition trunks: $pads_added"
 
   # REPAIR ON EXTRACTED PARASITICS
   # The margins take the repaired nets well under the limits, because the

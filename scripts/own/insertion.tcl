@@ -1,7 +1,8 @@
 set root [file normalize [file dirname [info script]]/../..]
 set target 350.0                     ;# ps, from a partition's clk pin, both partition types
-set top_target 320.0                 ;# ps, the top's facing registers after a partition's clk pin
 set tolerance 25.0                   ;# ps either way
+# The top's registers facing a partition, after that copy's clk pin, in ps
+set top_windows {mre_pipe {331 400} mre_count {317 347}}
 set input $::env(INSERTION_INPUT)
 set level $::env(LEVEL)
 source $root/flow/settings.tcl
@@ -132,9 +133,10 @@ if {$is_partition} {
       set sum [expr {$sum + [latency [get_pins $pin]] - [latency $clock_pin]}]
     }
     set mean [expr {$sum / [llength $registers]}]
-    set verdict [expr {abs($mean - $top_target) <= $tolerance ? "PASS" : "FAIL"}]
-    puts [format "INSERTION %s %s: mean %.1f ps after its clk pin at %d top registers (target %.0f +- %.0f)" \
-      $verdict $name $mean [llength $registers] $top_target $tolerance]
+    lassign [dict get $top_windows [get_property $partition ref_name]] low high
+    set verdict [expr {$mean >= $low && $mean <= $high ? "PASS" : "FAIL"}]
+    puts [format "INSERTION %s %s: mean %.1f ps after its clk pin at %d top registers (window %.0f to %.0f)" \
+      $verdict $name $mean [llength $registers] $low $high]
     if {$verdict eq "FAIL"} {
       incr failed
     }

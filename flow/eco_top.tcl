@@ -1,0 +1,132 @@
+# PARTITION CLOCK PADS
+# A partition whose inputs miss setup while its outputs have room is
+# clocked later by one more pad in its trunk, ahead of the trunk's last
+# buffer, so that the lockup latches on that net move with it. The clean
+# build of commit 1961c5f left only the free_ready inputs of the count
+# partition short (-10.8 ps at SS): their budget counts from the top's
+# reference register, and one input buffer and one gate of the top stand
+# between the port and the pin, so repair has nothing to take out. One pad
+# there read +15.0 ps on those inputs and +21.9 ps on set_ready, the
+# tightest output. A pad that would take an output under the margin is
+# taken out again, and hold at the inputs is left to the repair below.
+proc boundary_slack {inst direction type scene} {
+  set pins [get_pins -of_objects [get_cells $inst] -filter "direction == $direction"]
+  set side [expr {$direction eq "input" ? "-to" : "-from"}]
+  set paths [find_timing_paths $side $pins -path_delay $type -scenes $scene]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set dbu [$block getDbUnitsPerMicron]
+set pad_cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
+set pads_added {}
+foreach inst [macros] {
+  if {[[$inst getMaster] getName] ni $partitions} {
+    continue
+  }
+  set name [$inst getName]
+  set clock_net [[$inst findITerm clk] getNet]
+  set last [[$clock_net getFirstOutput] getInst]
+  if {![string match clkbuf_trunk_* [$last getName]]} {
+    utl::error FLW 113 "the clock pin of $name is driven by [$last getName], not by its trunk"
+  }
+  for {set pad 0} {$pad < 2} {incr pad} {
+    set input_setup [boundary_slack $name input max slow]
+    set output_setup [boundary_slack $name output max slow]
+    if {$input_setup >= $eco_setup_margin_ps || $output_setup < $eco_setup_margin_ps - $input_setup} {
+      break
+    }
+    lassign [$last getLocation] x y
+    insert_buffer -buffer_cell $pad_cell -net [get_nets [[[$last findITerm A] getNet] getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_trunk_${name}_eco_$pad -net_name clknet_trunk_${name}_eco_$pad
+    set added [[[[$last findITerm A] getNet] getFirstOutput] getInst]
+    [[$added findITerm A] getNet] setSigType CLOCK
+    set after_input [boundary_slack $name input max slow]
+    set after_output [boundary_slack $name output max slow]
+    if {$after_output < $eco_setup_margin_ps} {
+      utl::info FLW 114 [format "pad on the clock of %s taken out: outputs %.1f ps, inputs %.1f ps" $name $after_output $after_input]
+      remove_buffers [list [$added getName]]
+      break
+    }
+    lappend pads_added [$added getName]
+    utl::info FLW 115 [format "pad %s on the clock of %s: inputs %.1f to %.1f ps, outputs %.1f to %.1f ps at SS" \
+      [$added getName] $name $input_setup $after_input $output_setup $after_output]
+  }
+}
+utl::info FLW 116 "[llength $pads_added] clock pads added to partition trunks: $pads_added"
+
+# CLOCK LEAVES
+# Sign-off holds every register clock pin to 60 ps of slew at TT, which is
+# about 63 ps at SS. A rehung leaf's last buffer sits at the centre of its
+# registers, so a leaf whose registers lie in two groups far apart runs a
+# long wire to each. On the clean build of commit 1961c5f,
+# clknet_balance_62 drove two free event registers 61 um west of its buffer
+# and three registers 40 um east, and read 64.8 ps at SS and 60.2 ps at TT
+# with its buffer already in the fastest flavour. The registers of a leaf
+# over 63 ps at SS are split at the widest gap along their longer spread,
+# and the group farther from the driver gets a buffer of its own half way
+# between the driver and the group's centre, so that neither wire is long.
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list $x $y]
+}
+set split_cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
+set split_nets {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 63.0} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
+  if {[dict exists $split_nets $net_name]} {
+    continue
+  }
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  set sinks [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $drivers] != 1 || [llength $sinks] < 2} {
+    utl::warn FLW 117 "clock net $net_name over 63 ps at SS has [llength $drivers] drivers and [llength $sinks] sinks: not split"
+    continue
+  }
+  set xs [lmap sink $sinks {lindex [pin_location $sink] 0}]
+  set ys [lmap sink $sinks {lindex [pin_location $sink] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -real -index 1 [lmap sink $sinks {list $sink [lindex [pin_location $sink] $axis]}]]
+  set widest -1
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set gap [expr {[lindex $order $index 1] - [lindex $order [expr {$index - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  lassign [pin_location $drivers] driver_x driver_y
+  set far {}
+  set far_distance -1
+  foreach group [list [lrange $order 0 [expr {$cut - 1}]] [lrange $order $cut end]] {
+    set pins [lmap entry $group {lindex $entry 0}]
+    set centre_x [expr {([tcl::mathfunc::min {*}[lmap p $pins {lindex [pin_location $p] 0}]] + [tcl::mathfunc::max {*}[lmap p $pins {lindex [pin_location $p] 0}]]) / 2}]
+    set centre_y [expr {([tcl::mathfunc::min {*}[lmap p $pins {lindex [pin_location $p] 1}]] + [tcl::mathfunc::max {*}[lmap p $pins {lindex [pin_location $p] 1}]]) / 2}]
+    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $pins
+      set far_distance $distance
+      set far_centre [list [expr {($centre_x + $driver_x) / 2.0 / $dbu}] [expr {($centre_y + $driver_y) / 2.0 / $dbu}]]
+    }
+  }
+  set before [get_property $pin slew_max]
+  set index [dict size $split_nets]
+  insert_buffer -buffer_cell $split_cell -load_pins $far -location $far_centre \
+    -buffer_name clkbuf_split_$index -net_name clknet_split_$index
+  set new_net [[sta::sta_to_db_pin [lindex $far 0]] getNet]
+  $new_net setSigType CLOCK
+  dict set split_nets $net_name [$new_net getName]
+  utl::info FLW 118 [format "clock net %s split: %d of %d registers %.1f um from its driver on %s, %.1f ps at SS before" \
+    $net_name [llength $far] [llength $sinks] [expr {$far_distance / double($dbu)}] [$new_net getName] $before]
+}
+set worst_clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
+}
+utl::info FLW 119 [format "%d clock nets split, worst register clock slew %.1f ps at SS" [dict size $split_nets] $worst_clock_slew]
