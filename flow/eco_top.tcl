@@ -130,3 +130,41 @@ foreach pin [all_registers -clock_pins] {
   set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
 }
 utl::info FLW 119 [format "%d clock nets split, worst register clock slew %.1f ps at SS" [dict size $split_nets] $worst_clock_slew]
+
+# HOLD AT THE PARTITIONS' INPUTS
+# Flat timing reads hold at FF into the partitions about 11 ps worse than this
+# run does on their views: the flat reference register is the block's mean,
+# which the count partition's registers set, and a block's own hold reads a
+# few ps worse flat than alone. On the clean build of commit 1dd0375 the
+# dep3_handle inputs of pipe 3 read +6.6 ps here and -4.3 ps flat, and every
+# other partition's worst input 10.3 to 10.9 ps less flat. Each partition
+# input pin under 17 ps of hold at FF gets hold buffers in front of it until
+# it reaches that, as long as its setup stays over the margin.
+set flat_hold_margin_ps 17.0
+set hold_pad_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set input_pads 0
+foreach inst [macros] {
+  if {[[$inst getMaster] getName] ni $partitions} {
+    continue
+  }
+  set name [$inst getName]
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    set pin_name [get_full_name $pin]
+    if {[regexp {/(clk|scan_en|test_mode)$} $pin_name]} {
+      continue
+    }
+    for {set pad 0} {$pad < 4} {incr pad} {
+      # find_timing_paths to a single pin of a view stopped the session.
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $hold] || ![string is double -strict $setup]
+          || $hold >= $flat_hold_margin_ps || $setup < $eco_setup_margin_ps + 30} {
+        break
+      }
+      insert_buffer -buffer_cell $hold_pad_cell -load_pins $pin -buffer_name eco_flat_hold_$input_pads \
+        -net_name eco_flat_hold_net_$input_pads
+      incr input_pads
+    }
+  }
+}
+utl::info FLW 120 "$input_pads hold buffers at partition inputs under $flat_hold_margin_ps ps at FF"
