@@ -337,10 +337,11 @@ registers. We place three classes of top register:
    :header-rows: 1
 
    * - class
-     - arrival (nominal, SS)
+     - arrival (SS)
      - reason
    * - interior and facing registers
-     - 320 ps after the partitions' clk pins, within 15 ps
+     - 331 to 400 ps after a pipe's clk pin, 317 to 347 ps after the count
+       partition's
      - window of the paths across the boundary, below
    * - output registers
      - with the interior registers
@@ -349,77 +350,99 @@ registers. We place three classes of top register:
      - 60 to 75 ps ahead of the mean (about 40 ps at FF)
      - input hold without a chain of hold buffers, below
 
-The partitions' own port registers sit 336 ps (pipe) and 343 ps (count) after
-their clk pins at SS, and 195 and 200 ps at FF (clean build of commit 70ea052,
-routed SPEF). The top's interior registers therefore run about 20 ps ahead of
-them. The window for that offset comes from three paths on the clean build,
-where it was 290 ps at SS:
+The partitions' own port registers sit 336.6 ps (pipe) and 340.1 ps (count)
+after their clk pins at SS (clean build of commit 1961c5f, routed SPEF). The
+windows come from the worst path of each interface on the routed top of that
+build, extracted, after the ECO's first round, with 5 ps of margin. The
+views carry the 5% derates in their setup and hold values.
 
-- The count's ``set_ready`` output into the intake's credit registers had 26.7
-  ps of setup at SS. It gains what the offset grows, so the offset must stay
-  above 263 ps.
-- The ``free_ready`` inputs run straight into the count partition through an
-  input buffer and an AND gate. Their budget counts from the top's mean, so
-  the path loses what the offset grows. It had 16.9 ps at SS with one hold
-  buffer (30 ps at SS) that a later top register no longer needs, so the
-  offset must stay below 337 ps. Its budget is 833 ps less the 415 ps input
-  delay, less the count's own setup arc at that pin (-85.5 ps) and the setup
-  uncertainty: 119 ps for the top's buffer, gate and wire at an offset of 290
-  ps, and 89 ps at 320 ps.
-- Flat timing read hold at FF from the island's response repeaters into the
-  pipes' response registers at -2.6 ps, which the top's own run read at +13.9
-  ps on the pipe's view. The views read hold at the pipes' inputs 16 to 19 ps
-  better than flat timing does on every copy; we have not broken that down.
-  With 6 ps of margin in flat timing, and 0.54 ps at FF for each ps at SS,
-  the offset must reach 306 ps.
+.. list-table::
+   :header-rows: 1
 
-The window is 306 to 337 ps, and the flow aims at its middle. It was derived
-on views that left out the 5% derates inside the partitions. With the
-derates in the views' setup and hold values (commit 56a1291), the global
-routes of the clean build of commit 1961c5f left the ``set_ready`` and
-``free_ready`` paths a window of about 30 ps, which the routed top has still
-to confirm. The tree is
-built on the placement estimate, which does not route true: the trunk reads
-about 45 ps slower once routed and the register tree about 25 ps faster. The
-flow's target is therefore set on the estimate (``top_target_ps`` in the tree
-step), and the routed figure is what the project's insertion check holds to
-320 ps within 25 ps.
+   * - edge
+     - path
+     - slack at the measured offset
+     - bound
+   * - count, low
+     - ``set_ready`` into the intake's credit registers, setup at SS
+     - 49.9 ps at 361.8 ps
+     - 317 ps
+   * - count, high
+     - ``free_ready`` ports into the count, setup at SS
+     - -9.8 ps at 361.8 ps
+     - 347 ps
+   * - pipe, low
+     - ``dep3_handle`` ports into pipe 3, hold at FF (0.55 ps per ps at SS)
+     - 6.6 ps at 343.4 ps
+     - 331 ps
+   * - pipe, high
+     - ``dep3_handle`` ports into pipe 3, setup at SS
+     - 61.8 ps at 343.4 ps
+     - 400 ps
+
+A path from a partition's output into a top register gains what the offset
+grows, and a port path into a partition loses it, because the port budgets
+count from the top's reference register. The ``free_ready`` inputs reach the
+count through an input buffer and one AND gate of the top, so sizing has
+nothing to give there, and they set the count's upper edge. The pipe's lower
+edge is a hold figure, which hold buffers could move, since those inputs have
+60 ps of setup to spare.
+
+The tree is built on the placement estimate, which does not route true: the
+trunk reads about 45 ps slower once routed and the register tree about 25 ps
+faster. The tree step's target is therefore set on the estimate
+(``top_target_ps``), and the routed offsets are judged by the project's
+insertion check against the windows above. Where a partition's inputs still
+miss setup on the routed top while its outputs have room, the ECO stage adds
+one pad (BUFx12) ahead of the last buffer of that partition's trunk, so that
+the lockup latches on the same net move with the partition. On the clean
+build of commit 1961c5f this moved the count partition by one pad:
+``free_ready`` went from -9.8 to +15.5 ps and ``set_ready`` from 49.9 to
+21.6 ps, and the first round closed at +2.7 ps of setup at SS.
 
 An input's hold at FF sees the early edge at the reference register and the
 late edge at the capturing one, 10% of a 400 ps tree, plus 8 ps of
 uncertainty and the hold time. With both registers at the mean that took
-eight BUFx2 hold buffers on each ``desc_data`` bit of the clean build, about
-90 ps at FF and 230 ps at SS, and the worst input missed setup by 1.7 ps. The
-registers that capture the traffic inputs are therefore clocked ahead of the
-mean: the tree step cuts the delay chain above their clock gate by the number
-of buffers that brings them 75 ps early on the estimate. The hold delay then
-falls on their paths into the intake queue, which have the whole cycle for
-it. An input register on a chain shared with other registers is not moved.
+eight BUFx2 hold buffers on each ``desc_data`` bit of the clean build of
+commit 70ea052, about 90 ps at FF and 230 ps at SS, and the worst input
+missed setup by 1.7 ps. The registers that capture the traffic inputs are
+therefore clocked ahead of the mean: the tree step cuts the delay chain above
+their clock gate by the number of buffers that brings them 75 ps early on the
+estimate. The hold delay then falls on their paths into the intake queue,
+which have the whole cycle for it. An input register on a chain shared with
+other registers is not moved.
+
+The four free event registers of the APB core capture each free lane's
+transfer for the statistics counters. They lie beside the count partition's
+free pins, far from the other top registers, so the tree step hangs them on
+chains of their own from the count partition's trunk, padded two stages
+short of the mean because they launch into the free counter's 14-level
+increment. One such chain also ran 40 um the other way to three registers of
+the intake and the APB core, and read 60.2 ps of clock slew at TT against
+the limit of 60 ps. The ECO stage splits any register leaf over 63 ps at SS
+at the widest gap between its registers and gives the far group a buffer half
+way to its driver.
 
 Sign-off holds the port registers within 5% of the period of their mean
-(port skew). The input registers are clocked apart from the others on
-purpose, so the top's sign-off configuration lists them as registers clocked
-apart for pin timing, with this reason.
-
-On the routed top of trial B (run records, stacks and latency plan) the
-interior registers came out 323.6 ps after the pins at SS, those facing the
-pipes 316.3 to 317.7 ps and those facing the count partition 327.4 ps, and
-the input registers 75.3 ps ahead of the mean at SS and 44.3 ps at FF. No
-input path carries a chain of hold buffers, and the top's sign-off reads
-setup and hold met in both modes.
+(port skew). The input registers and the free event registers are clocked
+apart from the others on purpose, so the top's sign-off configuration lists
+them as registers clocked apart for pin timing, with these reasons. On the
+clean build of commit 1dd0375 ``free_event[3]`` sat 52 ps ahead of the port
+registers' mean at SS.
 
 Flat timing counts the port budgets from the mean of every register in the
 block, which the partitions' registers dominate, and the top's own run counts
-them from the top's registers alone. On the clean build the two references
-were 36 ps apart at SS, which is why flat timing read the ``desc_data`` path at
--37.6 ps where the top's run read -1.7 ps. On trial B, with the top's
-registers nearer the partitions' and the hold chains gone, that path passes
-in flat timing too. Flat timing still misses on three paths that the top's
-run, timed on the partitions' views, passes: pipe 3's ``scan_out`` through
-the lockup latch ahead of the count in functional mode (setup -4.7 ps at SS),
-hold at FF from the ``dep3_handle`` inputs into pipe 3 (-2.5 ps), and in shift mode the
-``copy3_credit`` input into pipe 3 (hold -19.3 ps at FF), whose flat
-reference register sits 86 ps ahead of the pipe's capturing register.
+them from the top's registers alone. On the clean build of commit 70ea052 the
+two references were 36 ps apart at SS, which is why flat timing read the
+``desc_data`` path at -37.6 ps where the top's run read -1.7 ps.
+On the clean build of commit 1dd0375 flat timing met setup at SS in both
+modes (worst +0.2 ps, inside the count partition) and read hold -4.3 ps at
+FF in both modes on ``dep3_handle[3]`` into pipe 3, which the top's run read
+at +6.6 ps. Every copy's worst input read 10.3 to 10.9 ps less flat than in
+the top's run: the flat reference register is one of the count partition's,
+82 ps ahead of pipe 3's capturing register at FF, and a partition's own hold
+reads a few ps worse flat than on its view. The ECO stage therefore holds
+every partition input to 17 ps of hold at FF in the top's run.
 
 Where a partition's tree comes out long, the buffers that the builder puts
 between the clk port and the root gate are removed, since the gate sits beside

@@ -461,7 +461,71 @@ into the count:
    free_ready[0] -> u_count    -9.0 ps
    free_ready[2] -> u_count    -3.9 ps
 
-The second round (hold and slew) was running when these records were
-written. No sizing is left on these paths, which hold an input buffer and one
-AND gate of the top: the next step is on the budget's reference (the top's
-registers, eleven pads) or on the count's side of ``free_ready``.
+That second round was stopped unfinished. No sizing is left on these paths,
+which hold an input buffer and one AND gate of the top.
+
+Clean build of commit 1dd0375: a pad on the count's trunk
+---------------------------------------------------------
+
+Boundary paths of that first round's database, worst per interface of the
+count partition (functional mode, SS setup, FF hold):
+
+.. code-block:: text
+
+   free_ready  -> u_count     setup  -10.8   hold  38.5
+   set_ready   -> u_intake    setup   50.8   hold  76.7
+   init_done   -> top         setup  126.0
+   free_valid  -> ports       setup  187.1
+   dec_handle  -> u_count     setup  225.0   hold  90.7
+
+The count's inputs miss while its outputs have 50 ps to spare, so the count
+partition is clocked too early against the top's reference register, not
+too late. The insertion check read the count's facing registers 361.8 ps
+after its pin and the pipes' 343.4 to 362.9 ps. In a scratch session on
+that database, one BUFx12 ahead of ``clkbuf_trunk_u_count_3`` (which also
+clocks the eight lockup latches ahead of the count) moved the count's pin
+28 ps later: ``free_ready`` +14.6 ps, ``set_ready`` +22.5 ps, hold into the
+count +21.1 ps at FF.
+
+The ECO stage now does this itself (commit 1dd0375): a partition whose
+inputs miss setup while its outputs keep the margin after the move gets up
+to two pads, each checked by timing before the next. Only ``flow/eco.tcl``
+changed, so the partitions' ECO ran again and wrote the same databases and
+views byte for byte, and the top restarted at its ECO on the routed database
+of commit 1961c5f.
+
+.. code-block:: text
+
+   [INFO FLW-0115] pad clkbuf_trunk_u_count_eco_08982 on the clock of u_count:
+     inputs -9.8 to 15.5 ps, outputs 49.9 to 21.6 ps at SS
+
+.. list-table:: Top after the ECO, extracted
+   :header-rows: 1
+
+   * - figure
+     - commit 1961c5f, first round
+     - commit 1dd0375, first round
+     - commit 1dd0375, final
+   * - setup WNS at SS
+     - -10.8 ps (TNS -33.5)
+     - +2.7 ps
+     - +2.7 ps
+   * - hold WNS at FF
+     - +1.7 ps
+     - +1.7 ps
+     - +6.1 ps
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - first round
+     - 2,077 s
+     - 1,824 s
+     -
+   * - second round
+     - stopped
+     - 908 s, 6 cells, 12 nets
+     -
+
+The first round also gave 98 hold endpoints under the 6 ps margin a buffer
+each after ``repair_timing``, and rerouted 350 nets.
