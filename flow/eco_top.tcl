@@ -1,3 +1,5 @@
+# Sourced by flow/eco.tcl at its own level, so its names must not clash with
+# the variables that the ECO sets ahead of it (before, after, old_insts).
 # PARTITION CLOCK PADS
 # A partition whose inputs miss setup while its outputs have room is
 # clocked later by one more pad in its trunk, ahead of the trunk's last
@@ -115,7 +117,7 @@ foreach pin [all_registers -clock_pins] {
       set far_centre [list [expr {($centre_x + $driver_x) / 2.0 / $dbu}] [expr {($centre_y + $driver_y) / 2.0 / $dbu}]]
     }
   }
-  set before [get_property $pin slew_max]
+  set slew_before [get_property $pin slew_max]
   set index [dict size $split_nets]
   insert_buffer -buffer_cell $split_cell -load_pins $far -location $far_centre \
     -buffer_name clkbuf_split_$index -net_name clknet_split_$index
@@ -123,7 +125,7 @@ foreach pin [all_registers -clock_pins] {
   $new_net setSigType CLOCK
   dict set split_nets $net_name [$new_net getName]
   utl::info FLW 118 [format "clock net %s split: %d of %d registers %.1f um from its driver on %s, %.1f ps at SS before" \
-    $net_name [llength $far] [llength $sinks] [expr {$far_distance / double($dbu)}] [$new_net getName] $before]
+    $net_name [llength $far] [llength $sinks] [expr {$far_distance / double($dbu)}] [$new_net getName] $slew_before]
 }
 set worst_clock_slew 0.0
 foreach pin [all_registers -clock_pins] {
