@@ -123,6 +123,18 @@ foreach pin [all_registers -clock_pins] {
     -buffer_name clkbuf_split_$index -net_name clknet_split_$index
   set new_net [[sta::sta_to_db_pin [lindex $far 0]] getNet]
   $new_net setSigType CLOCK
+  # The new buffer takes its input from the driver's own input, so that it
+  # stands beside the driver and the far group keeps its number of stages.
+  # Fed from the driver's output, it clocked two free event registers 30 ps
+  # later, and the free counter that they feed missed by 3.7 ps (commit
+  # c6ea030).
+  set driver_inst [[sta::sta_to_db_pin $drivers] getInst]
+  set driver_input [$driver_inst findITerm A]
+  if {$driver_input ne "NULL" && [$driver_input getNet] ne "NULL"} {
+    set split_input [[[$new_net getFirstOutput] getInst] findITerm A]
+    $split_input disconnect
+    $split_input connect [$driver_input getNet]
+  }
   dict set split_nets $net_name [$new_net getName]
   utl::info FLW 118 [format "clock net %s split: %d of %d registers %.1f um from its driver on %s, %.1f ps at SS before" \
     $net_name [llength $far] [llength $sinks] [expr {$far_distance / double($dbu)}] [$new_net getName] $slew_before]
