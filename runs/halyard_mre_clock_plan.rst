@@ -529,3 +529,63 @@ of commit 1961c5f.
 
 The first round also gave 98 hold endpoints under the 6 ps margin a buffer
 each after ``repair_timing``, and rerouted 350 nets.
+
+Clean build of commit 1dd0375: sign-off and own checks
+------------------------------------------------------
+
+The ECO with the count's pad took the top to +2.7 ps of setup at SS and
++6.1 ps of hold at FF. Sign-off of that build passed 28 checks, DRC among
+them, and failed the clocks group on two items:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.052227 ns (at most 0.04165), u_apb_core.free_event[3]$_SDFF_PP0_/CLK at 0.6765, mean 0.7288
+   fail slew/func/TT: 60.187 ps (at most 60), u_apb_core.free_event[2]$_SDFF_PP0_/CLK; 1 of 3663 pins over
+
+The free event registers hang on chains of their own from the count's trunk,
+padded two stages short of the mean on purpose, so they are now listed as
+clocked apart, with that reason. The slew is on the rehung leaf
+``clknet_balance_62``, whose buffer sits at the centre of five registers, two
+61 um west and three 40 um east (64.8 ps at SS with the buffer already
+SLVT). Own checks: insertion of the count 339.9 ps after its pin, the pipes
+343.3 to 363.1 ps; block idle power 8.06% (the top's own cells 15.49%);
+SLVT 10.5% at the top and 13.0% overall; channels and the four-state run
+pass. Flat timing met setup in both modes and read hold -4.3 ps at FF in
+both modes on ``dep3_handle[3]`` into pipe 3 (the top's run: +6.6 ps).
+
+Commits a1a408c and c6ea030: leaf split and input hold
+------------------------------------------------------
+
+The ECO's top-only file (``flow/eco_top.tcl``) now also splits a register
+leaf over 63 ps at SS at the widest gap between its registers, and gives
+every partition input under 17 ps of hold at FF hold buffers of its own
+(flat timing reads those pins about 11 ps worse). The first run of a1a408c
+stopped after its route on a name clash in the metrics (fixed in c6ea030).
+The run of c6ea030:
+
+.. code-block:: text
+
+   [INFO FLW-0118] clock net clknet_balance_62 split: 2 of 5 registers 77.2 um from its driver on clknet_split_08983, 63.2 ps at SS before
+   [INFO FLW-0119] 1 clock nets split, worst register clock slew 59.8 ps at SS
+   [INFO FLW-0120] 19 hold buffers at partition inputs under 17.0 ps at FF
+
+Its first round read -4.2 ps at SS on ``free_ready[2]`` into the count,
+behind a hold buffer that the hold repair had put on the port's net, and
+-3.7 ps from ``free_event[1]`` into the free counter: the split's buffer,
+fed from the leaf's driver, clocked the two free event registers 30 ps
+later, so their inputs needed hold delay and their increment lost setup.
+The flavour round's repair read +1.7 ps, but by a pin swap, which the round
+does not apply (it writes flavour swaps only), so the finish stage read
+-3.7 ps, on the free counter path alone:
+
+.. code-block:: text
+
+   u_apb_core.free_event[1] -> u_apb_core.u_free_count.low[15]   -3.7 ps at SS (launch at 830.3 ps)
+
+On a copy of that round's database, the flavour round without pin swaps
+left -3.7 ps, and the free event register in LVT or SLVT -0.9 ps. Fed from
+the input of the leaf's driver instead (commit 0ccc126), the buffer stands
+in for the driver, the far pair keeps its number of stages, and on the
+finish database of c6ea030 the free counter path read +33.5 ps, the worst
+setup +2.7 ps and the leaf's registers 35.7 to 40.0 ps of clock slew at SS.
+

@@ -120,4 +120,6 @@ every level; the top's clock tree and routing; flat timing.
 | grt-9pads (clean, cb3b4dc) | halyard_mre | the clean build's top to global route on the new partitions' views, nine root pads: facing registers 295 ps after the pins (trunks 59 ps later than estimated), free event chain 53 ps after the mean; route stopped after 3 minutes | -65.4 | -444.6 | +8.8 FF | 0 | | 28,812 | | halyard_mre_clock_plan.rst |
 | grt-11pads (clean, 1961c5f) | halyard_mre | eleven root pads: facing registers 391 to 397 ps after the pins; free_ready into the count and the free counter fail; detailed route on 11 threads went on (18 passes) | -26.7 | -154.2 | +6.0 FF | 0 | | 28,895 | | halyard_mre_clock_plan.rst |
 | grt-10pads (trial) | halyard_mre | ten root pads on the same placement, 4 threads: facing registers 313 to 316 ps after the pins, both count boundary paths positive; the free event registers into the free counter fail (launch 142 ps after capture) | -68.9 | -688.1 | +4.5 FF | 0 | | 28,898 | | halyard_mre_clock_plan.rst |
-| drt/eco-1 (clean, 1961c5f) | halyard_mre | the eleven-pad top routed in 7,063 s on 11 threads (18 passes, 15 markers), ECO round 1 in 2,077 s (201 cells, 338 nets, 0 markers); round 2 running at the time of writing | -10.8 (free_ready into the count) | -33.5 | +1.7 FF | | 0 | | | halyard_mre_clock_plan.rst |
+| drt/eco-1 (clean, 1961c5f) | halyard_mre | the eleven-pad top routed in 7,063 s on 11 threads (18 passes, 15 markers), ECO round 1 in 2,077 s (201 cells, 338 nets, 0 markers); round 2 stopped unfinished | -10.8 (free_ready into the count) | -33.5 | +1.7 FF | | 0 | | | halyard_mre_clock_plan.rst |
+| eco-pad (clean, 1dd0375) | halyard_mre | the ECO adds one pad to the count's trunk (free_ready -9.8 to +15.5 ps, set_ready 49.9 to 21.6 ps); rounds 1,824 s and 908 s; sign-off 28 passed, clocks failed (TT clock slew 60.2 ps on a rehung leaf, port skew of free_event[3]); flat hold -4.3 ps at FF on dep3_handle | +2.7 | 0 | +6.1 FF | | 0 | 22,621 placed | | halyard_mre_clock_plan.rst |
+| eco-split (clean, c6ea030) | halyard_mre | leaf split fed from the leaf's output, 19 hold buffers at partition inputs; free counter -3.7 ps (free event registers 30 ps later), the flavour round's +1.7 ps came from a pin swap that it does not apply | -3.7 | -3.7 | +6.3 FF | | 0 | 22,632 placed | | halyard_mre_clock_plan.rst |
