@@ -8,13 +8,12 @@ places one copy for all four egress pipelines. These notes give what the chip
 must provide and respect around it. Ports, fields and registers are in the
 interface note, and the port budgets in the constraints note.
 
-Unless a figure says otherwise, it comes from the clean build, ``make
-signoff`` in a clean clone at commit 70ea052, and its sign-off runs (SIGNOFF
-PASS for both partitions, SIGNOFF FAIL for the top). Figures marked "our
-session" we measured on that build's databases, as listed at the end. The
-partitions have since been rebuilt and signed off at commit 1961c5f with
-views that carry the derates in their setup and hold values; the top's
-figures below have not yet been measured on that build.
+Figures marked "our session" we measured on the databases of the clean build
+``make signoff`` at commit 70ea052, as listed at the end; they describe that
+build's top and have not been measured again. The other figures come from the
+clean build at commit 0ccc126 (partitions rebuilt at commit 1961c5f with
+views that carry the derates, the top routed on those views), as the run
+records and runs/signoff.csv give them.
 
 Neighbours
 ----------
@@ -101,26 +100,26 @@ the ``clk`` port. Our session read these arrivals (early to late):
      - 344.0 to 390.0
      - 204.6 to 231.3
 
-Each partition's port registers sit 335.7 ps (pipe) and 343.1 ps (count)
+Each partition's port registers sit 336.6 ps (pipe) and 340.1 ps (count)
 behind its pin at SS, against the plan's 350 +- 25 ps
-(``scripts/own/insertion.sh``). On the clean build the top's registers that
-face the partitions sat 259.9 to 280.6 ps behind the pins (lockup latches
-counted). The tree of commit ab263b4 puts them 312.1 to 317.2 ps behind at
-SS, in the window that the paths across the boundary allow (specification,
-Clocks between levels), and the registers that capture ``desc_data`` 75 ps
-ahead of the top's mean (44 ps at FF). The figures in the tables above are
-those of the clean build; the later tree moves the top's registers about 28
-ps later at SS, so the reference register moves with them (trial B in the run records).
+(``scripts/own/insertion.sh``). On the clean build at commit 0ccc126 the top's
+registers that face the partitions sit 343.0 to 362.8 ps (pipes) and 339.8 ps (count) behind the pins at SS, in the
+window that the paths across the boundary allow (specification, Clocks
+between levels: pipe 331 to 400 ps, count 317 to 347 ps). The ECO gives the
+count partition's trunk one pad more than the tree step built, and the
+registers that capture ``desc_data`` sit 75 ps ahead of the top's mean. The
+arrival tables above are those of the build of commit 70ea052.
 
 The block gates its own clock at idle. Each partition and each unit of the top
 has a root clock gate after its clock input, and a small always-on stage
 captures every input that cannot be held off (departures, credits, node
 responses, the credit load) and holds the partition's reset register. At idle
 only the top's trunk, the root gates and the always-on stages toggle. Idle
-standard-cell power of the block as a whole is 8.0% of full load against the
-15% limit: 15.2% for the top's own cells, which carry the trunk to every
-partition, 6.0% in each pipe and 4.2% in the count partition
-(``scripts/own/power_idle.sh block``, all four pipes measured). ``scan_en`` opens every gate. We have not
+standard-cell power of the block as a whole is 8.08% of full load
+against the 15% limit: 15.5% for the top's own cells, which carry the
+trunk to every partition, 6.0% in each pipe and 4.2% in the count partition
+(``scripts/own/power_idle.sh block``, all four pipes measured, clean build
+at commit 0ccc126). ``scan_en`` opens every gate. We have not
 verified stopping ``clk`` from outside. The always-on stages must see every
 departure, credit and descriptor, so ``clk`` must run whenever a neighbour may
 send one.
@@ -309,24 +308,17 @@ Known limits and open items
 
 Open items:
 
-- The top of the clean build at commit 1961c5f has not been signed off, and
-  flat timing has not run on it. Its global route read -26.7 ps of setup at
-  SS, on the ``free_ready`` feedthroughs into the count and the free event
-  register into the free counter (runs, clock plan record).
-- With the derates in the views, the ``free_ready`` paths into the count
-  and the ``set_ready`` path out of it leave the top's registers a window of
-  about 30 ps at global route (estimated from the routes with nine and eleven
-  root pads). The window of the specification (306 to 337 ps after the
-  pins) was derived on views without the derates.
-- The partitions' port budgets for ``dep_*``, ``free_ready`` and the hold of
-  ``copy_credit`` did not close on the top as routed in the clean build of
-  commit 70ea052 (the constraints note, partition budgets). They were not
-  measured again on the new views.
-- Earlier findings on the clean build of commit 70ea052, now mended in the
-  flow: the top's DRC in the M5 to M8 stacks (commit e5515d1), its input
-  setup through hold buffers (latency plan, commit ab263b4), the top's
-  insertion (same), and the view-to-flat hold gap at the pipes' inputs
-  (views with the derates, commit 56a1291).
+- The views, the latency plan's windows and the ECO's clock edits were
+  judged on one routed top (the clean build of commit 0ccc126). The windows
+  are 30 ps wide for the count partition (317 to 347 ps) and the top's worst
+  setup is +2.7 ps at SS, so a parent that clocks the block's pin off its
+  plan, or a partition rebuilt with another latency, moves paths that have
+  little margin.
+- The per-copy boundary tables of the constraints note are those of the
+  clean build of commit 70ea052 and have not been measured again on this
+  build.
+- The clock arrival tables above are those of the clean build of commit
+  70ea052.
 
 Limits of the block as built:
 

@@ -589,3 +589,55 @@ in for the driver, the far pair keeps its number of stages, and on the
 finish database of c6ea030 the free counter path read +33.5 ps, the worst
 setup +2.7 ps and the leaf's registers 35.7 to 40.0 ps of clock slew at SS.
 
+Clean build of commit 0ccc126: sign-off
+---------------------------------------
+
+``make signoff RECORD=1`` in a clean clone at commit 0ccc126. The partitions'
+stages were those of the clean build of commit 1961c5f, byte for byte, and
+both passed sign-off again. The top's first ECO session was ended by the
+out-of-memory killer (20 GB, while two other sign-off runs shared the
+machine), so the top was built with ``make gds views LEVEL=halyard_mre
+CPUS=0-10 THREADS=11`` and signed off with the commands of ``make signoff``'s
+last step (``signoff run -j 12 --record``, the scan flush and the own checks).
+
+.. code-block:: text
+
+   [INFO FLW-0118] clock net clknet_balance_62 split: 2 of 5 registers 77.2 um from its driver on clknet_split_08983, 63.2 ps at SS before
+   [INFO FLW-0120] 19 hold buffers at partition inputs under 17.0 ps at FF
+   SIGNOFF PASS halyard_mre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mre_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_count: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS flat: setup and hold met in func and shift at SS and FF
+   PASS own checks halyard_mre: xcheck power power-block slvt channels insertion flat
+
+.. list-table:: The top, commits c6ea030 and 0ccc126
+   :header-rows: 1
+
+   * - figure
+     - c6ea030
+     - 0ccc126
+   * - setup at SS (sign-off)
+     - -3.7 ps, free counter
+     - +2.7 ps
+   * - hold at FF (sign-off)
+     - +6.3 ps (flow)
+     - +6.2 ps
+   * - clocks group
+     - pass
+     - pass
+   * - flat timing, hold at FF
+     - not run
+     - +0.8 ps (func and shift)
+   * - facing registers after the pins
+     - not run
+     - pipes 343.0 to 362.8 ps, count 339.8 ps
+   * - static drop
+     - not run
+     - VDD 1.75%, VSS 1.88%
+   * - block idle power
+     - not run
+     - 8.08% (top's own cells 15.5%)
+
+The DRC item ran on the 173 windows that sign-off draws. The layout picture
+runs/halyard_mre_final.png is of this build.
+

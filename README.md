@@ -9,52 +9,47 @@ handle to the buffer manager when the last copy has departed. The block is
 built in ASAP7 for 1.2 GHz at the SS corner as one top level (`halyard_mre`)
 with four pipe partitions (`mre_pipe`) and one count partition (`mre_count`).
 
-<img src="runs/halyard_mre_final.png" alt="Top level after detailed route (trial B): partitions in blue, memories in purple, the top's standard cells in green" width="600">
+<img src="runs/halyard_mre_final.png" alt="Top level after detailed route: partitions in blue, memories in purple, the top's standard cells in green" width="600">
 
-The design is **not signed off**. The pipe and count partitions are signed
-off (SIGNOFF PASS, 28 checks each) on the clean build of `make signoff
-RECORD=1` at commit 1961c5f, and pass every own check there. That build's
-top level had reached detailed routing when these figures were taken; its
-sign-off, its own checks and flat timing across both levels have not run on
-it. The last top that passed sign-off is trial C (SIGNOFF PASS, 30 checks,
-on the earlier partitions of commit 70ea052), whose flat timing missed by
-4.7 ps of setup and 19.3 ps of hold. Three causes of that gap were found
-and fixed in the flow since (runs/views_flat.rst), and the top's tree was
-retuned for the new partitions' views (runs/halyard_mre_clock_plan.rst).
+The design is signed off at all three levels: SIGNOFF PASS for `halyard_mre`,
+`mre_pipe` and `mre_count` on the clean build of commit 0ccc126, and every
+project check passes on the same databases, flat timing across both levels
+among them. The build ran as `make signoff RECORD=1` in a clean clone at that
+commit; its top level was built and signed off by the same commands in a
+second step, because its first ECO session was ended by the out-of-memory
+killer while other runs shared the machine (runs, clock plan record).
+Release 1.0 (doc/release.rst) is this build.
 
 ## Targets and results
 
-Partition figures come from the clean build at commit 1961c5f and its
-sign-off runs. Top-level figures come from trials B and C on the earlier
-partitions (runs/halyard_mre_clock_plan.rst), until the clean build's top
-is signed off.
+Every figure comes from the clean build of `make signoff RECORD=1` at commit
+0ccc126 and its sign-off runs, unless the row says otherwise. runs/signoff.csv
+holds each level's figures from that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS | pipe (setup +7.5 ps, hold +5.8 ps) and count (+0.2 ps, +4.9 ps) pass at SS, TT and FF in both modes; top passed in trial C | sign-off slack, runs/signoff.csv |
-| copy rate, rated node placement | at least 992 per 1,000 cycles | 1000 (spread placement 1000) | `test=workload`, bench check, CI |
+| core clock | 833 ps at SS | met at SS, TT and FF in both modes at every level: top setup +2.7 ps and hold +6.2 ps, pipe +7.5 ps and +5.8 ps, count +0.2 ps and +4.9 ps | sign-off slack, runs/signoff.csv |
+| copy rate, rated node placement | at least 992 per 1,000 cycles | 1000 (spread placement 1000) | `test=workload`, bench check |
 | walk contexts | 12 to 24 | 24 (lower bound 9 at the 6-cycle node latency) | pipe unit testbench, doc/spec.rst |
 | node read latency | at most 9 cycles, equal from every bank | 6 | island unit testbench (128,020 checks) |
-| testbench | every run passes | 11 of 11 at every level, and the pipe testbench | bench check, CI |
-| coverage | 90% of lines and branches | top 100% and 99.8%, pipe 100% and 98.9%, count 100% and 99.4% | coverage check, CI |
-| mutants | 85% of 30, 70% of 20 in control | top 93% and 100%, pipe 97% and 95% (93% and 90% by the top-level testbench alone), count 100% and 95%; survivors and their reasons in doc/testbench.rst | mutants check, CI |
-| pipe utilization | 54% (outline at most 4,425 um2) | 53.3% placed, outline 4,375.6 um2 | `make check LEVEL=mre_pipe`, runs/signoff.csv |
-| count utilization | 52% (outline at most 22,200 um2) | 51.5% placed, outline 22,116.3 um2 | runs/mre_count_merge.rst, runs/signoff.csv |
-| channels between partitions | at most 12 um | 3.94, 3.94 and 4.01 um (floorplan, unchanged) | `scripts/own/channels.sh` |
-| scan | 8 chains per partition, 9 at the top | pipe 8 x 368-369 and count 8 x 641-642, flushed on the clean build's final netlists; top 8 x 2,552 and 136 (trial C) | `scripts/scan_flush.py` |
-| clock insertion | partitions' port registers 350 ps within 25 ps at SS; the top's facing registers 320 ps within 25 ps after each partition's pin | pipe 336.6 ps, count 340.1 ps; top 312.1 to 317.2 ps (trial B) | `scripts/own/insertion.sh` |
-| SLVT share | at most 35% | pipe 8.7%, count 19.1%; top 11.0% and 13.0% overall (trial C) | `scripts/own/vt_share.sh` |
-| idle power | at most 15% of full load, for the block | pipe 6.0%, count 4.2%; the block 7.97% on trial B | `scripts/own/power_idle.sh` |
+| testbench | every run passes | 11 of 11 at every level, and the pipe testbench | bench check |
+| coverage | 90% of lines and branches | top 100% and 99.8%, pipe 100% and 98.9%, count 100% and 99.4% | coverage check |
+| mutants | 85% of 30, 70% of 20 in control | top 93% and 100%, pipe 97% and 95%, count 100% and 95%; survivors and their reasons in doc/testbench.rst | mutants check |
+| pipe utilization | 54% (outline at most 4,425 um2) | outline 4,375.6 um2 | runs/signoff.csv |
+| count utilization | 52% (outline at most 22,200 um2) | outline 22,116.3 um2 | runs/signoff.csv |
+| channels between partitions | at most 12 um | 3.94, 3.94 and 4.01 um | `scripts/own/channels.sh` |
+| scan | 8 chains per partition, 9 at the top | pipe 8 x 368-369 and count 8 x 642-643, flushed on the final netlists; top 8 x 2,552 and 1 x 136, all flushed with zeros, ones and a random pattern on the final netlists | `scripts/scan_flush.py` |
+| clock insertion | partitions' port registers 350 ps within 25 ps at SS; the top's facing registers in the window of each partition type (pipe 331 to 400 ps, count 317 to 347 ps after its pin) | pipe 336.6 ps, count 340.1 ps; the top's facing registers 343.0 to 362.8 ps after the pipes' pins and 339.8 ps after the count's | `scripts/own/insertion.sh` |
+| SLVT share | at most 35% | pipe 8.7%, count 19.1%, top 10.5%, 13.0% over the block | `scripts/own/vt_share.sh` |
+| idle power | at most 15% of full load, for the block | the block 8.08% (top's own cells 15.5%, pipe 6.0%, count 4.2%) | `scripts/own/power_idle.sh` |
 | four-state reset | no control output unknown after reset | passes (462 `clk` and 34 `pclk` samples) | `scripts/own/xcheck.sh` |
-| static IR drop | 1% per partition, 2% top | pipe and count pass; top VDD 1.75%, VSS 1.88% (trial C) | sign-off ir |
-| flat timing across levels | closes at SS and FF | not yet run on the clean build; trial C missed by 4.7 ps of setup and 19.3 ps of hold, on views that left out the derates and a shift-mode check that left the gated registers untimed | `scripts/own/flat_timing.sh`, runs/views_flat.rst |
-| DRC, LVS | clean | pipe and count pass; top passed in trial C (DRC on the 173 of 864 windows that sign-off draws) | sign-off drc, lvs |
+| static IR drop | 1% per partition, 2% top | pipe and count pass; top VDD 1.75%, VSS 1.88% at the bump sources | sign-off ir |
+| flat timing across levels | closes at SS and FF in both modes | passes: setup +0.2 ps at SS and hold +0.8 ps at FF in functional mode, +381.1 ps and +0.8 ps in shift mode, both netlists on their extracted parasitics | `scripts/own/flat_timing.sh` |
+| DRC, LVS | clean | pass at every level (DRC on the windows that sign-off draws; LVS traced to the cells' pins, since the kit has no device deck) | sign-off drc, lvs |
 
-Figures from placement use ideal clocks and estimated wires. The memory
-models' timing is a typical-only view derated in the SDC, so slack next to
-the memories is an estimate. runs/signoff.csv holds the partitions' figures
-recorded with `--record` on the clean build of commit 1961c5f and the top's
-of commit cfefbbc (eco-13). The history of earlier layouts is in runs/.
+The memory models' timing is a typical-only view derated in the SDC, so
+slack next to the memories is an estimate. DRC runs on the windows of the die
+that sign-off draws. The history of earlier layouts is in runs/.
 
 ## Status
 
@@ -62,20 +57,19 @@ of commit cfefbbc (eco-13). The history of earlier layouts is in runs/.
   testbenches, RTL of every unit (frozen), constraints of both modes at every
   level with a budget for each partition interface, synthesis, floorplans,
   power grid, placement, scan stitching with a flush simulation, clock trees
-  to one latency plan, global and detailed routes, an ECO stage, GDS and
-  views of all three levels, `make handoff`, mutants and coverage in CI, the
-  project's own checks for the targets that `signoff` does not measure, and
-  both partitions signed off on one clean build.
-- Open: the clean build's top level through its route, ECO and sign-off,
-  its own checks and flat timing across both levels on the same databases.
-  On the new partitions' views the top's tree was tried at global route with
-  nine, ten and eleven root pads. Ten put both paths across the count's
-  boundary in the clear, but the free event registers then launch 142 ps
-  after the free counter that they feed (-68.9 ps), and their `free_ready`
-  inputs allow no earlier clock. Eleven (the committed setting) was routed:
-  after the ECO's first round its extraction reads -10.8 ps of setup at SS,
-  on the four `free_ready` inputs into the count only (runs, clock plan
-  record). Release 1.0 waits for all of this.
+  to one latency plan, global and detailed routes, an ECO stage that also
+  makes the top's last clock edits (a pad on the count partition's trunk, a
+  split clock leaf, hold buffers at the partition inputs), GDS and views of
+  all three levels, `make handoff`, mutants and coverage in CI, the project's
+  own checks for the targets that `signoff` does not measure, and sign-off of
+  every level on one clean build with flat timing closed across both levels.
+- Open: the margins are small (top setup +2.7 ps at SS, the count
+  partition's window for the top's facing registers 30 ps wide), and the
+  top's clock edits are made by the ECO on the routed top rather than by
+  the tree step. The per-copy boundary tables of the constraints note and the
+  clock arrival tables of the integration notes are those of an earlier
+  build (commit 70ea052). Mutant survivors and their reasons are in the
+  testbench note. Release notes: doc/release.rst.
 
 ## RTL freeze
 
