@@ -357,7 +357,7 @@ build, which is only read, and ``HANDOFF_ROOT`` the output.
    * - layout
      - ``LEVEL.gds``
      - gds
-     - 70ea052
+     - 0ccc126 (top), cbb51ac (partitions)
      - KLayout stream of the final DEF. The top's stream already holds the
        partitions' own GDS, with ``mre_pipe`` placed four times and
        ``mre_count`` once. The memories are empty cells, because the kit
@@ -365,14 +365,14 @@ build, which is only read, and ``HANDOFF_ROOT`` the output.
    * - abstract
      - ``LEVEL.lef``
      - views
-     - 70ea052
+     - 0ccc126 (top), cbb51ac (partitions)
      - ``write_abstract_lef -bloat_occupied_layers``: every signal pin, one
        obstruction over each layer in use, and ``VDD`` and ``VSS`` on M5 for
        the partitions and on M9 for the top
    * - timing at SS, TT and FF
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - views
-     - 70ea052
+     - 0ccc126 (top), cbb51ac (partitions)
      - ``write_timing_model`` on the finish stage's SPEF, in functional mode
        with the propagated clock tree, one OpenROAD session per corner, no
        driving cell on any input, and the difference that the 5% derates
@@ -381,24 +381,24 @@ build, which is only read, and ``HANDOFF_ROOT`` the output.
    * - netlist
      - ``LEVEL.v``
      - finish
-     - 70ea052
+     - 0ccc126 (top), cbb51ac (partitions)
      - written without fill and tap cells. The top instantiates the two
        partitions as black boxes.
    * - parasitics
      - ``LEVEL.spef``
      - finish
-     - 70ea052
+     - 0ccc126 (top), cbb51ac (partitions)
      - OpenRCX with the kit's extraction rules
    * - constraints
      - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc`` and
        the files that they source
      - constraints
-     - 9b713b6
+     - as the manifest lists, by file (192b299 for the top's functional SDC)
      - as committed
    * - resolved constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - handoff
-     - uncommitted
+     - 0ccc126 (top), cbb51ac (partitions)
      - each mode read on the final database in a session of its own and
        written back with ``write_sdc``
 
@@ -426,11 +426,10 @@ source latency of zero, and no driving cell on any input).
 
 A file's commit is the last commit that changed a script or constraint named
 in the stamps of its stage and of every stage before it (for the top, the
-partitions' stages too). The partitions' finish, GDS and views stages last
-ran before 70ea052. At that commit their ECO ran again and wrote the same
-databases, so make kept the later stages, and their inputs are unchanged
-since. The resolved constraints were written by hand-off scripts that were
-not yet committed, and the manifest marks them uncommitted.
+partitions' stages too). For the partitions that is cbb51ac, which moved the
+top's clock edits out of the ECO script that every level hashes; their ECO
+ran again at 1dd0375 and cbb51ac and wrote the same databases, so make kept
+the later stages.
 
 The hand-off stops, before it copies anything, when:
 
@@ -452,11 +451,9 @@ is compared with its source. Each of the ``tests/cases/handoff_*.sh`` cases
 breaks a linked copy of the build tree, and ``make handoff-cases`` passes
 only when the hand-off rejects each one with the expected line.
 
-The table comes from ``make handoff`` on the clean build (``make signoff`` at
-commit 70ea052), run at commit 7802f0d. It gave 37 files of 493 MB. The
-abstracts have 230, 173 and 533 pins (pipe, count, top, with ``VDD`` and
-``VSS``). The timing views have 101, 72 and 332 clock-to-output arcs, and
-every one was ordered from FF to SS.
+The table comes from ``make handoff`` on the clean build of commit 0ccc126,
+run at that commit. It gave 37 files of 493 MB and ended with ``HANDOFF
+PASS``.
 
 Sources
 -------
