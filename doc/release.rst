@@ -56,6 +56,11 @@ The README's targets table gives every figure of this build. The main ones:
   the specification's utilization goals.
 - Nine scan chains at the top and eight in each partition, flushed with
   zeros, ones and a random pattern on the final netlists.
+- The floorplan check (``make check``) passes at all three levels on the
+  build's placements. At the top it held the pipes to 1.5 um from the die
+  edge, a rule that predates the band of port buffers beside them (4.86 um
+  as built since commit a6ade02), and failed on that alone; it now allows
+  5.0 um (commit after 0ccc126), and its bad cases are still rejected.
 
 Deliverables
 ------------

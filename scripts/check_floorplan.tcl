@@ -9,7 +9,9 @@ set halo_target 2.0                  ;# um of keep-out around every macro
 set pipe_corner_length 30.0          ;# um from the pipe's east corner for its inner pins
 set partition_channel 12.0           ;# um, widest channel between two partitions
 set bank_reach 55.0                  ;# um from the crossbar centre to a bank's centre
-set edge_gap 1.5                     ;# um from a pipe's outer edge to the die edge
+# A pipe stands off the die edge by its halo and a band of six rows that holds
+# the port buffers of the copy and departure ports (4.86 um as built).
+set edge_gap 5.0                     ;# um from a pipe's outer edge to the die edge
 set seam_offset 1.0                  ;# um from the island's centre line to the seam
 
 set failures 0

@@ -124,3 +124,4 @@ every level; the top's clock tree and routing; flat timing.
 | eco-pad (clean, 1dd0375) | halyard_mre | the ECO adds one pad to the count's trunk (free_ready -9.8 to +15.5 ps, set_ready 49.9 to 21.6 ps); rounds 1,824 s and 908 s; sign-off 28 passed, clocks failed (TT clock slew 60.2 ps on a rehung leaf, port skew of free_event[3]); flat hold -4.3 ps at FF on dep3_handle | +2.7 | 0 | +6.1 FF | | 0 | 22,621 placed | | halyard_mre_clock_plan.rst |
 | eco-split (clean, c6ea030) | halyard_mre | leaf split fed from the leaf's output, 19 hold buffers at partition inputs; free counter -3.7 ps (free event registers 30 ps later), the flavour round's +1.7 ps came from a pin swap that it does not apply | -3.7 | -3.7 | +6.3 FF | | 0 | 22,632 placed | | halyard_mre_clock_plan.rst |
 | make-signoff (clean, 0ccc126) | all | `make signoff RECORD=1` in a clean clone: the partitions as in 1961c5f (byte for byte), the top's ECO with the split buffer fed from the leaf driver's input (round 1 1,264 s, 214 cells, 361 nets, 0 markers); its first top ECO session was killed by the out-of-memory killer beside other runs, so the top was built with `make gds views LEVEL=halyard_mre` and signed off with the commands of make signoff's last step. SIGNOFF PASS at all three levels (top 29 checks, partitions 28 each); every own check passes, flat timing (setup +0.2 ps SS, hold +0.8 ps FF, both modes), insertion (pipes 343.0 to 362.8 ps, count 339.8 ps), block idle power 8.08%, scan flush of 9, 8 and 8 chains | top +2.7, pipe +7.5, count +0.2 | 0 | top +6.2, pipe +5.8, count +4.9 FF | 0 | 0 | top 22,618 placed | | halyard_mre_clock_plan.rst, signoff.csv |
+| check-top (clean, 0ccc126) | halyard_mre | `make check` on the build's placement: 8 failures, all from the pipes' 1.5 um edge rule, which predates the port band (4.86 um); with the rule at 5.0 um, 0 failures, and `make check-cases` rejects every bad case | | | | | | | | |
