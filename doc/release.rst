@@ -3,8 +3,9 @@ Halyard-MRE release 1.0
 
 Release 1.0 is the block as built by ``make signoff RECORD=1`` from a clean
 checkout at commit 0ccc126, on the ASAP7 kit at 1.2 GHz (833 ps at SS). The
-commits after it change documents and run records only, so a clean build at
-the release commit runs every layout stage with the same inputs. The build
+commits after it change documents, run records and the floorplan check's
+edge rule only, so a clean build at the release commit runs every layout
+stage with the same inputs. The build
 ran as ``make signoff RECORD=1`` in a clean clone. Its top level was built
 with ``make gds views LEVEL=halyard_mre`` and signed off with the commands of
 ``make signoff``'s last step, because the first ECO session of that run was

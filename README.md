@@ -14,7 +14,8 @@ with four pipe partitions (`mre_pipe`) and one count partition (`mre_count`).
 The design is signed off at all three levels: SIGNOFF PASS for `halyard_mre`,
 `mre_pipe` and `mre_count` on the clean build of commit 0ccc126, and every
 project check passes on the same databases, flat timing across both levels
-among them. The build ran as `make signoff RECORD=1` in a clean clone at that
+among them (the floorplan check with the edge rule of commit 2f999b9). The
+build ran as `make signoff RECORD=1` in a clean clone at that
 commit; its top level was built and signed off by the same commands in a
 second step, because its first ECO session was ended by the out-of-memory
 killer while other runs shared the machine (runs, clock plan record).
