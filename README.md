@@ -35,7 +35,7 @@ holds each level's figures from that run.
 | node read latency | at most 9 cycles, equal from every bank | 6 | island unit testbench (128,020 checks) |
 | testbench | every run passes | 11 of 11 at every level, and the pipe testbench | bench check |
 | coverage | 90% of lines and branches | top 100% and 99.8%, pipe 100% and 98.9%, count 100% and 99.4% | coverage check |
-| mutants | 85% of 30, 70% of 20 in control | top 93% and 100%, pipe 97% and 95%, count 100% and 95%; survivors and their reasons in doc/testbench.rst | mutants check |
+| mutants | 85% of 30, 70% of 20 in control | top 93% and 100%, pipe 97% and 95% (93% and 90% by the top-level testbench alone, which is what a release counts), count 100% and 95%; survivors and their reasons in doc/testbench.rst | mutants check |
 | pipe utilization | 54% (outline at most 4,425 um2) | outline 4,375.6 um2 | runs/signoff.csv |
 | count utilization | 52% (outline at most 22,200 um2) | outline 22,116.3 um2 | runs/signoff.csv |
 | channels between partitions | at most 12 um | 3.94, 3.94 and 4.01 um | `scripts/own/channels.sh` |
