@@ -145,6 +145,79 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::info FLW 119 [format "%d clock nets split, worst register clock slew %.1f ps at SS" [dict size $split_nets] $worst_clock_slew]
 
+# PARTITION PIN ENVIRONMENT
+# A view's pins carry no slew or load limit, so neither repair nor the
+# top's sign-off sees a slow edge there. Each partition was signed off with a
+# BUFx2 at every input and 10 fF on every output. Flat timing of the clean
+# build of commit 0ccc126 read 52 pins over the kit's 320 ps at SS, all on
+# nets across a boundary: push_data driven by one inverter into four pipes
+# (420 ps at the pin), fwd_handle of the pipes at 30 to 43 fF on their way to
+# the count partition, and init_done at 43 fF, which the count's own port
+# wire (22 fF) took to 467 ps at the first gate of the top. Every output pin
+# over 10 fF gets a buffer at the pin that drives the rest of the net, and
+# every input pin over 250 ps at SS a buffer at the pin of its own, so that
+# the repair below sees the trunk's slew at a cell of the top. Up to 17 ps
+# were read between a pin and the first cell behind it. The scan and test
+# mode inputs are held by case analysis and are left out.
+set pin_buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0]
+set pin_load_limit 10.0
+set pin_slew_limit 250.0
+set pin_buffers 0
+proc pin_load {pin} {
+  utl::teeStringBegin
+  report_net -digits 2 [get_full_name [get_nets -of_objects $pin]]
+  set text [utl::teeStringEnd]
+  if {![regexp {Total capacitance: ([0-9.]+)} $text -> load]} {
+    utl::error FLW 121 "no load read for [get_full_name $pin]"
+  }
+  return $load
+}
+sta::worst_slack_cmd max
+set pin_edits {}
+foreach inst [macros] {
+  if {[[$inst getMaster] getName] ni $partitions} {
+    continue
+  }
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set terminal [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $terminal in {clk scan_en test_mode}} {
+      continue
+    }
+    set pin [get_pins $name/$terminal]
+    if {[$iterm isOutputSignal]} {
+      set load [pin_load $pin]
+      if {$load > $pin_load_limit} {
+        lappend pin_edits [list $iterm output $load]
+      }
+    } else {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $pin_slew_limit} {
+        lappend pin_edits [list $iterm input $slew]
+      }
+    }
+  }
+}
+foreach edit $pin_edits {
+  lassign $edit iterm direction figure
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set box [$iterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set label [string map {[ _ ] _ / _} $pin_name]
+  if {$direction eq "output"} {
+    insert_buffer -buffer_cell $pin_buffer_cell -net [get_nets [[$iterm getNet] getName]] -location $location \
+      -buffer_name eco_pin_$label -net_name eco_pin_net_$label
+    utl::info FLW 122 [format "%s drives %.1f fF, buffered at the pin" $pin_name $figure]
+  } else {
+    insert_buffer -buffer_cell $pin_buffer_cell -load_pins [get_pins $pin_name] -location $location \
+      -buffer_name eco_pin_$label -net_name eco_pin_net_$label
+    utl::info FLW 123 [format "%s at %.1f ps, buffered at the pin" $pin_name $figure]
+  }
+  incr pin_buffers
+}
+utl::info FLW 124 "$pin_buffers partition pins buffered to their signed-off environment"
+
 # HOLD AT THE PARTITIONS' INPUTS
 # Flat timing reads hold at FF into the partitions about 11 ps worse than this
 # run does on their views: the flat reference register is the block's mean,

@@ -100,11 +100,20 @@ for mode in func shift; do
     fi
     setup=${BASH_REMATCH[1]}
     hold=${BASH_REMATCH[2]}
+    electrical=$(grep -E '^FLAT electrical ' "$log" | tail -1)
+    if [[ ! $electrical =~ ^FLAT\ electrical\ slew\ ([0-9]+)\ capacitance\ ([0-9]+)$ ]]; then
+      echo "FAIL flat $mode $corner: no electrical count (log $log)"
+      failed=1
+      continue
+    fi
+    slews=${BASH_REMATCH[1]}
+    loads=${BASH_REMATCH[2]}
     verdict=PASS
     awk -v s="$setup" -v h="$hold" 'BEGIN {exit !(s >= 0 && h >= 0)}' || verdict=FAIL
+    [ "$slews" -eq 0 ] && [ "$loads" -eq 0 ] || verdict=FAIL
     [ $dry -eq 1 ] && verdict="DRY RUN"
     [ "$verdict" = FAIL ] && failed=1
-    echo "$verdict flat $mode $corner: worst setup $setup ps, hold $hold ps"
+    echo "$verdict flat $mode $corner: worst setup $setup ps, hold $hold ps, pins over slew limit $slews, over load limit $loads"
   done
 done
 
@@ -114,7 +123,7 @@ if [ $dry -eq 1 ]; then
 fi
 echo "boundary paths of each partition copy: $out/boundary.txt"
 if [ $failed -eq 0 ]; then
-  echo "PASS flat: setup and hold met in func and shift at SS and FF"
+  echo "PASS flat: setup, hold, slew and load limits met in func and shift at SS and FF"
 else
   echo "FAIL flat: see the lines above"
 fi

@@ -126,6 +126,13 @@ foreach cell [get_cells -filter "ref_name =~ mre_*"] {
   }
 }
 
+# ELECTRICAL LIMITS
+# A partition's view carries no slew or load limit at its pins, so the nets
+# across a boundary meet the kit's limits only here, with both ends in place.
+report_check_types -max_slew -max_capacitance -violators -digits 1
+puts [format "FLAT electrical slew %d capacitance %d" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "FLAT setup %.1f hold %.1f" $setup $hold]
