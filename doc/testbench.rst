@@ -116,6 +116,9 @@ Runs
        with both its freed words waiting. The paused bank takes the set of a
        four-copy handle, then the set of a one-copy handle in the same count
        word, and the one-copy handle departs before the bank runs again.
+       Then every bank paused the same way, each holding one update and bank 0
+       two sets of its own, while 4 departures a bank and 48 more fill the
+       bank queues and the spill queue: none may be dropped.
      - ``free_rate_permille``
    * - ``+test=apb``
      - Both tables written and read under full traffic, including other lanes
@@ -211,8 +214,8 @@ its default draw. The pipe and count partitions are tested where they stand,
 so a mutant inside ``mre_pipe`` or ``mre_count`` is judged at the top-level
 ports only. The clean build's runs left top mutants 10, 22 and 23, pipe
 mutants 6, 11, 98 and 101, and count mutants 26, 102, 103 and 105. We added
-checks to the contention and idle runs and a case of sets at a paused bank to
-the frees run, which kill four of them. A testbench of the pipe partition
+checks to the contention and idle runs, and to the frees run a case of sets
+at a paused bank and a backlog behind paused banks, which kill five of them. A testbench of the pipe partition
 alone kills pipe mutants 11 and 101 (Pipe testbench, below).
 
 .. list-table:: Mutants killed by the added checks
@@ -261,6 +264,34 @@ alone kills pipe mutants 11 and 101 (Pipe testbench, below).
        set (Halyard-MRE specification, Sets). The four-copy handle
        ``0x3352`` took the one-copy handle's count and was freed with three
        of its four departures given.
+   * - count
+     - 105
+     - In bank 0 an update waits while both freed words are held even when
+       none is in flight, so the paused bank does not pick its next set or
+       departure.
+     - ``test=frees``, paused backlog. Each bank queue holds 4 departures and
+       the spill queue 48 (Halyard-MRE specification, Bank load and pending
+       departures), and a departure is dropped only when its bank's queue is
+       full (Halyard-MRE interface, Departures and counts). Bank 0's second
+       set stayed in the set queue, its departures went to the spill queue,
+       and handles ``0x27CD``, ``0x27CE`` and ``0x27CF`` were never freed,
+       with ``DEC_OVERFLOW`` set.
+
+**Bank 0's deferred update (105).** The design picks the next update while
+both freed words are held and holds back only its write. The mutant holds
+back the pick, so the update writes two cycles later, after the older freed
+word has gone to the free queue, and departures for its word that arrive
+meanwhile enter the bank queue instead of joining it. While the bank runs,
+counts, frees and flags are unchanged, and the figures for latency and order
+of frees are too loose to tell the two apart. What differs is the storage of
+a bank paused with nothing in flight. Given two sets, the design takes the
+first into its held update and the second into the slot, and its queue stays
+open to departures of other handles. The mutant leaves the first set in the
+slot and the second in the set queue, and a set waiting there sends the
+bank's departures to the spill queue so that none passes it. The paused
+backlog in ``test=frees`` fills every bank queue and the spill queue to the
+stated 112 entries, so bank 0's four departures find no room. The case adds
+about 970 cycles to ``test=frees`` (11,938 cycles in all).
 
 The runs below were made with the added checks, from the project's root, on
 two cores (``taskset -c 13-14``).
@@ -289,6 +320,10 @@ two cores (``taskset -c 13-14``).
      - ``signoff run signoff/halyard_mre.toml --only coverage -j 2 --out /var/cache/halyard/build/s10/tb2_coverage_halyard_mre``
      - 2026-12-26
      - coverage passes (SIGNOFF PARTIAL), lines 1,185 of 1,185, branches 452 of 453 (one branch of the reset synchronizer, as before)
+   * - count
+     - ``signoff run signoff/mre_count.toml --only bench,mutants -j 2 --out /var/cache/halyard/s13/m105/run2``
+     - 2026-12-26
+     - bench and mutants pass (SIGNOFF PARTIAL), 30 of 30 and 20 of 20 caught (106 set aside by rule), with the paused backlog in the frees run; mutant 105 caught by ``test=frees``
 
 The added checks lengthen ``test=contention`` from 28,307 to 41,551 cycles,
 ``test=idle`` from 31,179 to 31,660 cycles and ``test=frees`` from 4,764 to
@@ -401,6 +436,7 @@ The verdict of the first run was SIGNOFF PARTIAL, and it took 10 minutes 55
 seconds. The second ran ``--only bench,mutants`` on the same core. Sign-off counts an extra bench only outside a release. By the
 top-level testbench alone the pipe's draws stay at 28 of 30 and 18 of 20.
 
+
 Survivors
 ~~~~~~~~~
 
@@ -429,12 +465,6 @@ Survivors
      - 98
      - ``done_valid`` inverted in the root enable.
      - Equivalent on every list that the interface note allows (below).
-   * - count
-     - 105
-     - Bank 0 holds back the pick of its next update whenever both its freed
-       words are held, also with no update in flight.
-     - Not equivalent, but only the cycle and lane of a free can move, which
-       no check drawn from the documents can judge (below).
 
 **Root gates.** Every register behind a root gate keeps its value at an edge
 at which the gate's enable is low, because the enable covers each term that
@@ -454,7 +484,10 @@ the gate would have stopped therefore changes nothing, and a gate held open
 cycle after reset. With ``scan_en`` high, 6 lets the pipe's gate follow its
 enable, which by the same argument changes nothing either. Only clock power
 differs, and a bench could see the gates only inside the design, which
-sign-off's rules for benches do not allow.
+sign-off's rules for benches do not allow. An assertion in the RTL would not serve either: the
+mutants check simulates the design as Yosys writes it back after the
+mutation, without its assertions (the mutated netlist of the clean build of
+commit 0ccc126 holds none).
 
 **Done in the root enable (98).** With ``done_valid`` inverted, the enable is
 high whenever ``done_valid`` is low. ``done_valid`` is set in the cycle after
@@ -480,16 +513,3 @@ The count partition registers the same reset at the same edge, clears
 initialization ends are ignored, Halyard-MRE interface, Resets). Both change
 the pipe partition's own ports, which only a bench at the pipe level would
 see. The pipe testbench catches both there.
-
-**Bank 0's deferred update (105).** The design picks the next update while
-both freed words are held and holds back only its write. The mutant holds
-back the pick, so the update writes two cycles later, after the older freed
-word has gone to the free queue, and departures for its word that arrive
-meanwhile enter the bank queue instead of joining it. Counts, frees and
-flags are unchanged. The state needs a group of four banks to free handles
-faster than the group's one take per cycle, and it occurs in ``test=frees``,
-whose checks all pass with the mutant. The specification gives the
-departure-to-free latency only for a quiet partition (9 to 10 edges) and as
-about 50 at rated load, and the interface note leaves the order of frees
-free, so a check that tells the mutant apart would have to take its cycle
-counts from the RTL.

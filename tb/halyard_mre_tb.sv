@@ -2056,7 +2056,139 @@ module halyard_mre_tb;
       wait_free(quad, $sformatf("frees paused bank %0d, four-copy handle", bank));
       drain(2000, "frees paused bank");
     end
+    frees_paused_backlog();
     finish_checks("frees");
+  endtask
+
+  // Every bank paused with both its freed words held, then a backlog that fills
+  // each bank's 4-entry pending queue and the 48-entry spill queue, 112 entries
+  // in all. Bank 0 takes two sets while paused with nothing in flight; the sets
+  // go ahead of its departures but take no room from them. A departure is
+  // dropped only when its bank's queue and the spill queue are both full, so
+  // every handle must be freed once the banks run again, with no DEC_OVERFLOW.
+  task automatic frees_paused_backlog();
+    int word_handle[$];
+    int third[$];
+    int backlog[$];
+    int set_first;
+    int set_second;
+    int unfreed;
+
+    // handles: two four-handle words a bank, a third word, the backlog
+    for (int w = 0; w < 2; w++) begin
+      for (int b = 0; b < 16; b++) begin
+        for (int k = 0; k < 4; k++) begin
+          word_handle.push_back((600 + 4 * w + k) * 16 + b);
+        end
+      end
+    end
+    for (int b = 1; b < 16; b++) begin
+      third.push_back(608 * 16 + b);
+    end
+    for (int r = 0; r < 7; r++) begin
+      for (int b = 0; b < 16; b++) begin
+        backlog.push_back((612 + 4 * r) * 16 + b);
+      end
+    end
+    set_first = 640 * 16;
+    set_second = 644 * 16;
+
+    foreach (word_handle[i]) begin
+      send(single_group[i % 4], word_handle[i], 1);
+    end
+    foreach (third[i]) begin
+      send(single_group[(i + 1) % 4], third[i], 1);
+    end
+    foreach (backlog[i]) begin
+      send(single_group[i % 4], backlog[i], 1);
+    end
+    foreach (word_handle[i]) begin
+      wait_copies(word_handle[i], "frees paused backlog");
+      void'(take_held(word_handle[i]));
+    end
+    foreach (third[i]) begin
+      wait_copies(third[i], "frees paused backlog");
+      void'(take_held(third[i]));
+    end
+    foreach (backlog[i]) begin
+      wait_copies(backlog[i], "frees paused backlog");
+      void'(take_held(backlog[i]));
+    end
+
+    // lanes 1 to 3 full of zero-count frees
+    free_mode = FREE_ONE_LANE;
+    auto_groups = '{4};
+    auto_percent = 100;
+    auto_on = 1;
+    wait_cycles(120);
+
+    // Two words of four freed handles in every bank. The last three departures
+    // of a word follow its first by three cycles and join its update.
+    for (int i = 0; i < 32 + 3; i++) begin
+      logic [3:0] valid;
+      int h[4];
+      valid = '0;
+      h = '{0, 0, 0, 0};
+      if (i < 32) begin
+        valid[0] = 1'b1;
+        h[0] = word_handle[4 * i];
+      end
+      if (i >= 3) begin
+        valid[3:1] = 3'b111;
+        for (int k = 1; k < 4; k++) begin
+          h[k] = word_handle[4 * (i - 3) + k];
+        end
+      end
+      script_vector(valid, h[0], h[1], h[2], h[3]);
+    end
+    wait_script();
+    wait_cycles(20);
+
+    // one held update in every other bank, two sets for bank 0
+    for (int c = 0; c < 4; c++) begin
+      logic [3:0] valid;
+      int h[4];
+      valid = '0;
+      h = '{0, 0, 0, 0};
+      for (int k = 0; k < 4; k++) begin
+        if (4 * c + k > 0) begin
+          valid[k] = 1'b1;
+          h[k] = third[4 * c + k - 1];
+        end
+      end
+      script_vector(valid, h[0], h[1], h[2], h[3]);
+    end
+    wait_script();
+    send(single_group[0], set_first, 1);
+    send(single_group[1], set_second, 1);
+    wait_copies(set_first, "frees paused backlog");
+    wait_copies(set_second, "frees paused backlog");
+    void'(take_held(set_first));
+    void'(take_held(set_second));
+    wait_cycles(20);
+
+    // four departures a bank, then three more a bank for the spill queue
+    for (int i = 0; i < backlog.size(); i += 4) begin
+      script_vector(4'hF, backlog[i], backlog[i + 1], backlog[i + 2], backlog[i + 3]);
+    end
+    wait_script();
+    wait_cycles(20);
+
+    // the banks run again, then the two set handles depart
+    auto_on = 0;
+    free_mode = FREE_ALWAYS;
+    wait_cycles(300);
+    unfreed = 0;
+    foreach (backlog[i]) begin
+      if (model.has_packet(backlog[i])) begin
+        unfreed++;
+      end
+    end
+    script_vector(4'b0011, set_first, set_second, 0, 0);
+    wait_script();
+    drain(3000, "frees paused backlog");
+    $display("frees paused backlog: %0d departures held behind paused banks, %0d not freed", backlog.size(), unfreed);
+    check_error_register("frees paused backlog");
   endtask
 
   // TEST: APB
