@@ -255,3 +255,39 @@ foreach inst [macros] {
   }
 }
 utl::info FLW 120 "$input_pads hold buffers at partition inputs under $flat_hold_margin_ps ps at FF"
+
+# HOLD FROM THE CLK INPUT PORTS
+# The flat reference register sits 12.8 ps earlier at FF than the top's own
+# (commit d206c31, with the partition pin buffers), so an input port's hold reads
+# that much worse flat: desc_valid read +12.3 ps here and -0.5 ps flat. Each
+# input port on clk under the same 17 ps at FF gets hold buffers in front of
+# its worst endpoint, as long as its setup stays over the margin. Endpoints at
+# a partition pin are left to the rule above.
+set port_pads 0
+foreach port [all_inputs -no_clocks] {
+  set port_name [get_full_name $port]
+  if {[regexp {^(rst_n|presetn|scan_en|test_mode|apb_.*|scan_in\[8\])$} $port_name]} {
+    continue
+  }
+  for {set pad 0} {$pad < 4} {incr pad} {
+    set hold [get_property $port slack_min]
+    set setup [get_property $port slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup]
+        || $hold >= $flat_hold_margin_ps || $setup < $eco_setup_margin_ps + 30} {
+      break
+    }
+    set paths [find_timing_paths -from $port -path_delay min -scenes fast]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set endpoint [get_property [lindex $paths 0] endpoint]
+    if {[get_property [get_cells -of_objects $endpoint] ref_name] in $partitions} {
+      break
+    }
+    insert_buffer -buffer_cell $hold_pad_cell -load_pins $endpoint -buffer_name eco_port_hold_$port_pads \
+      -net_name eco_port_hold_net_$port_pads
+    utl::info FLW 125 [format "%s at %.1f ps of hold at FF, buffered before %s" $port_name $hold [get_full_name $endpoint]]
+    incr port_pads
+  }
+}
+utl::info FLW 126 "$port_pads hold buffers behind input ports under $flat_hold_margin_ps ps at FF"
