@@ -69,6 +69,17 @@ read back from the file. Extracted in the same session, the parasitics
 reached STA with a fifth to a half of the SPEF's capacitance, and the views
 were up to 265 ps short on the count's outputs.
 
+A view carries no slew or load limit at its pins, so the top has to keep each
+partition in the environment it was signed off in. The top's ECO buffers
+every partition output whose net holds more than 10 fF, and every input
+that sees more than 250 ps at SS, with a BUFx4 at the pin. The net's load
+counts the capacitance that the view gives its own pin, so the rule is
+stricter than the 10 fF of the partition's sign-off. The 250 ps leave room
+for the up to 17 ps that flat timing read between a pin and the first cell
+behind it, under the kit's 320 ps. Flat timing checks the kit's slew and load
+limits on every pin, those across the boundaries included (run record: slew
+across the partition boundaries).
+
 Port budgets are set with ``at_mean_arrival``. Before the clock tree is built
 they count from the ideal clock edge, and after it from the register whose
 clock arrival is nearest the mean of the level's registers.
@@ -641,114 +652,125 @@ a cycle after the edge.
 Four pipe placements
 ~~~~~~~~~~~~~~~~~~~~
 
-The tables of this section were measured on the clean build of commit
-70ea052, before the views carried the derates (Environment, above), and have
-not been measured again. ``scripts/own/flat_timing.sh`` now writes the worst
-path across each copy's pins for every mode and corner to ``boundary.txt``,
-and ``scripts/boundary_top.tcl`` the same for the top's own run.
+One pipe database, built against the one constraint set above, is placed
+four times. We timed every copy's interfaces on the release build (the
+clean build of commit 0ccc126 with the top's ECO and later stages rerun at
+commit 9e99f4d, integration notes) in two ways:
 
-The top's outside at the new plan, copy by copy, against the one pipe budget
-(ps, setup at SS and hold at FF):
+- The top's own run, ``scripts/boundary_top.tcl``: one OpenROAD session a
+  corner on the routed top, with the partitions as their views of that
+  corner, the finish stage's SPEF and the functional SDC, read again after
+  the SPEF. Its worst slacks are setup +5.0 ps at SS and hold +6.1 ps at FF.
+  For each interface it gives the worst path into or out of the copy's pins.
+- Flat timing, ``scripts/own/flat_timing.sh``: both levels' netlists and SPEF
+  in OpenSTA, one session a corner, which writes the worst path through each
+  copy's pins to ``boundary.txt``.
+
+The top's own run, slack in ps, setup at SS / hold at FF. The paths out of a
+pipe's ``scan_out`` end at a lockup latch, whose input is false in
+functional mode.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - pipe ports
      - ``u_pipe0``
      - ``u_pipe1``
      - ``u_pipe2``
      - ``u_pipe3``
-     - budget
    * - ``push_valid``, ``push_data``
-     - 333 / 14
-     - 337 / 17
-     - 370 / 52
-     - 372 / 57
-     - 445 / 0
+     - +205.7 / +62.4
+     - +212.0 / +60.9
+     - +81.2 / +95.1
+     - +95.0 / +80.4
    * - ``push_credit``
-     - 162 / -11
-     - 153 / -15
-     - 255 / 38
-     - 272 / 49
-     - 410 / -55
+     - +404.2 / +60.6
+     - +374.0 / +73.5
+     - +303.0 / +122.3
+     - +238.8 / +159.6
    * - ``node_req_*`` outputs
-     - 266 / -21
-     - 320 / -23
-     - 284 / -25
-     - 317 / -25
-     - 460 / -35
+     - +340.9 / +33.6
+     - +313.2 / +39.5
+     - +354.0 / +31.6
+     - +290.2 / +41.7
    * - ``node_req_credit``
-     - 276 / 56
-     - 388 / 100
-     - 270 / 55
-     - 309 / 65
-     - 475 / 0
+     - +255.8 / +122.1
+     - +231.7 / +135.0
+     - +262.8 / +120.3
+     - +247.6 / +109.9
    * - ``node_rsp_*``
-     - 227 / 2
-     - 295 / 2
-     - 269 / 2
-     - 339 / 2
-     - 430 / 0
+     - +305.6 / +67.3
+     - +271.1 / +53.7
+     - +256.2 / +44.3
+     - +219.8 / +37.0
    * - ``copy_valid``, ``copy_data``
-     - 486 / -11
-     - 482 / 25
-     - 453 / 4
-     - 487 / 32
-     - 530 / -30
+     - +200.1 / +26.2
+     - +148.7 / +50.6
+     - +207.6 / +48.9
+     - +176.3 / +64.4
    * - ``copy_credit``
-     - 432 / -34
-     - 481 / -18
-     - 503 / -14
-     - 503 / -18
-     - 535 / -15
+     - +126.1 / +35.4
+     - +136.0 / +26.9
+     - +130.7 / +28.4
+     - +118.8 / +22.3
    * - ``dep_*``
-     - 535 / -23
-     - 556 / -39
-     - 550 / -26
-     - 579 / -27
-     - 530 / -10
-   * - ``fwd_*``, top's part
-     - 140 / 3
-     - 163 / 25
-     - 89 / -3
-     - 116 / 9
-     - 237 / -8
+     - +65.9 / +32.8
+     - +76.3 / +24.0
+     - +70.5 / +25.5
+     - +39.4 / +20.6
+   * - ``fwd_*``
+     - +216.7 / +107.5
+     - +131.8 / +178.4
+     - +289.9 / +88.9
+     - +210.4 / +124.8
    * - ``status_credit_*``
-     - 233 / 30
-     - 265 / 45
-     - 284 / 49
-     - 327 / 68
-     - 420 / 0
+     - +309.0 / +76.7
+     - +287.5 / +82.0
+     - +276.8 / +98.1
+     - +216.9 / +93.2
    * - ``status_idle``, ``status_epoch_busy``
-     - 420 / -4
-     - 466 / 15
-     - 477 / 42
-     - 431 / 56
-     - 565 / -35
+     - +236.3 / +35.4
+     - +139.9 / +63.2
+     - +206.6 / +101.9
+     - +197.6 / +132.2
    * - ``rst_n``
-     - 279 / 70
-     - 287 / 75
-     - 323 / 104
-     - 331 / 110
-     - 445 / 0
-   * - ``scan_out``, top's part
-     - 98 / 169
-     - 173 / 173
-     - 107 / 171
-     - 293 / 169
-     - 247, 307 to the count / -8
+     - +214.6 / +157.4
+     - +221.9 / +151.2
+     - +258.4 / +138.7
+     - +271.2 / +124.3
+   * - ``scan_in``
+     - +377.8 / +297.4
+     - +379.3 / +297.6
+     - +384.3 / +297.7
+     - +387.8 / +300.7
 
-For the forwarded departures and scan the table gives the top's part between
-the two pins, against what the budgets of the two partitions leave it. The
-budget holds at every copy except on the departure inputs (all four, in setup
-and hold) and the copy credit's hold at pipes 0, 1 and 3.
+.. list-table::
+   :header-rows: 1
 
-The worst boundary path of each copy, in functional mode (slack in ps). Flat
-timing loads both levels' netlists and SPEF as ``scripts/own/flat_timing.tcl``
-does. That script's top port budgets count from the register nearest the mean
-of every flat register, a pipe register 36.5 ps later than sign-off's at SS and
-25.5 ps later at FF, so flat timing is given both ways. The paths into the
-lockup latches, which borrow and read 0.0 ps everywhere, are left out.
+   * - count ports
+     - ``u_count``
+   * - ``set_valid``, ``set_handle``, ``set_count``
+     - +317.3 / +42.1
+   * - ``set_ready``
+     - +27.1 / +89.5
+   * - ``dec_*``
+     - +131.8 / +88.9
+   * - ``free_valid``, ``free_handle``
+     - +162.0 / +68.0
+   * - ``free_ready``
+     - +11.9 / +27.0
+   * - ``init_done``
+     - +49.0 / +147.0
+   * - ``status_dec_zero``, ``status_dec_overflow``
+     - +344.7 / +89.8
+   * - ``rst_n``
+     - +283.6 / +124.7
+   * - ``scan_in``
+     - +374.6 / +289.8
+   * - ``scan_out``
+     - +67.5 / +152.3
+
+The worst boundary path of each copy in functional mode (slack in ps):
 
 .. list-table::
    :header-rows: 1
@@ -756,44 +778,43 @@ lockup latches, which borrow and read 0.0 ps everywhere, are left out.
    * - copy
      - top's run, setup at SS
      - top's run, hold at FF
-     - flat, setup at SS (script's reference / sign-off's)
-     - flat, hold at FF (script's reference / sign-off's)
+     - flat, setup at SS
+     - flat, hold at FF
    * - ``u_pipe0``
-     - +79.9, ``dep0_valid``
-     - +15.7, ``copy0_credit``
-     - +40.6, ``dep0_valid`` / +73.5, ``copy_valid`` to ``copy0_valid``
-     - +14.9, ``node_rsp_data[35]`` / -2.7, ``copy0_credit``
+     - +65.9, ``dep0_handle[12]``
+     - +26.2, ``copy_valid`` to the copy event register
+     - +91.9, ``dep0_handle[10]``
+     - +18.4, ``dep0_valid``
    * - ``u_pipe1``
-     - +77.4, ``copy_valid`` to ``copy1_valid``
-     - +14.5, ``dep1_valid``
-     - +38.7, ``dep1_handle[9]`` / +70.2, ``copy_valid`` to ``copy1_valid``
-     - +7.9, ``node_rsp_data[19]`` / -4.9, ``dep1_valid``
+     - +76.3, ``dep1_handle[12]``
+     - +24.0, ``dep1_valid``
+     - +101.0, ``dep1_handle[10]``
+     - +9.8, ``dep1_valid``
    * - ``u_pipe2``
-     - +66.9, ``dep2_valid``
-     - +13.9, ``node_rsp_data[3]``
-     - +27.1 / +62.9, ``dep2_valid``
-     - -2.6 / -2.6, ``node_rsp_data[3]``
+     - +70.5, ``dep2_handle[12]``
+     - +25.5, ``dep2_valid``
+     - +76.4, ``push_data[47]``
+     - +11.1, ``dep2_valid``
    * - ``u_pipe3``
-     - +66.9, ``dep3_handle[0]``
-     - +24.3, ``node_rsp_data[0]``
-     - +16.6 / +52.4, ``dep3_handle[4]``
-     - +7.9, ``node_rsp_data[0]`` / +6.9, ``dep3_valid``
+     - +39.4, ``dep3_valid``
+     - +20.6, ``dep3_handle[1]``
+     - +65.3, ``dep3_valid``
+     - +6.0, ``dep3_handle[11]``
    * - ``u_count``
-     - +16.9, ``free_ready[1]``
-     - +17.8, ``free_ready[0]``
-     - -25.5 / +10.4, ``free_ready[1]``
-     - +11.4, ``set_handle[6]`` / 0.0, ``free_ready[2]``
+     - +11.9, ``free_ready[1]``
+     - +27.0, ``free_ready[1]``
+     - +13.8, ``init_done`` to the APB read data
+     - +14.9, ``free_ready[1]``
 
-Counted from sign-off's reference, flat setup closes at every copy (its
-worst, -1.7 ps on ``desc_data[44]`` inside the top, is sign-off's), and each
-pipe's worst setup path reads 4 to 15 ps below the top's run. Flat hold reads
-16 to 19 ps worse than the top's run on the pipes' inputs (``dep1_valid``,
-``copy0_credit``, ``node_rsp_data[3]``): the pipe's view reads hold at its
-inputs that much better than the flat netlist does. That leaves the copy
-credit 2.7 ps and the departures 4.9 ps short at FF, and ``free_ready`` at
-0.0 ps. The one pipe constraint set therefore holds at all four copies
-wherever the budgets close, and the copies that miss do so on the
-interfaces below.
+Every interface of every copy meets setup and hold in both, so the one pipe
+constraint set holds in all four placements. The departures are the worst
+interface of each pipe, and pipe 3 the worst copy. Flat hold on the departure inputs reads 14.2 to 14.6 ps below
+the top's run. Most of that is the reference register: flat timing counts the port
+budgets from the register nearest the mean of every register in the block,
+12.8 ps earlier at FF than the top's. The count's ``init_done`` path reads
+35 ps better in the top's run than flat. The count's own wire from its
+output buffer to that pin is long (22 fF), and the view's arc does not
+follow flat timing there (runs, slew across the partition boundaries).
 
 Budgets that do not close
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -809,10 +830,12 @@ the top as routed and the partition's own run meet:
   over. In hold the top is at -32 ps and the own run at 20 ps.
 - ``copy_credit`` in hold: the top is at -34 ps and the pipe's own run at 27 ps.
 
-The top's run passes these paths (setup +66.9 ps and +16.9 ps, hold +14.5,
-+17.8 and +15.7 ps), because its views read them 47 to 48 ps shorter in setup
-and 29 to 30 ps longer in hold than the partitions' own runs do. Flat timing
-lies between the two and misses two of them in hold (above). Both levels
+These figures are those of the clean build of commit 70ea052, from which the
+budgets were derived. The top's run passed these paths there, because its
+views read them 47 to 48 ps shorter in setup and 29 to 30 ps longer in hold
+than the partitions' own runs do. On the release build both the top's run
+(setup +39.4 ps on ``dep_*`` and +11.9 ps on ``free_ready``, hold +20.6,
++27.0 and +22.3 ps) and flat timing pass them (table above). Both levels
 count on-chip variation on the same outside launch, the top on its port
 reference (703 ps late against 657 ps midway at SS) and the partition on its
 own reference register and port driver. The budgets there keep the

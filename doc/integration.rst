@@ -8,12 +8,20 @@ places one copy for all four egress pipelines. These notes give what the chip
 must provide and respect around it. Ports, fields and registers are in the
 interface note, and the port budgets in the constraints note.
 
-Figures marked "our session" we measured on the databases of the clean build
-``make signoff`` at commit 70ea052, as listed at the end; they describe that
-build's top and have not been measured again. The other figures come from the
-clean build at commit 0ccc126 (partitions rebuilt at commit 1961c5f with
-views that carry the derates, the top routed on those views), as the run
-records and runs/signoff.csv give them.
+Figures come from the release build, as the run records and
+runs/signoff.csv give them. In a copy of the build folder of the clean build
+of commit 0ccc126, ``make gds views LEVEL=halyard_mre`` at commit 9e99f4d
+reran the top's ECO and the stages after it, whose inputs had changed
+(buffers at the partition pins, below), with the cores and threads that
+``make signoff`` gives the top. ``make signoff RECORD=1`` at the same commit
+then found every stage current and ran every sign-off run and check. Every
+other stage is that of the clean build, and the partitions' databases and
+views are those of commit 1961c5f. Figures marked "our session" we measured on that build's databases
+with ``scripts/boundary_top.tcl``, one OpenROAD session a corner that loads
+the routed top with the partitions as their views of that corner, the finish
+stage's SPEF and the functional SDC. Its worst slacks
+equal sign-off's (setup +5.0 ps at SS, hold +6.1 ps at FF), and it picks
+sign-off's reference registers at all three corners.
 
 Neighbours
 ----------
@@ -58,22 +66,24 @@ pin earlier than to those registers by:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - ``u_intake.queue_fields[3][23]`` (SS), ``u_intake.row[108]`` (FF)
-     - 657.1
-     - 484.7
-     - 385.5
+     - ``u_island.g_pipe[1].u_buffer.entry_bank[15]`` (SS),
+       ``u_island.g_pipe[1].u_buffer.entry_row[74]`` (TT),
+       ``u_island.arrival_hit[9]`` (FF)
+     - 731.0
+     - 540.5
+     - 430.3
    * - ``pclk``
-     - ``u_apb_slave.staged_low[2]``
-     - 203.6
-     - 144.2
-     - 112.0
+     - ``u_apb_slave.staged_low[0]``
+     - 215.3
+     - 151.9
+     - 118.1
 
-Each figure lies midway between the early and late arrival. Sign-off's 5%
-on-chip variation spreads the ``clk`` reference from 610.9 to 703.4 ps at SS
-(our session), and the input ports' setup counts from the late end. The
-top's registers spread from 335.2 to 686.5 ps (mean 631.4 ps), and the port
-registers from 617.7 to 653.9 ps, at SS in the flow's own timing of the
-finish stage.
+Each figure lies midway between the early and late arrival (our session).
+Sign-off's 5% on-chip variation spreads the ``clk`` reference from 680.7 to
+781.3 ps at SS, and the input ports' setup counts from the late end. In the
+flow's own timing of the finish stage, the top's registers sit 335.5 to
+761.7 ps (mean 706.4 ps) and the port registers 624.0 to 734.2 ps behind the
+root of the tree at SS.
 
 Inside the top, each partition's ``clk`` pin is fed by a trunk of its own from
 the ``clk`` port. Our session read these arrivals (early to late):
@@ -83,43 +93,47 @@ the ``clk`` port. Our session read these arrivals (early to late):
 
    * - pin
      - SS (ps)
+     - TT (ps)
      - FF (ps)
    * - ``u_pipe0/clk``
-     - 338.3 to 383.6
-     - 204.7 to 231.8
+     - 337.2 to 382.3
+     - 252.3 to 285.9
+     - 204.2 to 231.1
    * - ``u_pipe1/clk``
-     - 346.1 to 392.2
-     - 210.6 to 238.2
+     - 347.4 to 393.6
+     - 260.8 to 295.3
+     - 211.9 to 239.8
    * - ``u_pipe2/clk``
-     - 352.6 to 399.8
-     - 217.1 to 245.9
+     - 342.0 to 388.0
+     - 257.7 to 292.3
+     - 210.2 to 238.2
    * - ``u_pipe3/clk``
-     - 352.0 to 399.0
-     - 220.8 to 249.9
+     - 358.2 to 405.8
+     - 273.8 to 310.2
+     - 225.9 to 255.6
    * - ``u_count/clk``
-     - 344.0 to 390.0
-     - 204.6 to 231.3
+     - 362.0 to 410.0
+     - 268.1 to 303.4
+     - 215.8 to 243.8
 
 Each partition's port registers sit 336.6 ps (pipe) and 340.1 ps (count)
 behind its pin at SS, against the plan's 350 +- 25 ps
-(``scripts/own/insertion.sh``). On the clean build at commit 0ccc126 the top's
-registers that face the partitions sit 343.0 to 362.8 ps (pipes) and 339.8 ps (count) behind the pins at SS, in the
-window that the paths across the boundary allow (specification, Clocks
+(``scripts/own/insertion.sh``). The top's registers that face the partitions
+sit 346.2 to 369.0 ps (pipes) and 340.1 ps (count) behind the pins at SS, in
+the window that the paths across the boundary allow (specification, Clocks
 between levels: pipe 331 to 400 ps, count 317 to 347 ps). The ECO gives the
-count partition's trunk one pad more than the tree step built, and the
-registers that capture ``desc_data`` sit 75 ps ahead of the top's mean. The
-arrival tables above are those of the build of commit 70ea052.
+count partition's trunk one pad more than the tree step built.
 
 The block gates its own clock at idle. Each partition and each unit of the top
 has a root clock gate after its clock input, and a small always-on stage
 captures every input that cannot be held off (departures, credits, node
 responses, the credit load) and holds the partition's reset register. At idle
 only the top's trunk, the root gates and the always-on stages toggle. Idle
-standard-cell power of the block as a whole is 8.08% of full load
-against the 15% limit: 15.5% for the top's own cells, which carry the
+standard-cell power of the block as a whole is 8.06% of full load
+against the 15% limit: 15.4% for the top's own cells, which carry the
 trunk to every partition, 6.0% in each pipe and 4.2% in the count partition
-(``scripts/own/power_idle.sh block``, all four pipes measured, clean build
-at commit 0ccc126). ``scan_en`` opens every gate. We have not
+(``scripts/own/power_idle.sh block``, all four pipes measured, release
+build). ``scan_en`` opens every gate. We have not
 verified stopping ``clk`` from outside. The always-on stages must see every
 departure, credit and descriptor, so ``clk`` must run whenever a neighbour may
 send one.
@@ -309,16 +323,21 @@ Known limits and open items
 Open items:
 
 - The views, the latency plan's windows and the ECO's clock edits were
-  judged on one routed top (the clean build of commit 0ccc126). The windows
-  are 30 ps wide for the count partition (317 to 347 ps) and the top's worst
-  setup is +2.7 ps at SS, so a parent that clocks the block's pin off its
-  plan, or a partition rebuilt with another latency, moves paths that have
-  little margin.
-- The per-copy boundary tables of the constraints note are those of the
-  clean build of commit 70ea052 and have not been measured again on this
-  build.
-- The clock arrival tables above are those of the clean build of commit
-  70ea052.
+  judged on one routed top (the release build). The windows are 30 ps wide
+  for the count partition (317 to 347 ps) and the top's worst setup is
+  +4.9 ps at SS, so a parent that clocks the block's pin off its plan, or a
+  partition rebuilt with another latency, moves paths that have little
+  margin.
+- The partitions' views carry no slew or load limit at their pins, so the
+  top's repair and sign-off do not see the edges across a boundary. The
+  top's ECO buffers every partition output over 10 fF and every input over
+  250 ps at SS at the pin, the environment in which the partitions were
+  signed off, and flat timing checks the kit's limits on both sides. Limits
+  written into the views would let the top's own repair and sign-off hold
+  them.
+- The block's own timing view carries no pin limits either. A parent must
+  drive each input and load each output as the top's constraints assume
+  (a BUFx2 at every input, 10 fF on every output).
 
 Limits of the block as built:
 
@@ -357,7 +376,7 @@ build, which is only read, and ``HANDOFF_ROOT`` the output.
    * - layout
      - ``LEVEL.gds``
      - gds
-     - 0ccc126 (top), cbb51ac (partitions)
+     - 9e99f4d (top), cbb51ac (partitions)
      - KLayout stream of the final DEF. The top's stream already holds the
        partitions' own GDS, with ``mre_pipe`` placed four times and
        ``mre_count`` once. The memories are empty cells, because the kit
@@ -365,14 +384,14 @@ build, which is only read, and ``HANDOFF_ROOT`` the output.
    * - abstract
      - ``LEVEL.lef``
      - views
-     - 0ccc126 (top), cbb51ac (partitions)
+     - 9e99f4d (top), cbb51ac (partitions)
      - ``write_abstract_lef -bloat_occupied_layers``: every signal pin, one
        obstruction over each layer in use, and ``VDD`` and ``VSS`` on M5 for
        the partitions and on M9 for the top
    * - timing at SS, TT and FF
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - views
-     - 0ccc126 (top), cbb51ac (partitions)
+     - 9e99f4d (top), cbb51ac (partitions)
      - ``write_timing_model`` on the finish stage's SPEF, in functional mode
        with the propagated clock tree, one OpenROAD session per corner, no
        driving cell on any input, and the difference that the 5% derates
@@ -381,13 +400,13 @@ build, which is only read, and ``HANDOFF_ROOT`` the output.
    * - netlist
      - ``LEVEL.v``
      - finish
-     - 0ccc126 (top), cbb51ac (partitions)
+     - 9e99f4d (top), cbb51ac (partitions)
      - written without fill and tap cells. The top instantiates the two
        partitions as black boxes.
    * - parasitics
      - ``LEVEL.spef``
      - finish
-     - 0ccc126 (top), cbb51ac (partitions)
+     - 9e99f4d (top), cbb51ac (partitions)
      - OpenRCX with the kit's extraction rules
    * - constraints
      - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc`` and
@@ -398,7 +417,7 @@ build, which is only read, and ``HANDOFF_ROOT`` the output.
    * - resolved constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - handoff
-     - 0ccc126 (top), cbb51ac (partitions)
+     - 9e99f4d (top), cbb51ac (partitions)
      - each mode read on the final database in a session of its own and
        written back with ``write_sdc``
 

@@ -442,7 +442,11 @@ at +6.6 ps. Every copy's worst input read 10.3 to 10.9 ps less flat than in
 the top's run: the flat reference register is one of the count partition's,
 82 ps ahead of pipe 3's capturing register at FF, and a partition's own hold
 reads a few ps worse flat than on its view. The ECO stage therefore holds
-every partition input to 17 ps of hold at FF in the top's run.
+every partition input to 17 ps of hold at FF in the top's run. The input
+ports on ``clk`` get the same margin: with buffers at the partition pins
+(commit d206c31) ``desc_valid`` read +12.3 ps of hold at FF in the top's run
+and -0.5 ps flat, because the flat reference register sat 12.8 ps earlier at
+FF than the top's.
 
 Where a partition's tree comes out long, the buffers that the builder puts
 between the clk port and the root gate are removed, since the gate sits beside

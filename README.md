@@ -12,40 +12,40 @@ with four pipe partitions (`mre_pipe`) and one count partition (`mre_count`).
 <img src="runs/halyard_mre_final.png" alt="Top level after detailed route: partitions in blue, memories in purple, the top's standard cells in green" width="600">
 
 The design is signed off at all three levels: SIGNOFF PASS for `halyard_mre`,
-`mre_pipe` and `mre_count` on the clean build of commit 0ccc126, and every
-project check passes on the same databases, flat timing across both levels
-among them (the floorplan check with the edge rule of commit 2f999b9). The
-build ran as `make signoff RECORD=1` in a clean clone at that
-commit; its top level was built and signed off by the same commands in a
-second step, because its first ECO session was ended by the out-of-memory
-killer while other runs shared the machine (runs, clock plan record).
-Release 1.0 (doc/release.rst) is this build.
+`mre_pipe` and `mre_count` in the release build, and every project check
+passes on the same databases, flat timing across both levels among them,
+with no pin over the kit's slew or load limit. The release build is
+`make signoff RECORD=1` at commit 9e99f4d in a copy of the build folder of
+the clean build of commit 0ccc126, after `make gds views LEVEL=halyard_mre`
+at 9e99f4d had rerun the top's ECO and the stages after it, the only stages
+whose inputs had changed (runs, slew across the partition boundaries).
+Release 1.1 (doc/release.rst) is this build.
 
 ## Targets and results
 
-Every figure comes from the clean build of `make signoff RECORD=1` at commit
-0ccc126 and its sign-off runs, unless the row says otherwise. runs/signoff.csv
-holds each level's figures from that run.
+Every figure comes from the release build and its sign-off runs, unless the
+row says otherwise. runs/signoff.csv holds each level's figures from that
+run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS | met at SS, TT and FF in both modes at every level: top setup +2.7 ps and hold +6.2 ps, pipe +7.5 ps and +5.8 ps, count +0.2 ps and +4.9 ps | sign-off slack, runs/signoff.csv |
+| core clock | 833 ps at SS | met at SS, TT and FF in both modes at every level: top setup +5.0 ps and hold +6.1 ps, pipe +7.5 ps and +5.8 ps, count +0.2 ps and +4.9 ps | sign-off slack, runs/signoff.csv |
 | copy rate, rated node placement | at least 992 per 1,000 cycles | 1000 (spread placement 1000) | `test=workload`, bench check |
 | walk contexts | 12 to 24 | 24 (lower bound 9 at the 6-cycle node latency) | pipe unit testbench, doc/spec.rst |
 | node read latency | at most 9 cycles, equal from every bank | 6 | island unit testbench (128,020 checks) |
 | testbench | every run passes | 11 of 11 at every level, and the pipe testbench | bench check |
 | coverage | 90% of lines and branches | top 100% and 99.8%, pipe 100% and 98.9%, count 100% and 99.4% | coverage check |
-| mutants | 85% of 30, 70% of 20 in control | top 93% and 100%, pipe 97% and 95% (93% and 90% by the top-level testbench alone, which is what a release counts), count 100% and 95%; survivors and their reasons in doc/testbench.rst | mutants check |
+| mutants | 85% of 30, 70% of 20 in control | top 93% and 100%, pipe 97% and 95% (93% and 90% by the top-level testbench alone, which is what a release counts), count 100% and 100%; survivors and their reasons in doc/testbench.rst | mutants check (count: doc/testbench.rst, runs) |
 | pipe utilization | 54% (outline at most 4,425 um2) | outline 4,375.6 um2 | runs/signoff.csv |
 | count utilization | 52% (outline at most 22,200 um2) | outline 22,116.3 um2 | runs/signoff.csv |
 | channels between partitions | at most 12 um | 3.94, 3.94 and 4.01 um | `scripts/own/channels.sh` |
 | scan | 8 chains per partition, 9 at the top | pipe 8 x 368-369 and count 8 x 642-643, flushed on the final netlists; top 8 x 2,552 and 1 x 136, all flushed with zeros, ones and a random pattern on the final netlists | `scripts/scan_flush.py` |
-| clock insertion | partitions' port registers 350 ps within 25 ps at SS; the top's facing registers in the window of each partition type (pipe 331 to 400 ps, count 317 to 347 ps after its pin) | pipe 336.6 ps, count 340.1 ps; the top's facing registers 343.0 to 362.8 ps after the pipes' pins and 339.8 ps after the count's | `scripts/own/insertion.sh` |
-| SLVT share | at most 35% | pipe 8.7%, count 19.1%, top 10.5%, 13.0% over the block | `scripts/own/vt_share.sh` |
-| idle power | at most 15% of full load, for the block | the block 8.08% (top's own cells 15.5%, pipe 6.0%, count 4.2%) | `scripts/own/power_idle.sh` |
+| clock insertion | partitions' port registers 350 ps within 25 ps at SS; the top's facing registers in the window of each partition type (pipe 331 to 400 ps, count 317 to 347 ps after its pin) | pipe 336.6 ps, count 340.1 ps; the top's facing registers 346.2 to 369.0 ps after the pipes' pins and 340.1 ps after the count's | `scripts/own/insertion.sh` |
+| SLVT share | at most 35% | pipe 8.7%, count 19.1%, top 10.4%, 13.0% over the block | `scripts/own/vt_share.sh` |
+| idle power | at most 15% of full load, for the block | the block 8.06% (top's own cells 15.4%, pipe 6.0%, count 4.2%) | `scripts/own/power_idle.sh` |
 | four-state reset | no control output unknown after reset | passes (462 `clk` and 34 `pclk` samples) | `scripts/own/xcheck.sh` |
 | static IR drop | 1% per partition, 2% top | pipe and count pass; top VDD 1.75%, VSS 1.88% at the bump sources | sign-off ir |
-| flat timing across levels | closes at SS and FF in both modes | passes: setup +0.2 ps at SS and hold +0.8 ps at FF in functional mode, +381.1 ps and +0.8 ps in shift mode, both netlists on their extracted parasitics | `scripts/own/flat_timing.sh` |
+| flat timing across levels | closes at SS and FF in both modes | passes: setup +0.2 ps at SS and hold +3.8 ps at FF in functional mode, +381.1 ps and +3.8 ps in shift mode, no pin over the kit's slew or load limit, both netlists on their extracted parasitics | `scripts/own/flat_timing.sh` |
 | DRC, LVS | clean | pass at every level (DRC on the windows that sign-off draws; LVS traced to the cells' pins, since the kit has no device deck) | sign-off drc, lvs |
 
 The memory models' timing is a typical-only view derated in the SDC, so
@@ -59,18 +59,18 @@ that sign-off draws. The history of earlier layouts is in runs/.
   level with a budget for each partition interface, synthesis, floorplans,
   power grid, placement, scan stitching with a flush simulation, clock trees
   to one latency plan, global and detailed routes, an ECO stage that also
-  makes the top's last clock edits (a pad on the count partition's trunk, a
-  split clock leaf, hold buffers at the partition inputs), GDS and views of
-  all three levels, `make handoff`, mutants and coverage in CI, the project's
-  own checks for the targets that `signoff` does not measure, and sign-off of
-  every level on one clean build with flat timing closed across both levels.
-- Open: the margins are small (top setup +2.7 ps at SS, the count
+  makes the top's last edits (a pad on the count partition's trunk, a split
+  clock leaf, hold buffers at the partition inputs and input ports, buffers
+  at the partition pins), GDS and views of all three levels, `make handoff`,
+  mutants and coverage in CI, the project's own checks for the targets that
+  `signoff` does not measure, and sign-off of every level on one build with
+  flat timing closed across both levels.
+- Open: the margins are small (top setup +5.0 ps at SS, the count
   partition's window for the top's facing registers 30 ps wide), and the
   top's clock edits are made by the ECO on the routed top rather than by
-  the tree step. The per-copy boundary tables of the constraints note and the
-  clock arrival tables of the integration notes are those of an earlier
-  build (commit 70ea052). Mutant survivors and their reasons are in the
-  testbench note. Release notes: doc/release.rst.
+  the tree step. The partitions' views carry no pin limits, so only flat
+  timing checks slew and load across the boundaries. Mutant survivors and
+  their reasons are in the testbench note. Release notes: doc/release.rst.
 
 ## RTL freeze
 

@@ -125,3 +125,6 @@ every level; the top's clock tree and routing; flat timing.
 | eco-split (clean, c6ea030) | halyard_mre | leaf split fed from the leaf's output, 19 hold buffers at partition inputs; free counter -3.7 ps (free event registers 30 ps later), the flavour round's +1.7 ps came from a pin swap that it does not apply | -3.7 | -3.7 | +6.3 FF | | 0 | 22,632 placed | | halyard_mre_clock_plan.rst |
 | make-signoff (clean, 0ccc126) | all | `make signoff RECORD=1` in a clean clone: the partitions as in 1961c5f (byte for byte), the top's ECO with the split buffer fed from the leaf driver's input (round 1 1,264 s, 214 cells, 361 nets, 0 markers); its first top ECO session was killed by the out-of-memory killer beside other runs, so the top was built with `make gds views LEVEL=halyard_mre` and signed off with the commands of make signoff's last step. SIGNOFF PASS at all three levels (top 29 checks, partitions 28 each); every own check passes, flat timing (setup +0.2 ps SS, hold +0.8 ps FF, both modes), insertion (pipes 343.0 to 362.8 ps, count 339.8 ps), block idle power 8.08%, scan flush of 9, 8 and 8 chains | top +2.7, pipe +7.5, count +0.2 | 0 | top +6.2, pipe +5.8, count +4.9 FF | 0 | 0 | top 22,618 placed | | halyard_mre_clock_plan.rst, signoff.csv |
 | check-top (clean, 0ccc126) | halyard_mre | `make check` on the build's placement: 8 failures, all from the pipes' 1.5 um edge rule, which predates the port band (4.86 um); with the rule at 5.0 um, 0 failures, and `make check-cases` rejects every bad case | | | | | | | | |
+| flat-slew (0ccc126) | halyard_mre | flat timing of the release 1.0 build with the kit's slew and load limits read: 52 pins over 320 ps at SS (4 at FF), all on nets across a partition boundary (push_data into four pipes, fwd_handle at 30 to 43 fF, init_done at 43 fF); the views carry no pin limits, so neither the top's repair nor its sign-off saw them | | | | | | | | halyard_mre_boundary.rst |
+| make-signoff (0ccc126 folder, d81f6d1) | all | the top's ECO rerun at d206c31 with buffers at 220 partition pins (round 1 2,024 s, 506 cells, 780 nets, 0 markers), then `make signoff RECORD=1` at d81f6d1: SIGNOFF PASS at all three levels (top 29 checks); own checks pass but flat timing: 0 pins over the slew limit, hold -0.5 ps at FF on desc_valid (the flat reference register 12.8 ps earlier than the top's) | top +4.9 | 0 | top +6.1 FF; flat -0.5 | 0 | 0 | top 22,915 | | halyard_mre_boundary.rst |
+| make-signoff (release 1.1, 9e99f4d) | all | the top's ECO rerun at 9e99f4d in a copy of the 0ccc126 build folder (pin buffers and one hold buffer behind desc_valid; 507 cells, 782 nets, 0 markers), then `make signoff RECORD=1` at 9e99f4d: SIGNOFF PASS at all three levels (top 29 checks, partitions 28 each), every own check passes: flat timing setup +0.2 ps SS, hold +3.8 ps FF, no pin over a slew or load limit; insertion pipes 346.2 to 369.0 ps, count 340.1 ps; block idle 8.06%; SLVT 13.0%; scan flush of 9, 8 and 8 chains; IR VDD 1.75%, VSS 1.88% | top +5.0, pipe +7.5, count +0.2 | 0 | top +6.1, pipe +5.8, count +4.9 FF | 0 | 0 | top 22,916 | | halyard_mre_boundary.rst, signoff.csv |
