@@ -470,24 +470,23 @@ is compared with its source. Each of the ``tests/cases/handoff_*.sh`` cases
 breaks a linked copy of the build tree, and ``make handoff-cases`` passes
 only when the hand-off rejects each one with the expected line.
 
-The table comes from ``make handoff`` on the clean build of commit 0ccc126,
-run at that commit. It gave 37 files of 493 MB and ended with ``HANDOFF
-PASS``.
+The table comes from ``make handoff`` on the release build, run at commit
+9e99f4d. It gave 37 files of 494 MB and ended with ``HANDOFF PASS``.
 
 Sources
 -------
 
-We ran, on the clean build's databases:
+We ran, on the release build's databases:
 
-- an OpenROAD session that loads the top as sign-off's timing check does, at
-  SS and FF in functional mode, for the partition pin arrivals, the reference
-  registers and the worst path through each partition pin
-- an OpenROAD session on each partition at SS and FF, in the views' setting and
-  in sign-off's, for the partitions' reference registers and port figures
-- a flat session of both levels as ``scripts/own/flat_timing.tcl`` loads them,
-  at SS and FF in both modes, and in functional mode once more with
-  sign-off's port reference
+- ``scripts/boundary_top.tcl``, one OpenROAD session a corner on the top
+  with the partitions as their views, for the partition pin arrivals, the
+  reference registers and the worst path of each partition interface
+- the flat timing check, ``scripts/own/flat_timing.sh``, for the worst path
+  through each partition copy's pins
 
-Everything else we read from the clean build's sign-off reports (timing, ir,
-power and the report of each level), its scan chain report, its final DEF and
-its own checks, and from the project's run records.
+The partitions' reference registers and port figures come from sessions on
+each partition of the clean build of commit 70ea052, whose partitions'
+databases differ from the release build's (constraints note, Measuring the
+split). Everything else we read from the release build's sign-off reports
+(timing, ir, power and the report of each level), its scan chain report, its
+final DEF and its own checks, and from the project's run records.
