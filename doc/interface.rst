@@ -20,8 +20,9 @@ synchronous to ``pclk``, which is asynchronous to ``clk``.
 A valid/ready port transfers one item at each rising edge at which both valid
 and ready are high. Valid, once high, is held with its data until the transfer.
 Ready may rise and fall without a valid. A credit port transfers one item per
-cycle in which valid is high, and the receiver returns one credit per one-cycle
-pulse of the credit input.
+cycle in which valid is high. ``copyN_credit`` returns one credit in each cycle
+in which it is high. ``pclk`` may stop between APB accesses, but must run
+during either reset.
 
 Top-level ports
 ---------------
@@ -220,7 +221,7 @@ Operation
 Intake
 ~~~~~~
 
-Each accepted descriptor reads its group entry. Then:
+Each accepted descriptor reads its group entry at the next ``clk`` edge. Then:
 
 - If ``total`` is 0 or ``mask`` is 0, the descriptor is dropped. No pipe gets
   it, and the handle is freed once on ``free_*``. If ``mask`` is not 0 and
@@ -242,14 +243,15 @@ set bitmap bit, lowest port first, with the node's ``rid`` and the descriptor's
 other fields, and then follows ``next`` unless ``last`` is set. The pipe sends a
 copy only while it holds a copy credit. After reset each pipe holds
 ``COPY_CREDITn`` credits (16 at reset), one is spent per copy and one is
-returned per ``copyN_credit`` pulse. A pipe holds at most 63 credits. A pipe
-also holds its copies while the count partition is backed up, as described
-under departures and counts.
+returned in each cycle in which ``copyN_credit`` is high. A pipe holds at most
+63 credits. A pipe also holds its copies while the count partition is backed
+up, as described under departures and counts.
 
 Copy order
 ~~~~~~~~~~
 
-- Copies of one descriptor to one port and replication ID leave in list order.
+- The copies of one descriptor in one pipe leave in list order, lowest port
+  first within a node.
 - Copies of two descriptors A and B, accepted in that order, that read the same
   group entry, leave A's copy before B's copy on each port and replication ID.
 - Every other order is free: copies of one descriptor to different replication
@@ -273,11 +275,12 @@ that buffer from overflowing, the copy credits from ``copyN_credit`` pass
 through the top, which hands one to pipe N only while the pipe's unspent
 credits, its copies whose departures have not arrived and its departures
 waiting in the buffer number fewer than 64 together. These three never number
-more than 64. Two rules on the egress pipes follow:
+more than 64. The egress pipes keep three rules:
 
 - The departure of a copy of pipe N is reported on ``depN_*``.
 - A departure is reported without waiting for a later copy, because a pipe
   with 64 copies awaiting departure sends no further copy.
+- No departure is reported for a copy that was not sent.
 
 A copy whose departure never arrives on its own pipe's lane, because it is
 reported on another lane or not at all, keeps one of that pipe's 64 places
@@ -296,8 +299,10 @@ lane can transfer a new handle in every cycle.
 
 The free queue holds 64 handles. ``free_ready`` may be low on all lanes for at
 most 16 cycles in a row, and each such run must be followed by at least 16
-cycles in which every lane is ready. Frees are never dropped: when the free queue
-is short of space the count partition holds its banks and ``desc_ready`` falls.
+cycles in which every lane is ready. The limit applies to runs with every lane
+low. A lane may be held low alone for any length of time. Frees are never
+dropped: when the free queue is short of space the count partition holds its
+banks and ``desc_ready`` falls.
 The banks' frees go ahead of the frees of dropped descriptors, so while the
 banks fill every lane, dropped descriptors wait in the intake behind
 ``desc_ready``.
@@ -313,7 +318,8 @@ Concurrent requests
    * - APB write of a group entry and a descriptor that reads the same row
      - The write is a read-modify-write of the 256-bit row. A descriptor whose
        table read comes before the row write sees the old entry, later ones the
-       new. Other lanes of the row are unchanged.
+       new. Other lanes of the row are unchanged. The row write falls between
+       the start of the APB access and its ``apb_ready``.
    * - APB write of a node and a walk that reads it
      - The 64-bit node is written in one cycle, so the walk sees it whole,
        either old or new.
@@ -369,8 +375,9 @@ together with its table and entry address. The high word commits the whole
 entry if a low word is staged for the same table and entry. It then clears the
 staged word. A high word without a matching staged low word gets
 ``apb_slverr``, writes nothing and sets error flag ``APB_PAIR``. A second low
-word replaces the staged one. Either reset clears the staged word. Reads of
-either word return the entry's current contents.
+word replaces the staged one. A refused high word leaves the staged word.
+Either reset clears the staged word. Reads of either word return the entry's
+current contents.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -386,7 +393,7 @@ Control and status
    * - ``0x8000``
      - ``STATUS``
      - RO
-     - 0
+     - 0x3E
      - bit 0 count initialization done, bits 4:1 pipe p idle, bit 5 drained
        (``EPOCH`` bit 1)
    * - ``0x8004``
@@ -398,18 +405,19 @@ Control and status
    * - ``0x8008``
      - ``EPOCH``
      - RW
-     - 0
+     - 0x2
      - a write of any value flips bit 0, the epoch of new descriptors, and
        starts a drain. A write during a drain takes effect when that drain
        ends, and further writes meanwhile add nothing. Bit 1 reads 1 once no
-       descriptor accepted before the latest write is left in the intake or
-       any pipe.
+       descriptor accepted before the latest write took effect is left in the
+       intake or any pipe.
    * - ``0x8010`` + 4p
      - ``COPY_CREDITp``
      - RW
      - 16
-     - bits 5:0, copy credits loaded into pipe p at the write and after reset.
-       Write only while pipe p is idle and its egress queue is empty.
+     - bits 5:0, 1 to 63, copy credits loaded into pipe p at the write and
+       after reset. Write only while pipe p is idle and its egress queue is
+       empty.
    * - ``0x8020``
      - ``DESC_COUNT``
      - RO
@@ -430,6 +438,9 @@ Control and status
      - RO
      - 0
      - copies sent by pipe p
+
+Offsets ``0x800C`` and ``0x802C`` give ``apb_slverr``. A write to a read-only
+register is ignored and ends without error.
 
 A pipe is idle when its queue is empty, no walk is in progress and no copy is
 waiting. Before reusing the nodes of a list that a group entry no longer names,
@@ -473,13 +484,16 @@ egress queues and the buffer manager, and no credit or departure of a copy sent
 before the reset may arrive after its release.
 
 An APB access that starts while the core reset is seen on the ``pclk`` side
-ends with ``apb_slverr`` and writes nothing. An access cut by ``rst_n`` ends
-with ``apb_slverr``, and a table write whose commit reached the core less than
-one ``pclk`` cycle before the reset took effect may have been written although
-it is refused. The core reset is seen on the ``pclk`` side from within 3
-``pclk`` cycles after ``rst_n`` falls until 3 ``pclk`` cycles after it rises,
-so an access in the last 3 ``pclk`` cycles of ``rst_n`` may be served.
-``apb_ready`` is low while ``presetn`` is asserted. An access in the first
-``pclk`` cycle after either reset ends is served normally. An access already
-copied by the core when ``presetn`` falls completes in the core and is not
-acknowledged.
+waits for it up to 3 ``pclk`` cycles. It is served if the reset has cleared by
+then, and otherwise it ends with ``apb_slverr`` and writes nothing. An access
+cut by ``rst_n`` ends with ``apb_slverr``, and a table write whose commit
+reached the core less than one ``pclk`` cycle before the reset took effect may
+have been written although it is refused. The core reset is seen on the
+``pclk`` side from within 3 ``pclk`` cycles after ``rst_n`` falls until 3
+``pclk`` cycles after it rises, so an access in the last 3 ``pclk`` cycles of
+``rst_n`` may be served.
+``apb_ready`` is low from the second ``pclk`` edge after ``presetn`` falls
+until after its release. An access that completes before then is
+acknowledged, and any other access already copied by the core completes there
+and is not acknowledged. An access in the first ``pclk`` cycle after either
+reset ends is served normally.

@@ -819,7 +819,7 @@ Latencies
    * - set to count written
      - 4 to 5
    * - departure to ``free_valid``
-     - 9 to 10 when quiet, up to about 50 at rated load
+     - 12 to 13 when quiet, up to about 50 at rated load
    * - zero-count set to ``free_valid``
      - 4
    * - ``rst_n`` rise to ``init_done``
