@@ -23,15 +23,15 @@ checkout at 9e99f4d runs the same stages with the same inputs.
 After release 1.1
 -----------------
 
-The RTL changed after release 1.1, at commits ec3f8b6 and 0c5b4cd
+The RTL changed after release 1.1, at commits ec3f8b6, 0c5b4cd and 94f0cfe
 (specification, RTL freeze), because release 1.1 lost departures when the
 count partition backed up within the interface's rules and let ``EPOCH`` bit
 1 rise early after a second write during a drain (runs, departure backlog).
 Release 1.1 is therefore not a build of the present RTL. The layout of the
 present RTL is signed off at both partitions (SIGNOFF PASS for ``mre_pipe``
-and ``mre_count``, with their own checks and scan flush) and not at the top,
-whose clock tree misses setup on its units' root gate enables. No release
-has been made of it.
+and ``mre_count`` in ``make signoff RECORD=1`` at commit 3b88bd9, with their
+own checks and scan flush) and not at the top, whose detailed route did not
+converge (runs, departure backlog). No release has been made of it.
 
 Release 1.0
 -----------

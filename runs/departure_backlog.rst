@@ -225,9 +225,76 @@ Global route (grt-b15b, 816 s) left no overflow, setup -49.7 ps at SS (TNS
 
 Release 1.1's second layout read -43.5 ps at this stage and closed after
 detailed routing and the ECO, whose trunk pad on the count partition serves
-the ``free_ready`` inputs. Detailed routing of this top had started when these
-notes were written.
+the ``free_ready`` inputs.
 
-Not run on the RTL of 94f0cfe to its end: the top's detailed routing. Not
-run at all: the top's ECO and sign-off, flat timing, the top's own checks and scan flush, and
-``make signoff`` as one run.
+``make signoff RECORD=1`` (commit 3b88bd9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff RECORD=1`` was started at commit 3b88bd9 in the build folder
+b15. It found every partition stage current, and signed off both partitions
+on cores 11 to 14 while the top was routed on cores 0 to 10:
+
+.. code-block:: text
+
+   SIGNOFF PASS mre_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_count: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SCAN FLUSH PASS: mre_pipe, 8 chains, from zeros, ones and random
+   SCAN FLUSH PASS: mre_count, 8 chains, from zeros, ones and random
+   PASS own checks mre_pipe: power slvt insertion
+   PASS own checks mre_count: power slvt insertion
+
+Setup and hold read +7.5 ps and +5.8 ps (pipe) and +1.3 ps and +6.4 ps
+(count), as in signoff-b15 and signoff-b15b. Mutants: pipe 93.3% and 90.0%
+by the top-level bench alone (survivors 6 and 98), count 30 of 30 and 19 of
+20 (survivor 105). The run wrote the partitions' rows of
+runs/signoff.csv. Standard-cell power idle over full load, for information
+at a partition: pipe 0.0603 to 0.0607, count 0.044.
+
+The top's detailed route (drt-b15b) did not converge in the time there was,
+and the run was stopped in its sixth pass, before its ECO and sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after it
+     - minutes (11 threads)
+   * - 1
+     - 26,864
+     - 34
+   * - 2
+     - 9,300
+     - 53
+   * - 3
+     - 8,257
+     - 43
+   * - 4
+     - 2,583
+     - 57
+   * - 5
+     - 1,650
+     - 49
+
+Release 1.1's clean build had 9,190, 1,843, 1,491 and 194 markers after its
+first four passes (runs, halyard_mre_route). After the third pass the
+markers were spread over M2 to M6 (1,523 M3 spacing, 924 M2 and 877 M4
+end-of-line keep-outs, 499 M3 and 391 M4 shorts).
+
+Why: the top now has 37,874 standard cells at global route against 22,916 in
+release 1.1's final layout (picture runs/halyard_mre_grt.png, from
+``scripts/layout_image.tcl`` on grt.odb of b15). The four departure buffers
+hold 4,284 cells of their own, and 8,282 hold buffers were inserted, 3,257
+of them on the scan inputs of the buffers' ``store`` registers (chains are
+stitched by location, so most links are a register's output straight into
+its neighbour's scan input), 467 and 396 on their slot pointers and 345 on
+the intake's queue. Global placement packs the top's logic at a target
+density of 0.70 with no routability passes, and the tree and the hold repair
+then add their cells into the same places: at global route three 20 by 20
+um windows beside the island (x = 180 to 200 um, y = 80 to 180 um) held 366
+to 371 um2 of cells, 92% of their area, each mostly one departure buffer.
+Global route showed no overflow, so it did not predict this.
+
+Two trials, from global placement of the same netlist on the partitions'
+views of b15, each in a folder of its own: a density target of 0.55
+(trial b16d, 4 threads) and of 0.50 with the routability passes (trial
+b16e, 8 threads).

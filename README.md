@@ -18,34 +18,37 @@ held so that the buffers cannot overflow, an `EPOCH` write during a drain
 waits for it, and three of the top's units register the busy terms of their
 root clock enables. The changed RTL passes every testbench run, coverage and mutants at
 every level. Its layout is signed off at the partitions only: rebuilt from
-synthesis, the pipe and count partitions each gave SIGNOFF PASS (29 checks)
-and pass their own checks and scan flush, the count after an ECO change that
-its first sign-off called for. The top is not. After its clock tree on the
-RTL of 0c5b4cd, its units' root gate enables missed setup by up to 222 ps and
-the island's paths by about 100 ps. Commit 94f0cfe registers the enables'
-busy terms, which brought the enables to -23 to -66 ps before repair on a
-trial tree. On the build of 94f0cfe the repair after the tree left setup at
--31.8 ps (the count partition's `free_ready` inputs) and hold at -27.4 ps,
-and global route at -49.7 ps of setup and +9.0 ps of hold, close to release
-1.1's second layout at that stage. The top's detailed route, ECO and sign-off
-have not run (runs, departure backlog). The partitions do not depend on that
-change. Until the layout is signed off, the layout figures
-below are those of release 1.1 (doc/release.rst), the RTL before the change:
-`make signoff RECORD=1` at commit 9e99f4d in a copy of the build folder of
-the clean build of commit 0ccc126, where SIGNOFF PASS was given for
-`halyard_mre`, `mre_pipe` and `mre_count` and every project check passed.
-The rows for the testbench, coverage and mutants are those of the changed
-RTL.
+synthesis, the pipe and count partitions each gave SIGNOFF PASS in
+`make signoff RECORD=1` at commit 3b88bd9 (28 checks, the record check not
+applicable at a partition) and pass their own checks and scan flush, the
+count after an ECO change that its first sign-off called for. The top is
+not signed off. On the RTL of 94f0cfe its tree and repair left setup at
+-31.8 ps and global route at -49.7 ps of setup and +9.0 ps of hold, close
+to release 1.1's second layout at that stage, but its detailed route did
+not converge: 1,650 markers after five passes and four hours, against 194
+after four in release 1.1. The top's cells at global route grew from
+22,916 to 37,874 (the four departure buffers and 8,282 hold buffers, most on
+scan inputs), and global placement at a density target of 0.70 left windows
+beside the island at 92% of their area. The top's ECO, sign-off, flat timing
+and own checks have not run on the changed RTL (runs, departure backlog).
+Until the top is signed off, the top's layout figures below are those of
+release 1.1 (doc/release.rst), the RTL before the change: `make signoff
+RECORD=1` at commit 9e99f4d in a copy of the build folder of the clean build
+of commit 0ccc126, where SIGNOFF PASS was given for `halyard_mre`,
+`mre_pipe` and `mre_count` and every project check passed. The partitions'
+rows and the rows for the testbench, coverage and mutants are those of the
+changed RTL.
 
 ## Targets and results
 
-Every layout figure comes from the release 1.1 build and its sign-off runs,
-unless the row says otherwise. runs/signoff.csv holds each level's figures
-from that run.
+The top's layout figures come from the release 1.1 build and its sign-off
+runs, unless the row says otherwise. runs/signoff.csv holds the top's
+figures from that run and the partitions' from `make signoff RECORD=1` at
+commit 3b88bd9 on the changed RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS | met at SS, TT and FF in both modes at every level: top setup +5.0 ps and hold +6.1 ps, pipe +7.5 ps and +5.8 ps, count +0.2 ps and +4.9 ps | sign-off slack, runs/signoff.csv |
+| core clock | 833 ps at SS | changed RTL: met at SS, TT and FF in both modes at the pipe (setup +7.5 ps, hold +5.8 ps) and the count (+1.3 ps and +6.4 ps); top not signed off. Release 1.1: top +5.0 ps and +6.1 ps | sign-off slack, runs/signoff.csv |
 | copy rate, rated node placement | at least 992 per 1,000 cycles | 1000 (spread placement 1000) | `test=workload`, bench check |
 | walk contexts | 12 to 24 | 24 (lower bound 9 at the 6-cycle node latency) | pipe unit testbench, doc/spec.rst |
 | node read latency | at most 9 cycles, equal from every bank | 6 | island unit testbench (128,020 checks) |
@@ -53,16 +56,16 @@ from that run.
 | coverage | 90% of lines and branches | top 100% and 99.8%, pipe 100% and 98.9%, count 100% and 99.4%, on the changed RTL (top at commit 94f0cfe) | coverage check (same runs) |
 | mutants | 85% of 30, 70% of 20 in control | on the changed RTL: top 93% and 95%, pipe 97% and 95% (93% and 90% by the top-level testbench alone, which is what a release counts), count 100% and 95%; survivors and their reasons in doc/testbench.rst | mutants check (same runs) |
 | pipe utilization | 54% (outline at most 4,425 um2) | outline 4,375.6 um2 | runs/signoff.csv |
-| count utilization | 52% (outline at most 22,200 um2) | outline 22,116.3 um2 | runs/signoff.csv |
+| count utilization | 52% (outline at most 22,200 um2) | outline 22,164.6 um2 (changed RTL) | runs/signoff.csv |
 | channels between partitions | at most 12 um | 3.94, 3.94 and 4.01 um | `scripts/own/channels.sh` |
-| scan | 8 chains per partition, 9 at the top | pipe 8 x 368-369 and count 8 x 642-643, flushed on the final netlists; top 8 x 2,552 and 1 x 136, all flushed with zeros, ones and a random pattern on the final netlists | `scripts/scan_flush.py` |
-| clock insertion | partitions' port registers 350 ps within 25 ps at SS; the top's facing registers in the window of each partition type (pipe 331 to 400 ps, count 317 to 347 ps after its pin) | pipe 336.6 ps, count 340.1 ps; the top's facing registers 346.2 to 369.0 ps after the pipes' pins and 340.1 ps after the count's | `scripts/own/insertion.sh` |
-| SLVT share | at most 35% | pipe 8.7%, count 19.1%, top 10.4%, 13.0% over the block | `scripts/own/vt_share.sh` |
-| idle power | at most 15% of full load, for the block | the block 8.06% (top's own cells 15.4%, pipe 6.0%, count 4.2%) | `scripts/own/power_idle.sh` |
+| scan | 8 chains per partition, 9 at the top | changed RTL: pipe 8 x 368-369 and count 8 x 642-643, flushed on the final netlists. Release 1.1: top 8 x 2,552 and 1 x 136, all flushed with zeros, ones and a random pattern on the final netlists | `scripts/scan_flush.py` |
+| clock insertion | partitions' port registers 350 ps within 25 ps at SS; the top's facing registers in the window of each partition type (pipe 331 to 400 ps, count 317 to 347 ps after its pin) | changed RTL: pipe 336.6 ps, count 347.1 ps. Release 1.1: the top's facing registers 346.2 to 369.0 ps after the pipes' pins and 340.1 ps after the count's | `scripts/own/insertion.sh` |
+| SLVT share | at most 35% | changed RTL: pipe 8.7%, count 21.1%. Release 1.1: top 10.4%, 13.0% over the block | `scripts/own/vt_share.sh` |
+| idle power | at most 15% of full load, for the block | release 1.1: the block 8.06% (top's own cells 15.4%, pipe 6.0%, count 4.2%); changed RTL, for information at a partition: pipe 6.0%, count 4.4% | `scripts/own/power_idle.sh` |
 | four-state reset | no control output unknown after reset | passes (462 `clk` and 34 `pclk` samples) | `scripts/own/xcheck.sh` |
-| static IR drop | 1% per partition, 2% top | pipe and count pass; top VDD 1.75%, VSS 1.88% at the bump sources | sign-off ir |
-| flat timing across levels | closes at SS and FF in both modes | passes: setup +0.2 ps at SS and hold +3.8 ps at FF in functional mode, +381.1 ps and +3.8 ps in shift mode, no pin over the kit's slew or load limit, both netlists on their extracted parasitics | `scripts/own/flat_timing.sh` |
-| DRC, LVS | clean | pass at every level (DRC on the windows that sign-off draws; LVS traced to the cells' pins, since the kit has no device deck) | sign-off drc, lvs |
+| static IR drop | 1% per partition, 2% top | pipe and count pass (changed RTL); release 1.1: top VDD 1.75%, VSS 1.88% at the bump sources | sign-off ir |
+| flat timing across levels | closes at SS and FF in both modes | release 1.1 (not run on the changed RTL): setup +0.2 ps at SS and hold +3.8 ps at FF in functional mode, +381.1 ps and +3.8 ps in shift mode, no pin over the kit's slew or load limit, both netlists on their extracted parasitics | `scripts/own/flat_timing.sh` |
+| DRC, LVS | clean | pass at the pipe and count (changed RTL) and at every level of release 1.1 (DRC on the windows that sign-off draws; LVS traced to the cells' pins, since the kit has no device deck) | sign-off drc, lvs |
 
 The memory models' timing is a typical-only view derated in the SDC, so
 slack next to the memories is an estimate. DRC runs on the windows of the die
@@ -80,8 +83,12 @@ that sign-off draws. The history of earlier layouts is in runs/.
   at the partition pins), GDS and views of all three levels, `make handoff`,
   mutants and coverage in CI, the project's own checks for the targets that
   `signoff` does not measure, and sign-off of every level on one build with
-  flat timing closed across both levels.
-- Open: the layout of the changed RTL (above). In release 1.1 the margins
+  flat timing closed across both levels (release 1.1).
+- Open: the top's layout of the changed RTL (above). Every level is rebuilt
+  from synthesis for the change; no ECO script, patch or metal change was
+  written for it. The top's detailed route needs the departure buffers'
+  cells and their hold buffers spread wider than a density target of 0.70
+  places them (trials in runs, departure backlog). In release 1.1 the margins
   were small (top setup +5.0 ps at SS, the count
   partition's window for the top's facing registers 30 ps wide), and the
   top's clock edits are made by the ECO on the routed top rather than by

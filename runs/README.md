@@ -51,6 +51,9 @@ area over the core.
 | cts-b15 | halyard_mre | clock tree, RTL of commit 0c5b4cd; repair stopped | -221.9 (root gate enables, island) | -35,106 | | | | 32,097 placed | | departure_backlog.rst |
 | cts-b15b | halyard_mre | clock tree and its repair, RTL of commit 94f0cfe | -31.8 (count free_ready inputs) | -2,355 | -27.4 FF | | | 43,564 | | departure_backlog.rst |
 | grt-b15b | halyard_mre | global route, RTL of commit 94f0cfe | -49.7 (count free_ready inputs); -36.0 island | -2,140 | +9.0 FF | 0 | | 44,371 | | departure_backlog.rst |
+| signoff-b16 | mre_pipe | `make signoff RECORD=1` at commit 3b88bd9: SIGNOFF PASS, 28 checks, own checks and scan flush pass | +7.5 | 0 | +5.8 FF | 0 | 0 | | | departure_backlog.rst, signoff.csv |
+| signoff-b16 | mre_count | the same run: SIGNOFF PASS, 28 checks, own checks and scan flush pass | +1.3 | 0 | +6.4 FF | 0 | 0 | | | departure_backlog.rst, signoff.csv |
+| drt-b15b | halyard_mre | detailed route of grt-b15b on 11 threads, stopped in the sixth pass after 4 hours | | | | | 1,650 after 5 passes (26,864 at the first) | 37,874 standard cells | | departure_backlog.rst, halyard_mre_grt.png |
 
 ## First synthesis
 
