@@ -294,7 +294,66 @@ um windows beside the island (x = 180 to 200 um, y = 80 to 180 um) held 366
 to 371 um2 of cells, 92% of their area, each mostly one departure buffer.
 Global route showed no overflow, so it did not predict this.
 
+The hold buffers come from the repair after the tree. It found 5,731
+endpoints under the 10 ps margin at FF, the worst at -82.5 ps on a scan
+input of ``gen_departures[2].u_departures.read_slot[37]``, and the cells
+went from 29,290 to 37,067 there (legalization then moved cells 0.5 um on
+average, up to 23.7 um). After the tree and its padding the top's leaves
+reach registers at 739.6 to 821.9 ps at SS, the latest on the leaves behind
+root clock gates, so a chain link that runs from a register on a late leaf
+to one on an early leaf needs tens of picoseconds of delay. This reading of
+the cause has not been tested by a trial.
+
 Two trials, from global placement of the same netlist on the partitions'
-views of b15, each in a folder of its own: a density target of 0.55
-(trial b16d, 4 threads) and of 0.50 with the routability passes (trial
-b16e, 8 threads).
+views of b15, each in a folder of its own with ``flow/gpl.tcl`` changed for
+the top alone, were judged after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - global placement of the top
+     - setup at SS after the tree, before repair
+   * - cts-b15b (the build)
+     - density 0.70, no routability passes
+     - -99.2 ps (island request buffer paths)
+   * - b16d, 4 threads
+     - density 0.55
+     - -311.0 ps at ``u_intake.u_gate.u_icg/ENA`` (TNS -33,580 ps, 393
+       endpoints)
+   * - b16e, 8 threads
+     - density 0.50 with the routability passes
+     - -161.3 ps at ``u_intake.u_gate.u_icg/ENA`` (TNS -34,674 ps, 471
+       endpoints)
+
+Spreading the whole top lengthens the paths into the root gates' enables,
+and neither trial's repair had finished its first round after 25 to 38
+minutes, so both were stopped. A lower density for the whole top is
+therefore not the way. The crowded windows lie in the strip between the
+count partition's right edge (x = 167.6 um, where its ``dec_*`` pins sit at
+y = 72.8 to 78.5 um) and the island's memories. Their share of cell area in
+the build, for the three densest 20 by 20 um windows: 55 to 59% after global
+placement, 65 to 69% after placement, 84 to 86% after the tree and 91 to
+93% after the repair. Two trials aimed at the strip alone:
+
+- ``set_placement_padding -instances [get_cells gen_departures*] -left 3
+  -right 3`` ahead of global placement (trial b16g) left the placement byte
+  for byte as in the build; why the padding took no effect was not found.
+- ``create_blockage -region {168 55 225 185} -max_density 50`` ahead of
+  global placement (trial b16f) brought the strip's densest windows to 28
+  to 39% after global placement, but the detailed placement of the next
+  stage had not finished after 16 minutes on one thread, and the trial was
+  stopped.
+- The same blockage, removed again right after global placement (trial
+  b16h, 8 threads to the tree): placement finished with setup +3.9 ps on
+  ideal clocks (+3.8 ps in the build) and the strip's densest windows at 35
+  to 45% after placement and 52 to 55% after the tree, against 65 to 69%
+  and 84 to 86%. But the tree then read -380.0 ps before repair at
+  ``u_intake.u_gate.u_icg/ENA`` (TNS -34,913 ps, 463 endpoints), against
+  -99.2 ps in the build, with the leaves reaching registers at 709.2 to
+  843.4 ps. The intake's logic shares the strip, and spreading it lengthens
+  the path into its root gate's enable.
+
+The next layout of the top therefore needs the departure buffers' cells
+spread without the intake's, or the intake's root gate enable given the
+margin to stand a wider placement.

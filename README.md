@@ -88,7 +88,9 @@ that sign-off draws. The history of earlier layouts is in runs/.
   from synthesis for the change; no ECO script, patch or metal change was
   written for it. The top's detailed route needs the departure buffers'
   cells and their hold buffers spread wider than a density target of 0.70
-  places them (trials in runs, departure backlog). In release 1.1 the margins
+  places them, and trials that spread them also spread the intake, whose
+  root gate enable then missed by up to 380 ps after the tree (runs,
+  departure backlog). In release 1.1 the margins
   were small (top setup +5.0 ps at SS, the count
   partition's window for the top's facing registers 30 ps wide), and the
   top's clock edits are made by the ECO on the routed top rather than by

@@ -54,6 +54,7 @@ area over the core.
 | signoff-b16 | mre_pipe | `make signoff RECORD=1` at commit 3b88bd9: SIGNOFF PASS, 28 checks, own checks and scan flush pass | +7.5 | 0 | +5.8 FF | 0 | 0 | | | departure_backlog.rst, signoff.csv |
 | signoff-b16 | mre_count | the same run: SIGNOFF PASS, 28 checks, own checks and scan flush pass | +1.3 | 0 | +6.4 FF | 0 | 0 | | | departure_backlog.rst, signoff.csv |
 | drt-b15b | halyard_mre | detailed route of grt-b15b on 11 threads, stopped in the sixth pass after 4 hours | | | | | 1,650 after 5 passes (26,864 at the first) | 37,874 standard cells | | departure_backlog.rst, halyard_mre_grt.png |
+| trials b16d to b16h | halyard_mre | global placement changed for the top alone, judged at placement and after the tree: density 0.55; 0.50 with routability passes; padding on the departure buffers; a 50% blockage over the strip beside the count partition, kept and removed after global placement | -311.0, -161.3, as built, detailed placement unfinished, -380.0 before repair (root gate of the intake; -99.2 in the build) | | | | | | strip's densest windows 52-55% after the tree with the removed blockage (84-86% in the build) | departure_backlog.rst |
 
 ## First synthesis
 
