@@ -119,8 +119,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at every
 level, takes the pipe partition from RTL to placement with the floorplan
 check and a scan flush of every chain, shows that each own check rejects its
 bad case in tests/cases, and runs `signoff run --early` on every level. It
-took 866 s in a clean clone at commit 022e3b1, at low priority beside a layout
-run of the top.
+took 1,302 s in a clean clone at commit 4a7e820, at low priority beside
+layout trials of the top.
 
 Stages of one level: `make synth|floorplan|pdn|gpl|place|cts|grt|route|eco|finish|gds|views
 LEVEL=NAME`. Each stage writes a database under build/NAME/ and is redone
