@@ -352,7 +352,9 @@ placement, 65 to 69% after placement, 84 to 86% after the tree and 91 to
   ``u_intake.u_gate.u_icg/ENA`` (TNS -34,913 ps, 463 endpoints), against
   -99.2 ps in the build, with the leaves reaching registers at 709.2 to
   843.4 ps. The intake's logic shares the strip, and spreading it lengthens
-  the path into its root gate's enable.
+  the path into its root gate's enable. Its repair after the tree (11
+  threads) had not finished its first round after 16 minutes and was
+  stopped.
 
 The next layout of the top therefore needs the departure buffers' cells
 spread without the intake's, or the intake's root gate enable given the
