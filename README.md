@@ -26,9 +26,9 @@ not signed off. On the RTL of 94f0cfe its tree and repair left setup at
 -31.8 ps and global route at -49.7 ps of setup and +9.0 ps of hold, close
 to release 1.1's second layout at that stage, but its detailed route did
 not converge: 1,650 markers after five passes and four hours, against 194
-after four in release 1.1. The top's cells at global route grew from
-22,916 to 37,874 (the four departure buffers and 8,282 hold buffers, most on
-scan inputs), and global placement at a density target of 0.70 left windows
+after four in release 1.1. The top has 37,874 standard cells at global
+route, against 22,916 in release 1.1's final layout (the four departure
+buffers and 8,282 hold buffers, most on scan inputs), and global placement at a density target of 0.70 left windows
 beside the island at 92% of their area. The top's ECO, sign-off, flat timing
 and own checks have not run on the changed RTL (runs, departure backlog).
 Until the top is signed off, the top's layout figures below are those of
