@@ -337,6 +337,18 @@ registers, so that behind a clock gate the padding stops with the gate.
 Padding runs on BUFx4, which toggles about a third of a BUFx12's internal
 power, and a chain that drives registers ends on a BUFx12.
 
+The top's own scan flops are strung again once the tree stands. Placement
+strings them by location, so most links join two leaves, and a hold check
+between two leaves carries their skew and the 5% derate of both clock paths
+below the last common buffer. On the tree of commit 94f0cfe that took hold
+buffers on 5,731 endpoints. The tree step now walks the tree depth first,
+taking each net's loads nearest first, and cuts the walk into pieces of the
+lengths that the chains had, so every chain keeps its length and its lockup
+latches. A link longer than 15 um starts with a buffer of its own, because
+its wire would otherwise load a functional net. The repair after the tree
+then found 1,155 hold endpoints and added 1,992 buffers, against 5,731 and
+about 7,800 before (runs/README.md, cts-b17).
+
 Latency plan at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -405,6 +405,9 @@ proc balance_top_leaves {} {
     utl::info FLW 55 [format "%d input registers at %.1f ps (%.1f to %.1f), all registers at %.1f ps" [llength $inputs] \
       [leaf_mean $inputs] [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::max {*}$inputs] [leaf_mean $all]]
   }
+
+  # The chains follow the finished tree.
+  restring_top_chains
 }
 
 # LATE LEAVES
@@ -531,4 +534,311 @@ proc rehang_late_leaves {} {
   detailed_placement
   read_constraints $::env(SDC_FUNC)
   estimate_parasitics -placement
+}
+
+# SCAN ORDER BY TREE
+# Two scan flops on different leaves see the skew and the 5% derate of their
+# clock paths below the last common buffer, so chains strung by location need
+# a hold buffer on most links. Once the tree stands, the top's own flops are
+# strung again in the tree's depth-first order, each net's loads taken nearest
+# first, and cut into pieces of the lengths that they had.
+proc scan_tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Instance behind an input pin, through buffers, with the buffers passed.
+proc scan_trace_back {iterm} {
+  set buffers {}
+  set net [$iterm getNet]
+  for {set step 0} {$step < 20} {incr step} {
+    set driver [scan_tree_driver $net]
+    if {$driver eq ""} {
+      return [list "" $buffers]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [list $inst $buffers]
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list "" $buffers]
+}
+
+proc scan_tree_child {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+    return [[$inst findITerm Y] getNet]
+  }
+  if {[string match ICG* $master] && $pin eq "CLK"} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  return ""
+}
+
+# Member flops below a net: count and the sums of their coordinates.
+proc scan_tree_weigh {net members} {
+  upvar 1 weights weights
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $members [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      incr count
+      incr sum_x $x
+      incr sum_y $y
+    } elseif {[set child [scan_tree_child $iterm]] ne "" && $child ne "NULL"} {
+      lassign [scan_tree_weigh $child $members] c x y
+      incr count $c
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  dict set weights [$net getName] [list $count $sum_x $sum_y]
+  list $count $sum_x $sum_y
+}
+
+proc scan_tree_order {net members point_name} {
+  upvar 1 weights weights
+  upvar 1 $point_name point
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $members [$inst getName]]} {
+      lappend items [list flop $inst {*}[$inst getLocation]]
+    } elseif {[set child [scan_tree_child $iterm]] ne "" && $child ne "NULL"} {
+      lassign [dict get $weights [$child getName]] count sum_x sum_y
+      if {$count > 0} {
+        lappend items [list net $child [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      }
+    }
+  }
+  set order {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 2] - [lindex $point 0]) + abs([lindex $item 3] - [lindex $point 1])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $best] kind object x y
+    set items [lreplace $items $best $best]
+    if {$kind eq "flop"} {
+      lappend order $object
+      set point [list $x $y]
+    } else {
+      lappend order {*}[scan_tree_order $object $members point]
+    }
+  }
+  return $order
+}
+
+proc restring_top_chains {} {
+  global block build level
+  set report $build/reports/scan_chains.rpt
+  set file [open $report]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+
+  # Chains with a piece of the top's own flops
+  set chains {}
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "segment" && [lindex $words 2] eq $level && [lindex $words 3] > 0} {
+      dict set chains [lindex $words 1] [lindex $words 3]
+    }
+  }
+
+  # Successor of each scan flop, through buffers
+  set next {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm SI]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    lassign [scan_trace_back $pin] source buffers
+    if {$source ne ""} {
+      if {[dict exists $next [$source getName]] && [string match SDF* [[$source getMaster] getName]]} {
+        utl::error FLW 144 "[$source getName] feeds two scan inputs"
+      }
+      dict set next [$source getName] [list $inst $buffers]
+    }
+  }
+
+  # Walk each piece from its scan_in port and find where it leaves
+  set old {}
+  set stale_buffers {}
+  dict for {chain length} $chains {
+    set entry [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flop ""
+    for {set step 0} {$step < 20 && $flop eq ""} {incr step} {
+      set forward ""
+      foreach iterm [$entry getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set flop $inst
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          set forward [[$inst findITerm Y] getNet]
+        }
+      }
+      if {$flop eq ""} {
+        set entry $forward
+      }
+    }
+    set flops [list $flop]
+    while {[dict exists $next [$flop getName]]} {
+      lassign [dict get $next [$flop getName]] flop buffers
+      lappend stale_buffers {*}$buffers
+      lappend flops $flop
+    }
+    if {[llength $flops] != $length} {
+      utl::error FLW 140 "chain $chain: [llength $flops] flops from scan_in, the chain report gives $length"
+    }
+    set exit_inst [$block findInst scan_lockup_${chain}_1]
+    if {$exit_inst ne "NULL"} {
+      set exit [$exit_inst findITerm D]
+    } else {
+      set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+      set exit [[[scan_tree_driver $port_net] getInst] findITerm A]
+    }
+    lassign [scan_trace_back $exit] source buffers
+    if {$source ne $flop} {
+      utl::error FLW 141 "chain $chain: the piece's last flop does not reach the chain's continuation"
+    }
+    lappend stale_buffers {*}$buffers
+    dict set old $chain [list $flops $entry $exit]
+  }
+
+  # New order per clock port
+  set order {}
+  foreach {port chains} [list clk [lsearch -all -inline -not [dict keys $old] 8] pclk [lsearch -all -inline [dict keys $old] 8]] {
+    if {[llength $chains] == 0} {
+      continue
+    }
+    set members {}
+    foreach chain $chains {
+      foreach flop [lindex [dict get $old $chain] 0] {
+        dict set members [$flop getName] 1
+      }
+    }
+    set weights {}
+    set root [[$block findBTerm $port] getNet]
+    scan_tree_weigh $root $members
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set point [list [$box xMin] [$box yMin]]
+    set flops [scan_tree_order $root $members point]
+    if {[llength $flops] != [dict size $members]} {
+      utl::error FLW 142 "$port tree reaches [llength $flops] of [dict size $members] scan flops"
+    }
+    set first 0
+    foreach chain $chains {
+      set length [llength [lindex [dict get $old $chain] 0]]
+      set piece [lrange $flops $first [expr {$first + $length - 1}]]
+      incr first $length
+      set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+      lassign [[lindex $piece 0] getLocation] x0 y0
+      lassign [[lindex $piece end] getLocation] x1 y1
+      if {abs($x1 - [$box xMin]) + abs($y1 - [$box yMin]) < abs($x0 - [$box xMin]) + abs($y0 - [$box yMin])} {
+        set piece [lreverse $piece]
+      }
+      dict set order $chain $piece
+    }
+  }
+
+  # Relink
+  # A link that leaves its subtree can be long, and its wire would load a
+  # functional net, so a link over 15 um starts with a buffer of its own.
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $::buffer_cell]
+  set links 0
+  set buffered 0
+  set name_index 0
+  dict for {chain piece} $order {
+    lassign [dict get $old $chain] flops entry exit
+    set source $entry
+    set previous ""
+    foreach flop [concat $piece [list ""]] {
+      set pin [expr {$flop eq "" ? $exit : [$flop findITerm SI]}]
+      set net $source
+      if {$previous ne ""} {
+        lassign [$previous getLocation] x0 y0
+        lassign [[$pin getInst] getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) > 15 * $dbu} {
+          while {[$block findInst scan_link_buffer_$name_index] ne "NULL" || [$block findNet scan_link_$name_index] ne "NULL"} {
+            incr name_index
+          }
+          set buffer [odb::dbInst_create $block $buffer_master scan_link_buffer_$name_index]
+          set net [odb::dbNet_create $block scan_link_$name_index]
+          [$buffer findITerm A] connect $source
+          [$buffer findITerm Y] connect $net
+          $buffer setLocation $x0 $y0
+          $buffer setPlacementStatus PLACED
+          incr buffered
+        }
+      }
+      $pin disconnect
+      $pin connect $net
+      if {$flop ne ""} {
+        set source [[$flop findITerm QN] getNet]
+        set previous $flop
+        incr links
+      }
+    }
+  }
+  set removed 0
+  foreach buffer [lsort -unique $stale_buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [lsearch -all -inline -not [lmap iterm [$output getITerms] {$iterm isInputSignal}] 0]] == 0
+        && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+
+  # Report
+  set file [open $report w]
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "segment" && [lindex $words 2] eq $level && [dict exists $order [lindex $words 1]]} {
+      set piece [dict get $order [lindex $words 1]]
+      set line [format "%-8s %-6d %-16s %-7d %s %s" segment [lindex $words 1] $level [llength $piece] \
+        [[lindex $piece 0] getName] [[lindex $piece end] getName]]
+    } elseif {[lindex $words 0] eq "chain" && [string is integer -strict [lindex $words 1]] && [dict exists $order [lindex $words 1]]} {
+      set piece [dict get $order [lindex $words 1]]
+      lset words 6 [[lindex $piece 0] getName]
+      if {[lindex $words 1] == 8} {
+        lset words 7 [[lindex $piece end] getName]
+      }
+      set line [format "%-8s %-6d %-7d %-8d %-12s %-13s %s %s" {*}$words]
+    }
+    puts $file $line
+  }
+  close $file
+  global_connect
+  detailed_placement
+  utl::info FLW 143 "$links scan flops strung again in tree order, $buffered links buffered, $removed buffers of the old links removed"
 }
