@@ -294,13 +294,13 @@ Nine chains, each from ``scan_in[k]`` to ``scan_out[k]``:
      - order
    * - 0 to 7
      - ``clk``
-     - 2,552 (top 433 to 438, each pipe 368 or 369, count 642 or 643)
-     - top piece, ``u_pipe0``, ``u_pipe1``, ``u_pipe2``, ``u_pipe3``,
-       ``u_count``
+     - 3,088 (top 969 to 974, each pipe 368 or 369, count 642 or 643)
+     - top piece in clock tree order, ``u_pipe0``, ``u_pipe1``,
+       ``u_pipe2``, ``u_pipe3``, ``u_count``
    * - 8
      - ``pclk``
      - 136
-     - top only
+     - top only, in clock tree order
 
 A DLLx1 lockup latch stands ahead of each partition's ``scan_in`` on chains 0
 to 7 (five a chain), clocked from the partition's trunk at its ``clk`` pin and

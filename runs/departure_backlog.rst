@@ -359,3 +359,46 @@ placement, 65 to 69% after placement, 84 to 86% after the tree and 91 to
 The next layout of the top therefore needs the departure buffers' cells
 spread without the intake's, or the intake's root gate enable given the
 margin to stand a wider placement.
+
+Scan order after the tree (commit 5fd794c)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold reading above was checked on the build's tree before its repair.
+Two neighbouring flops of one chain, ``read_slot[43]`` and ``read_slot[37]``
+of ``gen_departures[2]`` 1.1 um apart, hang on two leaves whose arrivals at
+FF are 452.2 and 474.1 ps, and their link read -61.1 ps of hold: 22 ps of
+skew and the rest from the 5% derates on the clock paths below their last
+common buffer. The tree has 1,053 leaves with 7.5 registers each on average,
+so a chain strung by location crosses a leaf on most links.
+
+The tree step now strings the top's own flops again once the tree is
+finished: a depth-first walk of the tree, each net's loads taken nearest
+first, cut into pieces of the lengths that the chains had. On the build's
+tree, before repair, scan inputs under 0 ps of hold at FF fell from 1,248 to
+27 (all endpoints from 1,818 to 584), and the worst setup path stayed at
+-99.9 ps once links over 15 um got a buffer of their own (without them a
+free event register drove a 47 fF wire and read -255.2 ps). The chain report
+is rewritten with the new first and last flops, and a second run on the
+restrung database finds the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold endpoints after the tree
+     - hold buffers
+     - standard cells at global route
+     - densest 20 um windows beside the count
+   * - grt-b15b
+     - 5,731
+     - about 7,800
+     - 37,874
+     - 91 to 93%
+   * - grt-b17
+     - 1,155
+     - 1,992 (2,100 after global route)
+     - 32,097
+     - 85 to 87%
+
+Setup after the repairs is unchanged (-31.8 ps after the tree, -49.6 ps at
+global route, both on the count partition's ``free_ready`` inputs).

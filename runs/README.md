@@ -55,6 +55,8 @@ area over the core.
 | signoff-b16 | mre_count | the same run: SIGNOFF PASS, 28 checks, own checks and scan flush pass | +1.3 | 0 | +6.4 FF | 0 | 0 | | | departure_backlog.rst, signoff.csv |
 | drt-b15b | halyard_mre | detailed route of grt-b15b on 11 threads, stopped in the sixth pass after 4 hours | | | | | 1,650 after 5 passes (26,864 at the first) | 37,874 standard cells | | departure_backlog.rst, halyard_mre_grt.png |
 | trials b16d to b16h | halyard_mre | global placement changed for the top alone, judged at placement and after the tree: density 0.55; 0.50 with routability passes; padding on the departure buffers; a 50% blockage over the strip beside the count partition, kept and removed after global placement | -311.0, -161.3, as built, detailed placement unfinished, -380.0 before repair (root gate of the intake; -99.2 in the build) | | | | | | strip's densest windows 52-55% after the tree with the removed blockage (84-86% in the build) | departure_backlog.rst |
+| cts-b17 | halyard_mre | the tree of grt-b15b's placement again, with the top's own scan flops strung in clock tree order after it (commit 5fd794c): repair after the tree found 1,155 hold endpoints (5,731 before) and added 1,992 hold buffers | -31.8 (count free_ready inputs) | -201 | +6.0 FF | | | 31,815 standard cells (37,067 before) | | departure_backlog.rst |
+| grt-b17 | halyard_mre | global route of cts-b17; densest 20 um windows beside the count 85 to 87% (91 to 93% in grt-b15b) | -49.6 (count free_ready inputs) | -2,010 | +10.0 FF | 0 | | 32,097 standard cells (37,874 before) | | departure_backlog.rst |
 
 ## First synthesis
 
