@@ -120,10 +120,14 @@ $(STAMPS)/pdn: $(B)/floorplan.odb $(COMMON) flow/pdn.tcl $(TOP_PDN) $(TOP_GRID) 
 $(B)/pdn.odb: $(STAMPS)/pdn
 	$(call openroad,pdn)
 
-$(STAMPS)/gpl: $(B)/pdn.odb $(COMMON) flow/gpl.tcl $(SDC) FORCE
+# The top's grid step sets a density ceiling over the strip beside the count
+# partition, which its global placement step removes after use.
+TOP_GPL := $(if $(filter halyard_mre,$(LEVEL)),flow/gpl_top.tcl)
+
+$(STAMPS)/gpl: $(B)/pdn.odb $(COMMON) flow/gpl.tcl $(TOP_GPL) $(SDC) FORCE
 	$(call stamp,)
 $(B)/gpl.odb: $(STAMPS)/gpl
-	$(call openroad,gpl)
+	$(call openroad,$(if $(TOP_GPL),gpl_top,gpl))
 
 $(STAMPS)/place: $(B)/gpl.odb $(COMMON) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(SDC) FORCE
 	$(call stamp,)
