@@ -402,3 +402,9 @@ restrung database finds the same order.
 
 Setup after the repairs is unchanged (-31.8 ps after the tree, -49.6 ps at
 global route, both on the count partition's ``free_ready`` inputs).
+
+The detailed route of grt-b17 (11 threads) was stopped 23 minutes into its
+first pass at 13,241 markers, where drt-b15b had 13,646 at the same point
+(``Completing 60%``). Fewer cells alone do not make the top routable, since
+the strip's windows still hold 85 to 87% of cell area, most of it the
+departure buffers and the tree's buffers beside them.

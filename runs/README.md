@@ -57,6 +57,7 @@ area over the core.
 | trials b16d to b16h | halyard_mre | global placement changed for the top alone, judged at placement and after the tree: density 0.55; 0.50 with routability passes; padding on the departure buffers; a 50% blockage over the strip beside the count partition, kept and removed after global placement | -311.0, -161.3, as built, detailed placement unfinished, -380.0 before repair (root gate of the intake; -99.2 in the build) | | | | | | strip's densest windows 52-55% after the tree with the removed blockage (84-86% in the build) | departure_backlog.rst |
 | cts-b17 | halyard_mre | the tree of grt-b15b's placement again, with the top's own scan flops strung in clock tree order after it (commit 5fd794c): repair after the tree found 1,155 hold endpoints (5,731 before) and added 1,992 hold buffers | -31.8 (count free_ready inputs) | -201 | +6.0 FF | | | 31,815 standard cells (37,067 before) | | departure_backlog.rst |
 | grt-b17 | halyard_mre | global route of cts-b17; densest 20 um windows beside the count 85 to 87% (91 to 93% in grt-b15b) | -49.6 (count free_ready inputs) | -2,010 | +10.0 FF | 0 | | 32,097 standard cells (37,874 before) | | departure_backlog.rst |
+| drt-b17 | halyard_mre | detailed route of grt-b17 on 11 threads, stopped at 60% of its first pass after 23 minutes: 13,241 markers (13,646 at the same point in drt-b15b), so the strip's density and not the hold buffers set the pace | | | | | 13,241 at 60% of the first pass | | | departure_backlog.rst |
 
 ## First synthesis
 
