@@ -408,3 +408,40 @@ first pass at 13,241 markers, where drt-b15b had 13,646 at the same point
 (``Completing 60%``). Fewer cells alone do not make the top routable, since
 the strip's windows still hold 85 to 87% of cell area, most of it the
 departure buffers and the tree's buffers beside them.
+
+Strip ceiling for global placement (commit f84c3c8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial b16h's blockage, removed after global placement, had spread the strip
+well, and its one fault was a repair that could not be judged in the time
+given. Trial b17a ran the same idea at a 60% ceiling with the chains in clock
+tree order, on 4 threads, and let the repair finish:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - grt-b17 (no ceiling)
+     - trial b17a (60% ceiling)
+   * - densest windows after placement
+     - 67 to 69%
+     - 43 to 47%
+   * - densest windows after the tree
+     - 84 to 86%
+     - 62 to 63%
+   * - setup before the repair after the tree
+     - -99.9 ps (island buffer ranks)
+     - -216.7 ps (``u_apb_core`` root gate enable)
+   * - setup after it
+     - -31.8 ps (``free_ready`` into the count)
+     - -13.1 ps (island buffer ranks)
+   * - hold endpoints and buffers
+     - 1,155 and 1,992
+     - 1,055 and 755
+
+The three root gate enables start at the reset synchronizer's last stage and
+run through four levels of its buffer tree. They read -216.7, -126.3 and
+-112.1 ps before the repair, and after it the worst endpoint of the top was
+an island buffer rank at -13.1 ps, so none of them is worse than that. The flow now sets the
+ceiling in the top's grid step and removes it in the top's global placement
+step (``flow/gpl_top.tcl``), so that the partitions' stages are unchanged.

@@ -58,6 +58,7 @@ area over the core.
 | cts-b17 | halyard_mre | the tree of grt-b15b's placement again, with the top's own scan flops strung in clock tree order after it (commit 5fd794c): repair after the tree found 1,155 hold endpoints (5,731 before) and added 1,992 hold buffers | -31.8 (count free_ready inputs) | -201 | +6.0 FF | | | 31,815 standard cells (37,067 before) | | departure_backlog.rst |
 | grt-b17 | halyard_mre | global route of cts-b17; densest 20 um windows beside the count 85 to 87% (91 to 93% in grt-b15b) | -49.6 (count free_ready inputs) | -2,010 | +10.0 FF | 0 | | 32,097 standard cells (37,874 before) | | departure_backlog.rst |
 | drt-b17 | halyard_mre | detailed route of grt-b17 on 11 threads, stopped at 60% of its first pass after 23 minutes: 13,241 markers (13,646 at the same point in drt-b15b), so the strip's density and not the hold buffers set the pace | | | | | 13,241 at 60% of the first pass | | | departure_backlog.rst |
+| trial b17a | halyard_mre | a 60% ceiling over the strip (x 168 to 225 um, y 55 to 185 um) for global placement alone, chains in clock tree order, 4 threads from global placement: densest windows 47% after placement and 63% after the tree (69% and 86% before); -216.7 ps before repair at u_apb_core.u_clock_gate.u_icg/ENA (reset synchronizer into the root gates), -13.1 ps after it; 1,055 hold endpoints, 755 buffers | -13.1 (island buffer ranks) | -369 | +10.0 FF | | | | | departure_backlog.rst |
 
 ## First synthesis
 
