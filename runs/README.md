@@ -59,6 +59,8 @@ area over the core.
 | grt-b17 | halyard_mre | global route of cts-b17; densest 20 um windows beside the count 85 to 87% (91 to 93% in grt-b15b) | -49.6 (count free_ready inputs) | -2,010 | +10.0 FF | 0 | | 32,097 standard cells (37,874 before) | | departure_backlog.rst |
 | drt-b17 | halyard_mre | detailed route of grt-b17 on 11 threads, stopped at 60% of its first pass after 23 minutes: 13,241 markers (13,646 at the same point in drt-b15b), so the strip's density and not the hold buffers set the pace | | | | | 13,241 at 60% of the first pass | | | departure_backlog.rst |
 | trial b17a | halyard_mre | a 60% ceiling over the strip (x 168 to 225 um, y 55 to 185 um) for global placement alone, chains in clock tree order, 4 threads from global placement: densest windows 47% after placement and 63% after the tree (69% and 86% before); -216.7 ps before repair at u_apb_core.u_clock_gate.u_icg/ENA (reset synchronizer into the root gates), -13.1 ps after it; 1,055 hold endpoints, 755 buffers | -13.1 (island buffer ranks) | -369 | +10.0 FF | | | | | departure_backlog.rst |
+| cts-b18 | halyard_mre | the top from its grid step with the strip ceiling (commit f84c3c8), 11 threads: -216.7 ps before the repair after the tree (root gate enables from the reset synchronizer), -13.9 ps after it; 1,054 hold endpoints, 755 buffers; densest windows 62 to 64% | -13.9 (island buffer ranks) | -445 | +9.5 FF | | | 32,542 standard cells | | departure_backlog.rst |
+| grt-b18 | halyard_mre | global route of cts-b18 (runs/halyard_mre_grt.png) | -50.5 (free_event[2] into the apb_core root gate enable and the free counter; the repair had ended at -28.9 on free_ready[3], before legalization and the incremental route) | -1,990 | +10.0 FF | 0 | | 32,733 standard cells | | departure_backlog.rst |
 
 ## First synthesis
 
