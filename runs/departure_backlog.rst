@@ -445,3 +445,30 @@ run through four levels of its buffer tree. They read -216.7, -126.3 and
 an island buffer rank at -13.1 ps, so none of them is worse than that. The flow now sets the
 ceiling in the top's grid step and removes it in the top's global placement
 step (``flow/gpl_top.tcl``), so that the partitions' stages are unchanged.
+
+Build b18 (commit f84c3c8, 11 threads) took the top from its grid step with
+the ceiling and the chains in clock tree order: -216.7 ps before the repair
+after the tree and -13.9 ps after it, 1,054 hold endpoints and 755 buffers,
+and at global route -50.5 ps of setup (``free_event[2]`` into the
+``u_apb_core`` root gate enable and the free counter), +10.0 ps of hold at
+FF, no overflow and 32,733 standard cells, the densest windows at 62 to 64%
+(``runs/halyard_mre_grt.png``). Its detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - drt-b15b (no ceiling, chains by location)
+     - drt-b18
+   * - first
+     - 26,864 markers, 34 minutes
+     - 20,406 markers, 33 minutes
+   * - second
+     - 9,300 markers, 53 minutes
+     - 6,173 markers, 49 minutes
+
+Both changes help, but each pass still takes about as long as before, and
+release 1.1's top had 194 markers after four passes in about an hour. The
+route did not finish in this build, so where its markers lie has not been
+read. The next step is to read the first passes' markers against the layout
+(``-drc_report_iter_step``) before any further change of the placement.

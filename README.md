@@ -22,15 +22,22 @@ synthesis, the pipe and count partitions each gave SIGNOFF PASS in
 `make signoff RECORD=1` at commit 3b88bd9 (28 checks, the record check not
 applicable at a partition) and pass their own checks and scan flush, the
 count after an ECO change that its first sign-off called for. The top is
-not signed off. On the RTL of 94f0cfe its tree and repair left setup at
--31.8 ps and global route at -49.7 ps of setup and +9.0 ps of hold, close
-to release 1.1's second layout at that stage, but its detailed route did
-not converge: 1,650 markers after five passes and four hours, against 194
-after four in release 1.1. The top has 37,874 standard cells at global
-route, against 22,916 in release 1.1's final layout (the four departure
-buffers and 8,282 hold buffers, most on scan inputs), and global placement at a density target of 0.70 left windows
-beside the island at 92% of their area. The top's ECO, sign-off, flat timing
-and own checks have not run on the changed RTL (runs, departure backlog).
+not signed off. On the RTL of 94f0cfe, release 1.1's recipe gave the top
+37,874 standard cells at global route (22,916 in release 1.1's final
+layout), with windows beside the island at 92% of their area, and its
+detailed route did not converge (1,650 markers after five passes and four
+hours). Two changes of the top's flow followed: the top's own scan flops are
+strung again in clock tree order once the tree stands, which cut the hold
+buffers from about 7,800 to 755, and global placement sees a 60% ceiling
+over the strip beside the count partition, which brought the densest
+windows after the tree from 86% to 64% (runs, departure backlog). With both,
+the repair after the tree left -13.9 ps of setup and global route -50.5 ps
+and +10.0 ps of hold at FF, with 32,733 standard cells and no overflow. Its
+detailed route on 11 threads had 20,406 markers after the first pass and
+6,173 after the second, 82 minutes in (26,864 and 9,300 before), still far
+from release 1.1's pace (194 markers after four passes), and did not finish
+in this build. The top's ECO, sign-off, flat timing and own checks have not
+run on the changed RTL.
 Until the top is signed off, the top's layout figures below are those of
 release 1.1 (doc/release.rst), the RTL before the change: `make signoff
 RECORD=1` at commit 9e99f4d in a copy of the build folder of the clean build
@@ -86,11 +93,9 @@ that sign-off draws. The history of earlier layouts is in runs/.
   flat timing closed across both levels (release 1.1).
 - Open: the top's layout of the changed RTL (above). Every level is rebuilt
   from synthesis for the change; no ECO script, patch or metal change was
-  written for it. The top's detailed route needs the departure buffers'
-  cells and their hold buffers spread wider than a density target of 0.70
-  places them, and trials that spread them also spread the intake, whose
-  root gate enable then missed by up to 380 ps after the tree (runs,
-  departure backlog). In release 1.1 the margins
+  written for it. The top's layout now places the departure buffers under a
+  density ceiling and restrings its chains after the tree; its detailed
+  route, ECO and sign-off come next. In release 1.1 the margins
   were small (top setup +5.0 ps at SS, the count
   partition's window for the top's facing registers 30 ps wide), and the
   top's clock edits are made by the ECO on the routed top rather than by
@@ -119,8 +124,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at every
 level, takes the pipe partition from RTL to placement with the floorplan
 check and a scan flush of every chain, shows that each own check rejects its
 bad case in tests/cases, and runs `signoff run --early` on every level. It
-took 1,302 s in a clean clone at commit 4a7e820, at low priority beside
-layout trials of the top.
+took 1,307 s in a clean clone at commit 40ffd68, at low priority beside
+the top's layout runs.
 
 Stages of one level: `make synth|floorplan|pdn|gpl|place|cts|grt|route|eco|finish|gds|views
 LEVEL=NAME`. Each stage writes a database under build/NAME/ and is redone
