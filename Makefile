@@ -120,9 +120,8 @@ $(STAMPS)/pdn: $(B)/floorplan.odb $(COMMON) flow/pdn.tcl $(TOP_PDN) $(TOP_GRID) 
 $(B)/pdn.odb: $(STAMPS)/pdn
 	$(call openroad,pdn)
 
-# The top's grid step sets a density ceiling over the island and the strip
-# beside the count partition, which its global placement step removes after
-# use.
+# The top's grid step sets a density ceiling over the strip beside the count
+# partition, which its global placement step removes after use.
 TOP_GPL := $(if $(filter halyard_mre,$(LEVEL)),flow/gpl_top.tcl)
 
 $(STAMPS)/gpl: $(B)/pdn.odb $(COMMON) flow/gpl.tcl $(TOP_GPL) $(SDC) FORCE

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/gpl.tcl
 
-# CEILING OFF
+# STRIP CEILING OFF
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }

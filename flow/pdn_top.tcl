@@ -83,13 +83,11 @@ proc write_bumps {} {
   close $sources
 }
 
-# ISLAND CEILING
+# STRIP CEILING
 # Global placement at a density of 0.70 packed the departure buffers against
 # the count partition's dec pins, and the tree and its repair then filled the
 # strip between the count and the island's memories to over 90%, where the
-# detailed router did not converge. A ceiling of 60% over the strip alone
-# moved them to its edge, into the corridors beside the first memories (98%
-# in 10 um windows), so the ceiling covers the island's whole area. It holds
-# for global placement alone: the top's placement step removes it again,
-# because the detailed placer stalled with it in place.
-create_blockage -region {168 50 320 190} -max_density 60
+# detailed router did not converge. The strip gets a ceiling of 60% for global
+# placement alone. The top's placement step removes it again, because the
+# detailed placer stalled with it in place.
+create_blockage -region {168 55 225 185} -max_density 60
