@@ -469,6 +469,24 @@ FF, no overflow and 32,733 standard cells, the densest windows at 62 to 64%
 
 Both changes help, but each pass still takes about as long as before, and
 release 1.1's top had 194 markers after four passes in about an hour. The
-route did not finish in this build, so where its markers lie has not been
-read. The next step is to read the first passes' markers against the layout
-(``-drc_report_iter_step``) before any further change of the placement.
+route was stopped at the start of its third pass, so where its markers lie
+has not been read. In 10 um windows at global route the ceiling had moved
+the departure buffers to its own edge: 98% of cell area in the corridor
+right of the first upper memory (x = 230 um, y = 110 um), 84% below the
+first lower one, and 96% beside the intake's memory (x = 120 um, y = 160
+um), which lies outside the ceiling.
+
+Trial b19 (commit 2321bdc) put the ceiling over the island's whole area
+(x = 168 to 320 um, y = 50 to 190 um). After the tree its densest 10 um
+windows were 81 to 84%, all beside the intake, against 98% in cts-b18. But
+global placement read -51.2 ps on ideal clocks (+14.4 ps with the strip
+ceiling) and placement -5.1 ps (+2.2 ps), the tree -228.9 ps before its
+repair (the intake's root gate enable), and that repair had not finished
+after 49 minutes on 11 threads, where cts-b18's took 23. The trial was
+stopped and the flow went back to the strip ceiling (commit e43f5f9), the
+layout measured through global route and two passes of detailed route.
+
+Next, the markers of the first passes should be read against the layout
+(``-drc_report_iter_step``, on a copy) before the placement changes again,
+and a ceiling that also covers the corridors and the intake's side needs
+its repair run to the end to be judged.

@@ -35,9 +35,12 @@ the repair after the tree left -13.9 ps of setup and global route -50.5 ps
 and +10.0 ps of hold at FF, with 32,733 standard cells and no overflow. Its
 detailed route on 11 threads had 20,406 markers after the first pass and
 6,173 after the second, 82 minutes in (26,864 and 9,300 before), still far
-from release 1.1's pace (194 markers after four passes), and did not finish
-in this build. The top's ECO, sign-off, flat timing and own checks have not
-run on the changed RTL.
+from release 1.1's pace (194 markers after four passes), and was stopped
+there. A wider ceiling over the whole island (trial b19) cleared the
+corridors beside the memories, where the departure buffers had gathered at
+the strip ceiling's edge, but its repair after the tree had not finished
+after 49 minutes, and the flow keeps the strip ceiling. The top's ECO,
+sign-off, flat timing and own checks have not run on the changed RTL.
 Until the top is signed off, the top's layout figures below are those of
 release 1.1 (doc/release.rst), the RTL before the change: `make signoff
 RECORD=1` at commit 9e99f4d in a copy of the build folder of the clean build

@@ -61,7 +61,8 @@ area over the core.
 | trial b17a | halyard_mre | a 60% ceiling over the strip (x 168 to 225 um, y 55 to 185 um) for global placement alone, chains in clock tree order, 4 threads from global placement: densest windows 47% after placement and 63% after the tree (69% and 86% before); -216.7 ps before repair at u_apb_core.u_clock_gate.u_icg/ENA (reset synchronizer into the root gates), -13.1 ps after it; 1,055 hold endpoints, 755 buffers | -13.1 (island buffer ranks) | -369 | +10.0 FF | | | | | departure_backlog.rst |
 | cts-b18 | halyard_mre | the top from its grid step with the strip ceiling (commit f84c3c8), 11 threads: -216.7 ps before the repair after the tree (root gate enables from the reset synchronizer), -13.9 ps after it; 1,054 hold endpoints, 755 buffers; densest windows 62 to 64% | -13.9 (island buffer ranks) | -445 | +9.5 FF | | | 32,542 standard cells | | departure_backlog.rst |
 | grt-b18 | halyard_mre | global route of cts-b18 (runs/halyard_mre_grt.png) | -50.5 (free_event[2] into the apb_core root gate enable and the free counter; the repair had ended at -28.9 on free_ready[3], before legalization and the incremental route) | -1,990 | +10.0 FF | 0 | | 32,733 standard cells | | departure_backlog.rst |
-| drt-b18 | halyard_mre | detailed route of grt-b18 on 11 threads: 20,406 markers after the first pass (33 minutes) and 6,173 after the second (49 minutes), against 26,864 and 9,300 in drt-b15b; not finished in this build | | | | | 6,173 after 2 passes | | | departure_backlog.rst |
+| drt-b18 | halyard_mre | detailed route of grt-b18 on 11 threads: 20,406 markers after the first pass (33 minutes) and 6,173 after the second (49 minutes), against 26,864 and 9,300 in drt-b15b; stopped at the start of the third pass | | | | | 6,173 after 2 passes | | | departure_backlog.rst |
+| trial b19 | halyard_mre | the ceiling over the island's whole area (x 168 to 320 um, y 50 to 190 um, commit 2321bdc, 11 threads): global placement -51.2 ps on ideal clocks (+14.4 with the strip ceiling), placement -5.1 ps, 10 um windows after the tree at most 84% and only beside the intake (98% in the corridors beside the first memories in cts-b18), -228.9 ps before the repair after the tree (intake root gate enable); that repair had not finished after 49 minutes and was stopped, and the flow went back to the strip ceiling (e43f5f9) | -228.9 before repair | -35,490 | | | | | | departure_backlog.rst |
 
 ## First synthesis
 
