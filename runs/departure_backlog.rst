@@ -490,3 +490,40 @@ Next, the markers of the first passes should be read against the layout
 (``-drc_report_iter_step``, on a copy) before the placement changes again,
 and a ceiling that also covers the corridors and the intake's side needs
 its repair run to the end to be judged.
+
+The top was then rebuilt by make from its grid step (drt-s18), with the same
+flow, and reproduced grt-b18's figures. Its detailed route on 11 threads
+went on past the point where drt-b18 was stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers
+     - minutes
+   * - first
+     - 20,406
+     - 33
+   * - second
+     - 6,173
+     - 49
+   * - third
+     - 5,108
+     - 41
+   * - fourth
+     - 2,158
+     - 46
+   * - fifth, at 90%
+     - 1,755
+     -
+
+Each pass still takes 40 to 50 minutes, so the route of this layout would
+need most of a working day, with its ECO and sign-off after it. The run was
+stopped with the session. A diagnostic route of a copy with
+``-drc_report_iter_step 1`` wrote no report after its first pass, so the
+markers' positions are still not read. A global route of grt-b18's
+placement with stricter layer adjustments (0.55 on M2 down to 0.25 on M6
+and M7) overflowed at first and was stopped in its extra iterations, before
+the overflow report. Next, that report, or the detailed route's report at
+the end of a finished run, should place the markers before the placement
+changes again.
