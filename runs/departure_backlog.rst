@@ -523,7 +523,11 @@ stopped with the session. A diagnostic route of a copy with
 ``-drc_report_iter_step 1`` wrote no report after its first pass, so the
 markers' positions are still not read. A global route of grt-b18's
 placement with stricter layer adjustments (0.55 on M2 down to 0.25 on M6
-and M7) overflowed at first and was stopped in its extra iterations, before
-the overflow report. Next, that report, or the detailed route's report at
-the end of a finished run, should place the markers before the placement
-changes again.
+and M7) overflowed at first and ended with no overflow after 28 extra
+iterations, with 509,454 um of wire against 455,437 um (5.5 minutes on 4
+threads). The same placement therefore has room for guides that keep the
+lower layers less full, which the detailed router may follow with fewer
+markers. That has not been routed, and the repair at global route would
+see the longer wires. Next, a detailed route from those guides, or the
+detailed route's report at the end of a finished run, should be read
+before the placement changes again.
