@@ -513,9 +513,9 @@ went on past the point where drt-b18 was stopped:
    * - fourth
      - 2,158
      - 46
-   * - fifth, at 90%
-     - 1,755
-     -
+   * - fifth
+     - 1,692
+     - about 45
 
 Each pass still takes 40 to 50 minutes, so the route of this layout would
 need most of a working day, with its ECO and sign-off after it. The run was

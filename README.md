@@ -40,8 +40,8 @@ there. A wider ceiling over the whole island (trial b19) cleared the
 corridors beside the memories, where the departure buffers had gathered at
 the strip ceiling's edge, but its repair after the tree had not finished
 after 49 minutes, and the flow keeps the strip ceiling. Rebuilt by make
-with that flow, the top's detailed route had 2,158 markers after four
-passes (169 minutes) and was stopped in its fifth (runs, drt-s18). The top's ECO,
+with that flow, the top's detailed route had 1,692 markers after five
+passes (about 3.5 hours) and was stopped in its sixth (runs, drt-s18). The top's ECO,
 sign-off, flat timing and own checks have not run on the changed RTL.
 Until the top is signed off, the top's layout figures below are those of
 release 1.1 (doc/release.rst), the RTL before the change: `make signoff

@@ -63,7 +63,7 @@ area over the core.
 | grt-b18 | halyard_mre | global route of cts-b18 (runs/halyard_mre_grt.png) | -50.5 (free_event[2] into the apb_core root gate enable and the free counter; the repair had ended at -28.9 on free_ready[3], before legalization and the incremental route) | -1,990 | +10.0 FF | 0 | | 32,733 standard cells | | departure_backlog.rst |
 | drt-b18 | halyard_mre | detailed route of grt-b18 on 11 threads: 20,406 markers after the first pass (33 minutes) and 6,173 after the second (49 minutes), against 26,864 and 9,300 in drt-b15b; stopped at the start of the third pass | | | | | 6,173 after 2 passes | | | departure_backlog.rst |
 | trial b19 | halyard_mre | the ceiling over the island's whole area (x 168 to 320 um, y 50 to 190 um, commit 2321bdc, 11 threads): global placement -51.2 ps on ideal clocks (+14.4 with the strip ceiling), placement -5.1 ps, 10 um windows after the tree at most 84% and only beside the intake (98% in the corridors beside the first memories in cts-b18), -228.9 ps before the repair after the tree (intake root gate enable); that repair had not finished after 49 minutes and was stopped, and the flow went back to the strip ceiling (e43f5f9) | -228.9 before repair | -35,490 | | | | | | departure_backlog.rst |
-| drt-s18 | halyard_mre | the top rebuilt by make from its grid step at commit bc79d86 (the flow of commit f84c3c8), 11 threads: global placement, tree, repair and global route gave grt-b18's figures again (-50.5 ps, +10.0 ps FF, no overflow); detailed route 20,406, 6,173, 5,108 and 2,158 markers after passes one to four (33, 49, 41 and 46 minutes), 1,755 at 90% of the fifth; stopped at the end of the session | | | | | 2,158 after 4 passes | | | departure_backlog.rst |
+| drt-s18 | halyard_mre | the top rebuilt by make from its grid step at commit bc79d86 (the flow of commit f84c3c8), 11 threads: global placement, tree, repair and global route gave grt-b18's figures again (-50.5 ps, +10.0 ps FF, no overflow); detailed route 20,406, 6,173, 5,108 , 2,158 and 1,692 markers after passes one to five (33, 49, 41, 46 and about 45 minutes); stopped in the sixth at the end of the session | | | | | 1,692 after 5 passes | | | departure_backlog.rst |
 | grt-adj (trial) | halyard_mre | grt-b18's placement routed globally again with layer adjustments of 0.55 (M2), 0.5 (M3), 0.4 (M4), 0.3 (M5) and 0.25 (M6, M7) in place of 0.25, 4 threads, guides only (no repair, no detailed route): the first routing overflowed, and after 28 extra iterations none was left; 509,454 um of wire against 455,437 um at 0.25, 5.5 minutes | | | | 0 | | | | departure_backlog.rst |
 
 ## First synthesis
