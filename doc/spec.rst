@@ -831,10 +831,8 @@ Latencies
    * - set to count written
      - 4 to 5
    * - departure to ``free_valid``
-     - 12 to 13 when quiet; 10 to 13 for all 5,200 handles of the
-       top-level testbench's workload run at rated load with every lane
-       ready; longer while ``free_ready`` is low (up to 138 in its frees
-       run)
+     - 12 to 13 when quiet; from 9 under load, and longer while departures
+       wait for a busy count bank or while ``free_ready`` is low.
    * - zero-count set to ``free_valid``
      - 4
    * - ``rst_n`` rise to ``init_done``
