@@ -8,6 +8,13 @@ read_constraints $::env(SDC_FUNC)
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on any overflow, so detailed
 # routing never starts from a congested placement.
+# From guides at 0.25 on every layer, which global route met without
+# overflow, the top's detailed router left thousands of spacing, end-of-line
+# and short markers on M2 to M4 after three passes. The top's guides
+# therefore leave more of the lower layers free, and use M6 and M7 too.
+if {!$is_partition} {
+  set route_adjustments {M2 0.55 M3 0.5 M4 0.4 M5 0.3 M6 0.25 M7 0.25}
+}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
