@@ -27,16 +27,13 @@ The RTL changed after release 1.1, at commits ec3f8b6, 0c5b4cd and 94f0cfe
 (specification, RTL freeze), because release 1.1 lost departures when the
 count partition backed up within the interface's rules and let ``EPOCH`` bit
 1 rise early after a second write during a drain (runs, departure backlog).
-Release 1.1 is therefore not a build of the present RTL. The layout of the
-present RTL is signed off at both partitions (SIGNOFF PASS for ``mre_pipe``
-and ``mre_count`` in ``make signoff RECORD=1`` at commit 3b88bd9, with their
-own checks and scan flush) and not at the top. The top's first layout of it
-did not converge in detailed route. Its flow now strings the top's chains
-again in clock tree order after the tree and places the departure buffers
-under a 60% density ceiling, which cut the hold buffers from about 7,800 to
-755 and the densest windows after the tree from 86% to 64%. The top's
-detailed route, ECO and sign-off on that layout are still to come (runs,
-departure backlog). No release has been made of the present RTL.
+Release 1.1 is therefore not a build of the present RTL, and its RTL has both
+faults. The layout of the present RTL is signed off at both partitions
+(SIGNOFF PASS for ``mre_pipe`` and ``mre_count`` in ``make signoff
+RECORD=1`` at commit 3b88bd9, with their own checks and scan flush). The
+top's layout of it has not finished: its detailed route has not converged
+in the runs so far, and its ECO and sign-off have not run. No release has
+been made of the present RTL.
 
 Release 1.0
 -----------

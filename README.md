@@ -9,47 +9,22 @@ handle to the buffer manager when the last copy has departed. The block is
 built in ASAP7 for 1.2 GHz at the SS corner as one top level (`halyard_mre`)
 with four pipe partitions (`mre_pipe`) and one count partition (`mre_count`).
 
-<img src="runs/halyard_mre_final.png" alt="Top level after detailed route: partitions in blue, memories in purple, the top's standard cells in green" width="600">
+<img src="runs/halyard_mre_final.png" alt="Top level of release 1.1 after detailed route: partitions in blue, memories in purple, the top's standard cells in green" width="600">
 
 The RTL changed after release 1.1, at commits ec3f8b6, 0c5b4cd and 94f0cfe
-(the specification, section RTL freeze): departures now wait in a buffer per
-pipe at the top while the count partition is backed up, the pipes' copies are
-held so that the buffers cannot overflow, an `EPOCH` write during a drain
-waits for it, and three of the top's units register the busy terms of their
-root clock enables. The changed RTL passes every testbench run, coverage and mutants at
-every level. Its layout is signed off at the partitions only: rebuilt from
-synthesis, the pipe and count partitions each gave SIGNOFF PASS in
-`make signoff RECORD=1` at commit 3b88bd9 (28 checks, the record check not
-applicable at a partition) and pass their own checks and scan flush, the
-count after an ECO change that its first sign-off called for. The top is
-not signed off. On the RTL of 94f0cfe, release 1.1's recipe gave the top
-37,874 standard cells at global route (22,916 in release 1.1's final
-layout), with windows beside the island at 92% of their area, and its
-detailed route did not converge (1,650 markers after five passes and four
-hours). Two changes of the top's flow followed: the top's own scan flops are
-strung again in clock tree order once the tree stands, which cut the hold
-buffers from about 7,800 to 755, and global placement sees a 60% ceiling
-over the strip beside the count partition, which brought the densest
-windows after the tree from 86% to 64% (runs, departure backlog). With both,
-the repair after the tree left -13.9 ps of setup and global route -50.5 ps
-and +10.0 ps of hold at FF, with 32,733 standard cells and no overflow. Its
-detailed route on 11 threads had 20,406 markers after the first pass and
-6,173 after the second, 82 minutes in (26,864 and 9,300 before), still far
-from release 1.1's pace (194 markers after four passes), and was stopped
-there. A wider ceiling over the whole island (trial b19) cleared the
-corridors beside the memories, where the departure buffers had gathered at
-the strip ceiling's edge, but its repair after the tree had not finished
-after 49 minutes, and the flow keeps the strip ceiling. Rebuilt by make
-with that flow, the top's detailed route had 1,692 markers after five
-passes (about 3.5 hours) and was stopped in its sixth (runs, drt-s18). The top's ECO,
-sign-off, flat timing and own checks have not run on the changed RTL.
-Until the top is signed off, the top's layout figures below are those of
-release 1.1 (doc/release.rst), the RTL before the change: `make signoff
-RECORD=1` at commit 9e99f4d in a copy of the build folder of the clean build
-of commit 0ccc126, where SIGNOFF PASS was given for `halyard_mre`,
-`mre_pipe` and `mre_count` and every project check passed. The partitions'
-rows and the rows for the testbench, coverage and mutants are those of the
-changed RTL.
+(the specification, section RTL freeze), to mend two faults of release 1.1
+that lose data (Status). The changed RTL passes every testbench run,
+coverage and mutants at every level, and its two partitions give SIGNOFF
+PASS with their own checks and scan flush (`make signoff RECORD=1` at
+commit 3b88bd9). The top's layout of the changed RTL has not finished: it
+has reached detailed route, whose markers had not converged when its runs
+were stopped (runs, departure backlog), and its ECO, sign-off, flat timing
+and own checks have not run. The last finished and signed-off top layout is
+of commit 9e99f4d (release 1.1, signed off in a copy of the build folder of
+the clean build of commit 0ccc126; doc/release.rst), whose RTL has both
+faults. The top's layout figures below are therefore release 1.1's; the
+partitions' rows and the rows for the testbench, coverage and mutants are
+those of the changed RTL.
 
 ## Targets and results
 
@@ -96,17 +71,22 @@ that sign-off draws. The history of earlier layouts is in runs/.
   mutants and coverage in CI, the project's own checks for the targets that
   `signoff` does not measure, and sign-off of every level on one build with
   flat timing closed across both levels (release 1.1).
-- Open: the top's layout of the changed RTL (above). Every level is rebuilt
-  from synthesis for the change; no ECO script, patch or metal change was
-  written for it. The top's layout now places the departure buffers under a
-  density ceiling and restrings its chains after the tree; its detailed
-  route, ECO and sign-off come next. In release 1.1 the margins
-  were small (top setup +5.0 ps at SS, the count
-  partition's window for the top's facing registers 30 ps wide), and the
-  top's clock edits are made by the ECO on the routed top rather than by
-  the tree step. The partitions' views carry no pin limits, so only flat
-  timing checks slew and load across the boundaries. Mutant survivors and
-  their reasons are in the testbench note. Release notes: doc/release.rst.
+- Open: the top's layout of the changed RTL (above), then its ECO, finish,
+  GDS, views and `make signoff RECORD=1` of every level on one build. No
+  ECO script, patch or metal change was written for the RTL change.
+- Open: release 1.1's RTL, whose top is the last signed-off one, drops
+  departures and never frees their handles when the count partition backs
+  up within the interface's rules.
+- Open: release 1.1's RTL sets `EPOCH` bit 1 while descriptors accepted
+  before an earlier write are still walked, once `EPOCH` is written again
+  during a drain.
+- Known limits: in release 1.1 the margins were small (top setup +5.0 ps at
+  SS, the count partition's window for the top's facing registers 30 ps
+  wide), and the top's clock edits are made by the ECO on the routed top
+  rather than by the tree step. The partitions' views carry no pin limits,
+  so only flat timing checks slew and load across the boundaries. Mutant
+  survivors and their reasons are in the testbench note. Release notes:
+  doc/release.rst.
 
 ## RTL freeze
 
