@@ -531,3 +531,103 @@ markers. That has not been routed, and the repair at global route would
 see the longer wires. Next, a detailed route from those guides, or the
 detailed route's report at the end of a finished run, should be read
 before the placement changes again.
+
+Stricter guides for the top (commit bc57939)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every level was built again from synthesis on a new machine (build folder
+b20) with the flow of commit bc57939, which gives the top's global route
+layer adjustments of 0.55 (M2), 0.5 (M3), 0.4 (M4), 0.3 (M5) and 0.25 (M6,
+M7) in place of 0.25 on M2 to M5, and has the top's router write its markers
+after every pass: the partitions by ``make gds views``, then ``make signoff
+RECORD=1`` at commit 7aa8995 (documents only since bc57939), which signed
+them off and built the top. The partitions' stages are unchanged, and they gave the figures of
+3b88bd9 again:
+
+.. code-block:: text
+
+   SIGNOFF PASS mre_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_count: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SCAN FLUSH PASS: mre_pipe, 8 chains, from zeros, ones and random
+   SCAN FLUSH PASS: mre_count, 8 chains, from zeros, ones and random
+   PASS own checks mre_pipe: power slvt insertion
+   PASS own checks mre_count: power slvt insertion
+
+Setup and hold at sign-off read +7.5 ps and +5.8 ps (pipe) and +1.3 ps and
++6.4 ps (count); SLVT 8.7% and 21.1%; port register insertion 336.6 ps and
+347.1 ps.
+
+The top's stages up to its tree came out as in cts-b18 (-13.9 ps of setup
+after the repair after the tree, which took 1,168 s). Its global route
+(grt-s19, 989 s) ended with no overflow and 504,237 um of wire (455,437 um in
+grt-b18), but the longer wires cost setup: the repair on global routes
+reached -93.6 ps at ``u_count/free_ready[3]``, and after the hold repair and
+the incremental route the worst path was -138.4 ps into the intake's root
+gate enable (``u_intake.u_gate.u_icg``), with -72 to -94 ps on the four
+``free_ready`` inputs, -84 ps on a departure buffer's read and -7.8 ps of
+hold at FF (margin 10 ps). grt-b18 read -50.5 ps and +10.0 ps.
+
+Its detailed route on 11 threads (drt-s19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - drt-s18 (0.25 on every layer)
+     - drt-s19
+   * - first
+     - 20,406 markers, 33 minutes
+     - 13,982 markers, 23 minutes
+   * - second
+     - 6,173 markers, 49 minutes
+     - 2,267 markers, 37 minutes
+
+After the second pass the markers lay in 163 of the 10 um windows, and the
+densest are where the departure buffers sit (``scripts/marker_map.py`` on
+the pass's report, cells by name in the window on grt.odb):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window (um)
+     - markers
+     - cell area
+     - cells
+   * - x 230-240, y 110-120
+     - 225
+     - 97%
+     - 183 of ``gen_departures[1]``, 91 clock buffers
+   * - x 240-250, y 60-70
+     - 114
+     - 71%
+     - 126 of ``gen_departures[3]``, 42 clock buffers
+   * - x 240-260, y 50-70 (three windows)
+     - 218
+     - 41 to 71%
+     - ``gen_departures[3]`` and clock buffers
+   * - x 220-230, y 110-130
+     - 133
+     - 70%
+     - 247 of ``gen_departures[1]``, 78 clock buffers
+   * - x 190-200, y 170-180
+     - 63
+     - 64%
+     - 111 of ``gen_departures[0]``, 54 clock buffers
+   * - x 190-200, y 90-100
+     - 59
+     - 73%
+     - 106 of ``gen_departures[2]``, 71 clock buffers
+   * - x 120-130, y 160-170
+     - 49
+     - 96%
+     - the intake, APB core and APB slave beside the intake's memory
+
+The worst window is the corridor between the first two upper memories. Most
+markers are M3 spacing (428), M2 and M4 end-of-line keep-outs (246 and 245)
+and M2 rechecks (159).
+
+A global route of the same tree at adjustments between the two (trial
+grt-g1: 0.4 on M2 and M3, 0.3 on M4, 0.25 on M5 to M7, 4 threads, with the
+stage's repair) ended with no overflow, 479,805 um of wire, setup -40.2 ps at
+``free_ready[3]`` and hold +3.5 ps at FF, against -138.4 ps and -7.8 ps at
+the build's adjustments.

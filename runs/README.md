@@ -65,6 +65,9 @@ area over the core.
 | trial b19 | halyard_mre | the ceiling over the island's whole area (x 168 to 320 um, y 50 to 190 um, commit 2321bdc, 11 threads): global placement -51.2 ps on ideal clocks (+14.4 with the strip ceiling), placement -5.1 ps, 10 um windows after the tree at most 84% and only beside the intake (98% in the corridors beside the first memories in cts-b18), -228.9 ps before the repair after the tree (intake root gate enable); that repair had not finished after 49 minutes and was stopped, and the flow went back to the strip ceiling (e43f5f9) | -228.9 before repair | -35,490 | | | | | | departure_backlog.rst |
 | drt-s18 | halyard_mre | the top rebuilt by make from its grid step at commit bc79d86 (the flow of commit f84c3c8), 11 threads: global placement, tree, repair and global route gave grt-b18's figures again (-50.5 ps, +10.0 ps FF, no overflow); detailed route 20,406, 6,173, 5,108 , 2,158 and 1,692 markers after passes one to five (33, 49, 41, 46 and about 45 minutes); stopped in the sixth at the end of the session | | | | | 1,692 after 5 passes | | | departure_backlog.rst |
 | grt-adj (trial) | halyard_mre | grt-b18's placement routed globally again with layer adjustments of 0.55 (M2), 0.5 (M3), 0.4 (M4), 0.3 (M5) and 0.25 (M6, M7) in place of 0.25, 4 threads, guides only (no repair, no detailed route): the first routing overflowed, and after 28 extra iterations none was left; 509,454 um of wire against 455,437 um at 0.25, 5.5 minutes | | | | 0 | | | | departure_backlog.rst |
+| make-s19 | mre_pipe, mre_count | every level rebuilt from synthesis on a new machine (build folder b20, flow of commit bc57939); the partitions signed off by `make signoff RECORD=1` at commit 7aa8995: SIGNOFF PASS at both (28 checks), scan flush and own checks pass, the figures of 3b88bd9 again | pipe +7.5, count +1.3 | 0 | pipe +5.8, count +6.4 FF | 0 | 0 | | | departure_backlog.rst |
+| grt-s19 | halyard_mre | the top in the same run, global route at 0.55 (M2), 0.5 (M3), 0.4 (M4), 0.3 (M5), 0.25 (M6, M7): tree as cts-b18 (-13.9 after its repair), 504,237 um of wire, 989 s (runs/halyard_mre_grt.png) | -138.4 (u_intake root gate enable; free_ready inputs -72 to -94) | -2,716 | -7.8 FF | 0 | | 33,840 standard cells | | departure_backlog.rst |
+| grt-g1 (trial) | halyard_mre | cts.odb of grt-s19 routed globally at 0.4 (M2, M3), 0.3 (M4), 0.25 (M5 to M7) with the stage's repair, 4 threads: 479,805 um of wire | -40.2 (free_ready[3]) | -1,137 | +3.5 FF | 0 | | | | departure_backlog.rst |
 
 ## First synthesis
 
