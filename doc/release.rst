@@ -31,8 +31,9 @@ Release 1.1 is therefore not a build of the present RTL, and its RTL has both
 faults. The layout of the present RTL is signed off at both partitions
 (SIGNOFF PASS for ``mre_pipe`` and ``mre_count`` in ``make signoff
 RECORD=1`` at commit 3b88bd9, with their own checks and scan flush). The
-top's layout of it has not finished: its detailed route has not converged
-in the runs so far, and its ECO and sign-off have not run. No release has
+top's layout of it has not finished: in the build of commit 7aa8995 its
+detailed route ended with 12 markers for the ECO to reroute, and its ECO
+and sign-off have not run to the end (runs, departure backlog). No release has
 been made of the present RTL.
 
 Release 1.0

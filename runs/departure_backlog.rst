@@ -581,6 +581,27 @@ Its detailed route on 11 threads (drt-s19):
    * - second
      - 6,173 markers, 49 minutes
      - 2,267 markers, 37 minutes
+   * - third
+     - 5,108 markers, 41 minutes
+     - 1,720 markers, 32 minutes
+   * - fourth
+     - 2,158 markers, 46 minutes
+     - 93 markers, 19 minutes
+   * - fifth
+     - 1,692 markers, about 45 minutes
+     - 30 markers, 12 minutes
+   * - sixth to eighteenth
+     - stopped in the sixth
+     - 28 down to 12 markers, seconds to 8 minutes each
+
+The route ended after its 18 passes in 8,344 s with 12 markers, each a
+signal net of the die's south edge against the VSS grid on M5 or M6 (x 210
+to 220 um and 300 to 320 um, y under 10 um), which the ECO stage reroutes.
+Release 1.1's top had 9,190, 1,843, 1,491 and 194 markers after its first
+four passes. The ECO stage started at once and was stopped at its start at
+the end of the session, so the top's ECO, finish, sign-off, flat timing and
+own checks have not run on this layout, and its setup of -138.4 ps at global
+route is still to be repaired there.
 
 After the second pass the markers lay in 163 of the 10 um windows, and the
 densest are where the departure buffers sit (``scripts/marker_map.py`` on
@@ -631,3 +652,7 @@ grt-g1: 0.4 on M2 and M3, 0.3 on M4, 0.25 on M5 to M7, 4 threads, with the
 stage's repair) ended with no overflow, 479,805 um of wire, setup -40.2 ps at
 ``free_ready[3]`` and hold +3.5 ps at FF, against -138.4 ps and -7.8 ps at
 the build's adjustments.
+
+The same trial's detailed route on 4 threads (drt-g1) left 16,565 markers
+after its first pass in 59 minutes, and was stopped in its second. Thread
+counts differ, so it does not compare exactly with drt-s19's first pass.

@@ -16,10 +16,14 @@ The RTL changed after release 1.1, at commits ec3f8b6, 0c5b4cd and 94f0cfe
 that lose data (Status). The changed RTL passes every testbench run,
 coverage and mutants at every level, and its two partitions give SIGNOFF
 PASS with their own checks and scan flush (`make signoff RECORD=1` at
-commit 3b88bd9). The top's layout of the changed RTL has not finished: it
-has reached detailed route, whose markers had not converged when its runs
-were stopped (runs, departure backlog), and its ECO, sign-off, flat timing
-and own checks have not run. The last finished and signed-off top layout is
+commits 3b88bd9 and 7aa8995). The top's layout of the changed RTL has not
+finished. In the build of commit 7aa8995 it reached the ECO stage: global
+route without overflow at setup -138.4 ps at SS and hold -7.8 ps at FF, and
+a detailed route of 2 hours 19 minutes on 11 threads that ended its 18
+passes with 12 markers, each a signal net against the VSS grid on M5 or M6
+at the die's south edge, where the lower pipes' ports sit, for the ECO to
+reroute (runs, drt-s19). The top's ECO, sign-off, flat timing and own
+checks have not run to the end on it. The last finished and signed-off top layout is
 of commit 9e99f4d (release 1.1, signed off in a copy of the build folder of
 the clean build of commit 0ccc126; doc/release.rst), whose RTL has both
 faults. The top's layout figures below are therefore release 1.1's; the

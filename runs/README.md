@@ -68,6 +68,8 @@ area over the core.
 | make-s19 | mre_pipe, mre_count | every level rebuilt from synthesis on a new machine (build folder b20, flow of commit bc57939); the partitions signed off by `make signoff RECORD=1` at commit 7aa8995: SIGNOFF PASS at both (28 checks), scan flush and own checks pass, the figures of 3b88bd9 again | pipe +7.5, count +1.3 | 0 | pipe +5.8, count +6.4 FF | 0 | 0 | | | departure_backlog.rst |
 | grt-s19 | halyard_mre | the top in the same run, global route at 0.55 (M2), 0.5 (M3), 0.4 (M4), 0.3 (M5), 0.25 (M6, M7): tree as cts-b18 (-13.9 after its repair), 504,237 um of wire, 989 s (runs/halyard_mre_grt.png) | -138.4 (u_intake root gate enable; free_ready inputs -72 to -94) | -2,716 | -7.8 FF | 0 | | 33,840 standard cells | | departure_backlog.rst |
 | grt-g1 (trial) | halyard_mre | cts.odb of grt-s19 routed globally at 0.4 (M2, M3), 0.3 (M4), 0.25 (M5 to M7) with the stage's repair, 4 threads: 479,805 um of wire | -40.2 (free_ready[3]) | -1,137 | +3.5 FF | 0 | | | | departure_backlog.rst |
+| drt-s19 | halyard_mre | detailed route of grt-s19 in the same run, 11 threads, 8,344 s: 13,982, 2,267, 1,720, 93 and 30 markers after passes one to five (23, 37, 32, 19 and 12 minutes), then 28 down to 12 in passes of seconds to 8 minutes; the 12 left are signal nets against the VSS grid on M5 and M6 at the die's south edge; the ECO that followed was stopped at its start at the end of the session | | | | | 12 after 18 passes | | | departure_backlog.rst |
+| drt-g1 (trial) | halyard_mre | detailed route of grt-g1 on 4 threads: 16,565 markers after the first pass (59 minutes); stopped in its second pass | | | | | 16,565 after 1 pass | | | departure_backlog.rst |
 
 ## First synthesis
 
