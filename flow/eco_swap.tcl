@@ -167,9 +167,10 @@ exec openroad -no_splash -exit << [join [list \
   "source $root/flow/eco_apply.tcl" \
   "apply_swaps $swaps"] \n] >@ stdout 2>@ stderr
 
-# A failed round leaves no eco.odb behind. At the top, the slack misses that
-# its tree's skew causes are reported and stand in signoff/pending; the
-# layout goes on to finish.
+# A failed round leaves no eco.odb behind. At the top, a setup or hold miss
+# is reported by a warning and the layout goes on to finish, so that
+# sign-off reads it. A partition with a slack miss, and any level with a pin
+# over its slew limit, stops here.
 if {!$is_partition && ($setup_after < 0 || $hold_after < 0)} {
   utl::warn FLW 81 [format "top level: setup %.1f ps, hold %.1f ps after the ECO" $setup_after $hold_after]
 }
