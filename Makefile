@@ -183,10 +183,33 @@ define eco_round
 	done; echo "$(LEVEL) eco$(2): $$((SECONDS - start)) s"
 endef
 
+# At the top, a flavour round that leaves a pin over its slew limit
+# (FLW-0067 with slew violations) hands its database back to one more repair
+# round, and a last flavour round decides. The flavour round alone can only
+# speed up a driver; the repair round buffers or sizes it and routes the
+# change.
 $(B)/eco.odb: $(STAMPS)/eco
 	$(call eco_round,,,route)
 	$(call eco_round,ECO_ROUND=2,_round2,eco)
+ifeq ($(LEVEL),halyard_mre)
+	@rm -f $(B)/eco_round3
+	@echo "$(LEVEL) eco_swap: log in $(B)/logs/eco_swap.log"; start=$$SECONDS; \
+	if $(OPENROAD) flow/eco_swap.tcl >$(B)/logs/eco_swap.log 2>&1; then \
+	  echo "$(LEVEL) eco_swap: $$((SECONDS - start)) s"; \
+	elif grep -q 'ERROR FLW-0067' $(B)/logs/eco_swap.log && [ -f $(B)/eco_failed.odb ] \
+	  && grep -qE '^slew_violations_after [1-9]' $(B)/reports/eco_swap_metrics.txt; then \
+	  mv $(B)/eco_failed.odb $(B)/eco.odb; mv $(B)/logs/eco_swap.log $(B)/logs/eco_swap_round2.log; \
+	  touch $(B)/eco_round3; echo "$(LEVEL) eco_swap: pins over their slew limit, one more round"; \
+	else tail -30 $(B)/logs/eco_swap.log; echo "$(LEVEL) eco_swap failed"; exit 1; fi
+	@if [ -f $(B)/eco_round3 ]; then $(MAKE) --no-print-directory eco-round3; fi
+else
 	$(call openroad,eco_swap)
+endif
+
+.PHONY: eco-round3
+eco-round3:
+	$(call eco_round,ECO_ROUND=2,_round3,eco)
+	$(call openroad,eco_swap,,_round3)
 
 $(STAMPS)/finish: $(B)/eco.odb $(REPAIR) flow/finish.tcl $(SDC) FORCE
 	$(call stamp,)
