@@ -149,7 +149,10 @@ ifeq ($(LEVEL),halyard_mre)
 	$(call openroad,cts_repair,REPAIR_INPUT=$(B)/cts_tree.odb)
 endif
 
-$(STAMPS)/grt: $(B)/cts.odb $(REPAIR) flow/grt.tcl $(SDC) FORCE
+# The top's second repair on global routes is in a file of its own.
+TOP_GRT := $(if $(filter halyard_mre,$(LEVEL)),flow/grt_top.tcl)
+
+$(STAMPS)/grt: $(B)/cts.odb $(REPAIR) flow/grt.tcl $(TOP_GRT) $(SDC) FORCE
 	$(call stamp,)
 $(B)/grt.odb: $(STAMPS)/grt
 	$(call openroad,grt)

@@ -38,6 +38,10 @@ utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 append route_log [utl::teeStringEnd]
 estimate_parasitics -global_routing
+# The top repairs once more on the rerouted wires, in a file of its own.
+if {!$is_partition} {
+  source $root/flow/grt_top.tcl
+}
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules and the kit no diode, so
