@@ -708,6 +708,29 @@ no overflow, 39,781 cells, setup -56.4 ps at SS (TNS -1,764 ps) and hold
    u_island.access_pending -> u_island.u_access.issue_valid (hold, FF)  -14.5 ps
 
 The worst paths run from the count partition's outputs into the intake's
-credit counters, not into the intake's root gate enable as in grt-s19. Its
-detailed route was started and then stopped at the end of the session, so
-the route, the ECO and sign-off of this layout have not run.
+credit counters, not into the intake's root gate enable as in grt-s19.
+
+``make signoff RECORD=1`` at commit bd94788 on build b21 (make-s21) found
+every stage up to the top's global route current and went on from there.
+Both partitions gave SIGNOFF PASS (28 checks each; 2,319 s for the pipe and
+3,960 s for the count), their scan flush passed on eight chains each, and
+their own checks passed with the figures of commits 3b88bd9 and 7aa8995
+(pipe: idle 6.0%, SLVT 8.7%, insertion 336.6 ps; count: idle 4.4%, SLVT
+21.1%, insertion 347.1 ps). The top's detailed route of grt-s20 (drt-s21,
+11 threads) left 13,918, 2,491, 1,747 and 130 markers after its first four
+passes (about 40, 70 and 55 minutes for the first three) and read 110
+markers part-way through its fifth pass four hours in, when the session
+ended and the run with it. The top's ECO, finish and sign-off did not run.
+
+A trial on the tree of cts-s20 (grt-v3, 4 threads) took the global route
+stage step by step with a report after each: setup -364.9 ps and hold
+-53.9 ps before repair; -40.7 ps (the count's ``free_ready[3]`` input; the
+island's entry rank -35 ps) after the design and setup repair; hold +10.0 ps
+after the hold repair; -56.4 ps and -14.5 ps after legalization and the
+incremental reroute, as in grt-s20 (long-wire buffers on the count's
+``set_ready`` output, the intake's root gate enable at -48.2 ps, the bridge's
+read data at -46.5 ps). A second setup repair on the rerouted wires left only
+the count's ``free_ready`` inputs failing (-40.6, -29.8, -26.6 and -18.9 ps),
+which the ECO's trunk pad serves, with the next path at -0.2 ps; hold stayed
+at -14.5 ps. From commit 1038f7b the top's global route stage makes that
+second setup and hold repair, and legalizes and reroutes its cells.

@@ -74,6 +74,9 @@ area over the core.
 | make-s20 | mre_pipe, mre_count | every level rebuilt from synthesis on a new machine (build folder b21, flow of commit 9fc01fd) by the commands of `make signoff`; detailed routes 7,692 s (pipe) and 7,368 s (count) on eight threads; sign-off runs not made | pipe +7.5, count +2.1 on the ECO's extraction | 0 | pipe +8.1, count +6.4 FF | 0 | 0 | | | departure_backlog.rst |
 | cts-s20 | halyard_mre | the top's tree in the same rebuild, 11 threads: -216.7 before the repair after the tree and -13.9 after it (2,314 s), as in cts-b18 | -13.9 | -445 | +9.5 FF | | | 39,037 | | departure_backlog.rst |
 | grt-s20 | halyard_mre | global route of cts-s20 with the flow of 9fc01fd (0.55, 0.5, 0.4, 0.3, 0.25 on M2 to M7), 11 threads, 2,496 s: the same adjustments as grt-s19 but a different result on this machine; its detailed route was started and stopped at the end of the session | -56.4 (count partition outputs into the intake's credit counters, u_intake.credit[0][6]) | -1,764 | -14.5 FF (island arrival registers into the request buffers) | 0 | | 39,781 | | departure_backlog.rst |
+| make-s21 | mre_pipe, mre_count | `make signoff RECORD=1` at commit bd94788 on build b21: SIGNOFF PASS at both partitions (28 checks each), scan flush of eight chains each and own checks pass, the figures of 3b88bd9 and 7aa8995 again | pipe +7.5, count +2.1 on the ECO's extraction | 0 | pipe +8.1, count +6.4 FF | 0 | 0 | | | departure_backlog.rst |
+| grt-v3 (trial) | halyard_mre | cts.odb of cts-s20 through the global route stage step by step, 4 threads: -40.7 after the first setup repair, -56.4 after legalization and reroute, -40.6 after a second setup repair (only the count's free_ready inputs; next path -0.2) | -40.6 (free_ready[3]) | | -14.5 FF | 0 | | | | departure_backlog.rst |
+| drt-s21 | halyard_mre | detailed route of grt-s20 in make-s21, 11 threads: 13,918, 2,491, 1,747 and 130 markers after passes one to four, 110 part-way through the fifth when the session ended after four hours; no ECO | | | | | 110 in pass 5 | | | departure_backlog.rst |
 
 ## First synthesis
 
