@@ -24,7 +24,7 @@ SDC := $(SDC_FUNC) $(filter-out %.func.sdc %.shift.sdc,$(wildcard constraints/$(
 CPUS ?= 0-7
 THREADS ?= 8
 export THREADS
-OPENROAD := taskset -c $(CPUS) openroad -no_splash -exit -threads $(THREADS)
+OPENROAD = taskset -c $(CPUS) openroad -no_splash -exit -threads $(THREADS)
 
 export LEVEL FLOW_HOME SDC_FUNC SDC_SHIFT
 export BUILD_DIR := $(B)
@@ -159,6 +159,13 @@ $(B)/grt.odb: $(STAMPS)/grt
 
 $(STAMPS)/route: $(B)/grt.odb $(COMMON) flow/drt.tcl FORCE
 	$(call stamp,)
+# The detailed route may take other cores and threads (ROUTE_CPUS,
+# ROUTE_THREADS): make signoff gives the top's route every core, since the
+# partitions' sign-off runs beside the top's earlier stages only.
+ROUTE_CPUS ?= $(CPUS)
+ROUTE_THREADS ?= $(THREADS)
+$(B)/route.odb: private override CPUS := $(ROUTE_CPUS)
+$(B)/route.odb: private override THREADS := $(ROUTE_THREADS)
 $(B)/route.odb: $(STAMPS)/route
 	$(call openroad,drt)
 
@@ -296,7 +303,7 @@ signoff:
 	@{ $(call level_signoff,mre_pipe,2,11-12); } >$(SIGNOFF_LOGS)/mre_pipe.log 2>&1 & pipe=$$!; \
 	{ $(call level_signoff,mre_count,2,13-14); } >$(SIGNOFF_LOGS)/mre_count.log 2>&1 & count=$$!; \
 	$(MAKE) --no-print-directory gds views LEVEL=halyard_mre NETLIST= SDC_FUNC=constraints/halyard_mre.func.sdc \
-	  CPUS=0-10 THREADS=11 \
+	  CPUS=0-10 THREADS=11 ROUTE_CPUS=0-14 ROUTE_THREADS=15 \
 	  || echo build:halyard_mre >>$(SIGNOFF_LOGS)/failed; \
 	wait $$pipe $$count; cat $(SIGNOFF_LOGS)/mre_pipe.log $(SIGNOFF_LOGS)/mre_count.log
 	@test ! -f $(SIGNOFF_LOGS)/failed || ! grep -q '^build:' $(SIGNOFF_LOGS)/failed || { cat $(SIGNOFF_LOGS)/failed; exit 1; }

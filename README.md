@@ -129,8 +129,10 @@ checks on each. It builds the two partitions side by side (cores 0 to 6 and
 7 to 13, eight threads each), signs them off on cores 11 to 14 while the top
 is built on cores 0 to 10 with eleven threads, and signs off the top last,
 since the top's run counts the partitions' power from their own runs. The
-router's result depends on the thread count, so a level built by hand must
-be given the same count (`THREADS=11` for the top).
+top's detailed route comes after the partitions' sign-off has ended and gets
+every core (`ROUTE_CPUS=0-14 ROUTE_THREADS=15`). The router's result depends
+on the thread count, so a level built by hand must be given the same counts
+(`CPUS=0-10 THREADS=11 ROUTE_CPUS=0-14 ROUTE_THREADS=15` for the top).
 `make signoff RECORD=1` also writes each level's figures to
 runs/signoff.csv. The insertion check's bad case needs a built level:
 `make built-check-cases`, after a build, shows the check failing on the
