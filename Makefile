@@ -159,13 +159,13 @@ $(B)/grt.odb: $(STAMPS)/grt
 
 $(STAMPS)/route: $(B)/grt.odb $(COMMON) flow/drt.tcl FORCE
 	$(call stamp,)
-# The detailed route may take other cores and threads (ROUTE_CPUS,
-# ROUTE_THREADS): make signoff gives the top's route every core, since the
-# partitions' sign-off runs beside the top's earlier stages only.
+# The detailed route and the ECO may take other cores and threads
+# (ROUTE_CPUS, ROUTE_THREADS): make signoff gives the top's every core, since
+# the partitions' sign-off runs beside the top's earlier stages only.
 ROUTE_CPUS ?= $(CPUS)
 ROUTE_THREADS ?= $(THREADS)
-$(B)/route.odb: private override CPUS := $(ROUTE_CPUS)
-$(B)/route.odb: private override THREADS := $(ROUTE_THREADS)
+$(B)/route.odb $(B)/eco.odb eco-round3: private override CPUS := $(ROUTE_CPUS)
+$(B)/route.odb $(B)/eco.odb eco-round3: private override THREADS := $(ROUTE_THREADS)
 $(B)/route.odb: $(STAMPS)/route
 	$(call openroad,drt)
 

@@ -129,8 +129,8 @@ checks on each. It builds the two partitions side by side (cores 0 to 6 and
 7 to 13, eight threads each), signs them off on cores 11 to 14 while the top
 is built on cores 0 to 10 with eleven threads, and signs off the top last,
 since the top's run counts the partitions' power from their own runs. The
-top's detailed route comes after the partitions' sign-off has ended and gets
-every core (`ROUTE_CPUS=0-14 ROUTE_THREADS=15`). The router's result depends
+top's detailed route and ECO come after the partitions' sign-off has ended
+and get every core (`ROUTE_CPUS=0-14 ROUTE_THREADS=15`). The router's result depends
 on the thread count, so a level built by hand must be given the same counts
 (`CPUS=0-10 THREADS=11 ROUTE_CPUS=0-14 ROUTE_THREADS=15` for the top).
 `make signoff RECORD=1` also writes each level's figures to
