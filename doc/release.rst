@@ -33,8 +33,9 @@ faults. The layout of the present RTL is signed off at both partitions
 RECORD=1`` at commit 3b88bd9, with their own checks and scan flush). The
 top's layout of it has no sign-off: ``make signoff`` at commit 9fc01fd stops
 in the top's last ECO round with setup -20.7 ps at SS, hold +7.4 ps at FF
-and 39 pins over their slew limit (runs, departure backlog). No release has
-been made of the present RTL.
+and 39 pins over their slew limit (runs, departure backlog). ``make
+signoff`` at commit dbe1584 was stopped in the repair after the top's tree.
+No release has been made of the present RTL.
 
 Release 1.0
 -----------

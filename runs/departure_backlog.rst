@@ -734,3 +734,25 @@ the count's ``free_ready`` inputs failing (-40.6, -29.8, -26.6 and -18.9 ps),
 which the ECO's trunk pad serves, with the next path at -0.2 ps; hold stayed
 at -14.5 ps. From commit 1038f7b the top's global route stage makes that
 second setup and hold repair, and legalizes and reroutes its cells.
+
+Rebuild on a new machine (build b22)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder did not survive the next change of machine, so every level
+was rebuilt from synthesis: the partitions by the commands that ``make
+signoff`` gives them, and then ``make signoff RECORD=1`` at commit dbe1584
+(make-s22). The partitions' detailed routes took 9,868 s (pipe) and 9,538 s
+(count) on eight threads, and the count's two routed ECO rounds 2,591 s and
+2,095 s. Their ECOs ended where b21's did: setup +7.5 ps and hold +8.1 ps
+(pipe), +2.1 ps and +6.4 ps (count), with no pin over its slew limit. The
+top's placement read setup +2.2 ps with ideal clocks (input to register
++64.3 ps, register to output +38.9 ps), hold +20.7 ps, 31,947 cells and
+62.7% utilization. Its tree (510 s) read setup -216.7 ps before the repair after the
+tree, as in cts-b18, b20 and cts-s20, and that repair was still running
+when the working time ran out and the run was stopped.
+
+The top's global route with the second repair (commit 1038f7b), its detailed
+route on fifteen threads, its ECO and the last ECO round of commit 1286332
+have therefore not run on a layout. The second repair's commands were run
+once on the pipe's global route of this build, which had no violation to
+repair, to show that they run in order on a globally routed database.

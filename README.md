@@ -20,7 +20,11 @@ commits 3b88bd9 and 7aa8995). The top is not signed off on the changed
 RTL. `make signoff` at commit 9fc01fd, from a clean checkout, stops in the
 top's last ECO round (FLW-0067) with setup -20.7 ps at SS, hold +7.4 ps at
 FF and 39 pins over their slew limit, so it writes no GDS, views or sign-off
-of the top. These are the top's open misses (Status). The last signed-off
+of the top. These are the top's open misses (Status). `make signoff` at
+commit dbe1584, whose flow later commits leave unchanged, rebuilt every
+level on a new machine and was stopped in the repair after the top's tree
+(setup -216.7 ps before that repair) when its time ran out, so it gives no
+figures of the top's route or sign-off. The last signed-off
 top layout is of commit 9e99f4d (release 1.1, signed off in a copy of the
 build folder of the clean build of commit 0ccc126; doc/release.rst), whose
 RTL has both faults. The top's layout figures below are therefore release 1.1's; the
@@ -80,8 +84,14 @@ that sign-off draws. The history of earlier layouts is in runs/.
   not run on this RTL. At global route the worst path was the intake's
   root gate enable (-138.4 ps, grt-s19) on one machine and the count
   partition's outputs into the intake's credit counters (-56.4 ps, grt-s20)
-  on another, from the same inputs (runs, departure backlog). No ECO script, patch or metal change was written
-  for the RTL change, and every level is rebuilt from it.
+  on another, from the same inputs (runs, departure backlog). The top's
+  global route stage now repairs setup and hold a second time after
+  legalizing and rerouting the first repair's cells, and a flavour round that
+  leaves pins over their slew limit hands its database to one more repair
+  round. Neither has run on a top layout yet: `make signoff` at commit
+  dbe1584 was stopped in the repair after the top's tree. No ECO script,
+  patch or metal change was written for the RTL change, and every level is
+  rebuilt from it.
 - Open: release 1.1's RTL, whose top is the last signed-off one, drops
   departures and never frees their handles when the count partition backs
   up within the interface's rules.

@@ -77,6 +77,7 @@ area over the core.
 | make-s21 | mre_pipe, mre_count | `make signoff RECORD=1` at commit bd94788 on build b21: SIGNOFF PASS at both partitions (28 checks each), scan flush of eight chains each and own checks pass, the figures of 3b88bd9 and 7aa8995 again | pipe +7.5, count +2.1 on the ECO's extraction | 0 | pipe +8.1, count +6.4 FF | 0 | 0 | | | departure_backlog.rst |
 | grt-v3 (trial) | halyard_mre | cts.odb of cts-s20 through the global route stage step by step, 4 threads: -40.7 after the first setup repair, -56.4 after legalization and reroute, -40.6 after a second setup repair (only the count's free_ready inputs; next path -0.2) | -40.6 (free_ready[3]) | | -14.5 FF | 0 | | | | departure_backlog.rst |
 | drt-s21 | halyard_mre | detailed route of grt-s20 in make-s21, 11 threads: 13,918, 2,491, 1,747 and 130 markers after passes one to four, 110 part-way through the fifth when the session ended after four hours; no ECO | | | | | 110 in pass 5 | | | departure_backlog.rst |
+| make-s22 | all | every level rebuilt from synthesis on a new machine (build b22); partitions by the commands of `make signoff`, detailed routes 9,868 s (pipe) and 9,538 s (count) on eight threads, ECOs as in b21; then `make signoff RECORD=1` at commit dbe1584: top placed (+2.2 ps ideal, 31,947 cells, 62.7%), tree -216.7 before its repair, stopped in that repair at the end of the working time | pipe +7.5, count +2.1 on the ECO's extraction; top -216.7 before repair | | pipe +8.1, count +6.4 FF | 0 | 0 | top 31,947 placed | top 62.7% | departure_backlog.rst |
 
 ## First synthesis
 
