@@ -749,7 +749,10 @@ top's placement read setup +2.2 ps with ideal clocks (input to register
 +64.3 ps, register to output +38.9 ps), hold +20.7 ps, 31,947 cells and
 62.7% utilization. Its tree (510 s) read setup -216.7 ps before the repair after the
 tree, as in cts-b18, b20 and cts-s20, and that repair was still running
-when the working time ran out and the run was stopped.
+when the working time ran out and the run was stopped. The partitions'
+sign-off runs beside it were stopped too, in their mutants check: every
+check that had ended had passed (25 at the pipe, 24 at the count), so they
+gave no verdict.
 
 The top's global route with the second repair (commit 1038f7b), its detailed
 route on fifteen threads, its ECO and the last ECO round of commit 1286332
